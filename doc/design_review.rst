@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through the plan and recomputing its budgets.
+A second review read the plan again later. Every finding below was shown
+with a failing case and changed the plan. The last column names the
+bench run, the flow run or the script that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``rst_adc_n`` after the ``clk_adc`` side acted on a request but
+       before the acknowledge crossed: the request is seen again at the
+       release and a write (a clear) runs twice. ``presetn`` just before
+       the second synchronizer stage samples a rising request: the
+       ``clk_adc`` side acts on fields that the reset changed.
+     - high
+     - Either reset clears the handshake of both halves, each half in
+       its own domain through a synchronizer. An interrupted transfer
+       ends with ``pslverr``. The held fields are never reset. No reset
+       is shorter than 60 ns.
+     - bench runs ``reset_adc``, ``reset_p``, ``reset_sweep``
+   * - DR-2
+     - B1 clip term: with frames captured in one period and replayed in
+       the next two, the sticky bit held the clips of a later frame, not
+       of the frame the step was computed from.
+     - high
+     - Each step evaluates one frame twice between one frame start and
+       the next, the gains load at that next frame start, and the sticky
+       bit is set by the calibration lanes.
+     - B1 bench run ``b1_clip`` (with the B1 patch)
+   * - DR-3
+     - Bins indexed through fixed weights: the edge-bin difference did
+       not depend on the gain word and pushed W2 to the end of its word.
+     - high
+     - The residue uses the later stages' current gains, and the
+       imbalance is taken at the decision points that the stage's own
+       gain word sets.
+     - bench run ``converge``; model tests of the imbalance sign
+   * - DR-4
+     - A clear between the two snapshots gave a difference read as
+       4.13e9, and under B1 a saturated edge bin read 0.
+     - high
+     - The histogram term is dropped for a step that a clear overlapped
+       or in which a snapshot read all ones.
+     - bench run ``hist`` (clear mid-step, ``HIST_DROPPED``); B1 run
+       ``b1_sat``
+   * - DR-5
+     - B1 carry gate on a shared write enable blocks the clear of a full
+       bin, and a stale read register keeps setting the saturation bit.
+     - high
+     - The sweep's enable is ORed in after the update's own enable, and
+       the carry sets the status bit only with a valid update.
+     - B1 bench run ``b1_sat``
+   * - DR-6
+     - Gains loaded between the two trials of a pair, which then
+       compared W_old + dS with W_new - dS.
+     - medium
+     - Trial gains are latched at the frame start, and the gains load
+       only in the cycle of a frame start.
+     - bench assertion on gain changes in every run; run ``workload``
+   * - DR-7
+     - Replay buffer and bins start unknown, so the first step and then
+       the live lanes are unknown.
+     - medium
+     - Automatic clear after ``rst_adc_n``, and the first step waits for
+       a full frame captured after the reset.
+     - four-state reset simulation; bench run ``hist`` (every bin 0
+       after reset)
+   * - DR-8
+     - An APB setup phase in the first cycle after ``presetn`` meets a
+       bridge still held by its synchronizer.
+     - medium
+     - ``pready`` is low in reset, and a transfer starts on ``psel``
+       alone.
+     - bench run ``reset_p`` (setup phase in the last reset cycle and in
+       the first cycle after it)
+   * - DR-9
+     - The corridor would have held 70 to 90% of its area in cells while
+       the band and the south-west block stayed nearly empty.
+     - high
+     - The logic region is an L, and the correlator takes the south-west
+       block.
+     - first placement's density map; floorplan check by region
+   * - DR-10
+     - The histogram column fitted by 18 um with ``NUM_LAGS`` = 8.
+     - medium
+     - The column stands against the north edge and the band takes what
+       it leaves.
+     - floorplan script derives the band; floorplan check fails on a
+       macro outside the core
+   * - DR-11
+     - Clocking the SRAMs early bought no read slack and cost skew and
+       setup at ``B_WEN``.
+     - medium
+     - SRAM clock pins are balanced with their registers.
+     - clock report of SRAM pin arrival against read registers
+   * - DR-12
+     - SRAM hold taken at the smallest slews (1.03 ns) instead of 1.02
+       to 1.16 ns at realistic ones.
+     - low
+     - Hold padding planned for about 1.15 ns.
+     - hold at the SRAM pins in the sign-off report, both corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Imbalance as outside minus inside hits is never zero at the
+       correct gain and has the same sign for errors either way.
+     - high
+     - Outside plus inside hits, less the hits of half as many interior
+       bins; end codes 0 and 6 are left out of the histograms.
+     - model tests of the imbalance; bench run ``converge``
+   * - R2-2
+     - Filter taps and lag history hold samples from before the pass, so
+       a large jump at a frame junction decides the cost comparison.
+     - high
+     - Products of the first (``NUM_LAGS`` + 6)/2 pairs of each pass are
+       zero.
+     - bench run ``corr`` (equal costs with d = 0 and snapshots against
+       the model)
+   * - R2-3
+     - Each reset cleared bridge logic of the other, running domain
+       asynchronously, so a strobe could drop in a setup window.
+     - high
+     - Each half sees the other domain's reset only through a
+       two-stage synchronizer, as a synchronous clear. The minimum
+       reset length covers it.
+     - bench runs ``reset_p`` and ``reset_sweep``; crossing check
+   * - R2-4
+     - A ``raw_valid`` pause let a frame with unwritten or
+       non-consecutive words be evaluated.
+     - high
+     - A frame starts only with a full capture frame of consecutive
+       valid pairs, and a gap restarts the capture frame.
+     - bench run ``edges``
+   * - R2-5
+     - The closing snapshot at the next frame start came too late for
+       the step that needs it, and the order was left open.
+     - medium
+     - Opening snapshot just after the frame start, closing one after
+       the second evaluation, both at the positions latched for the
+       step.
+     - bench run ``converge``; model
+   * - R2-6
+     - After ``presetn`` an interrupted transfer and a new one look alike
+       and need opposite answers.
+     - high
+     - A ``pclk`` flop that ``presetn`` does not clear marks a transfer
+       that started outside reset; if it is set at the release the
+       transfer ends with ``pslverr`` and is not executed.
+     - bench run ``reset_p``
