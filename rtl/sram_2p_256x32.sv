@@ -1,0 +1,59 @@
+module sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data
+);
+
+  logic read_enable;
+  logic write_enable;
+
+  // scan shift must never touch the array
+  assign read_enable = rd_en & ~scan_en;
+  assign write_enable = wr_en & ~scan_en;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  // port B never reads, so its read data is left open
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (read_enable),
+    .A_WEN       (1'b0),
+    .A_REN       (read_enable),
+    .A_ADDR      (rd_addr),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rd_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (write_enable),
+    .B_WEN       (write_enable),
+    .B_REN       (1'b0),
+    .B_ADDR      (wr_addr),
+    .B_DIN       (wr_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
