@@ -1,0 +1,16 @@
+# tools of the flow and their common options
+THREADS ?= 8
+
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+PNR = laypnr
+PNR_RUN = $(PNR) -exit
+
+EQUIV_RUN = sh tools/equivalence.sh
+
+SIGNOFF = signoff
+
+# log lines that fail synthesis: a kept net renamed, an SDC command that did not run
+SYNTH_FAILURES = OUT-027|SDC-002\].*\.sdc
