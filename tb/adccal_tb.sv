@@ -1,0 +1,1501 @@
+`timescale 1ns/1ps
+
+module adccal_tb;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] COMMAND = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] GAIN1 = 12'h010;
+  localparam logic [11:0] GAIN2 = 12'h014;
+  localparam logic [11:0] GAIN3 = 12'h018;
+  localparam logic [11:0] TRIAL = 12'h020;
+  localparam logic [11:0] STEP = 12'h024;
+  localparam logic [11:0] HIST_CFG = 12'h028;
+  localparam logic [11:0] FRAME_COUNT = 12'h030;
+  localparam logic [11:0] SNAP_INTERVAL = 12'h034;
+  localparam logic [11:0] LAST_DIR = 12'h038;
+  localparam logic [11:0] HIST_ADDR = 12'h040;
+  localparam logic [11:0] HIST_DATA = 12'h044;
+  localparam logic [11:0] CORR_ADDR = 12'h048;
+  localparam logic [11:0] CORR_DATA_LO = 12'h04C;
+  localparam logic [11:0] CORR_DATA_HI = 12'h050;
+  localparam logic [11:0] LAST_IMB1 = 12'h060;
+
+  localparam logic [15:0] NOMINAL1 = 16'd16384;
+  localparam logic [15:0] NOMINAL2 = 16'd4096;
+  localparam logic [15:0] NOMINAL3 = 16'd1024;
+
+  // idle codes show G1 on lane 0 and G2 + G3 on lane 1
+  localparam logic [15:0] PROBE0 = {3'd4, 3'd3, 3'd3, 7'd64};
+  localparam logic [15:0] PROBE1 = {3'd3, 3'd4, 3'd4, 7'd64};
+
+  localparam int RING = 16384;
+  localparam int MIN_RESET_NS = 60;
+
+  // clocks
+
+  real adc_period_ns = 7.2727;
+  real apb_phase_ns;
+  logic clk_adc = 1'b0;
+  logic pclk = 1'b0;
+  int seed = 1;
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", adc_period_ns));
+    forever #(adc_period_ns / 2.0) clk_adc = ~clk_adc;
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    apb_phase_ns = 1.3 + 0.37 * (seed % 23);
+    #(apb_phase_ns);
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // design under test
+
+  logic rst_adc_n = 1'b0;
+  logic presetn = 1'b0;
+  logic raw_valid = 1'b0;
+  logic [15:0] raw_code0 = PROBE0;
+  logic [15:0] raw_code1 = PROBE1;
+  wire corr_valid;
+  wire [13:0] corr_sample0;
+  wire [13:0] corr_sample1;
+  logic [11:0] paddr = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  adccal dut (
+    .clk_adc(clk_adc),
+    .rst_adc_n(rst_adc_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .raw_valid(raw_valid),
+    .raw_code0(raw_code0),
+    .raw_code1(raw_code1),
+    .corr_valid(corr_valid),
+    .corr_sample0(corr_sample0),
+    .corr_sample1(corr_sample1),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // reporting
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0t ns [%s] %s", $time, test_name, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // reference arithmetic
+
+  function automatic longint digit(input logic [2:0] code);
+    return code == 3'd7 ? 0 : longint'(code) - 3;
+  endfunction
+
+  function automatic logic [13:0] correct(input logic [15:0] raw, input logic [15:0] g1,
+                                          input logic [15:0] g2, input logic [15:0] g3);
+    longint total;
+    longint y;
+    total = longint'(g1) * digit(raw[15:13]) + longint'(g2) * digit(raw[12:10])
+          + longint'(g3) * digit(raw[9:7]) + 16 * (longint'(raw[6:0]) - 64);
+    y = (total + 4) >>> 3;
+    if (y > 8191) y = 8191;
+    if (y < -8192) y = -8192;
+    return y[13:0];
+  endfunction
+
+  function automatic int bin_index(input logic [15:0] raw, input logic [15:0] g2,
+                                   input logic [15:0] g3, input int stage);
+    longint r;
+    longint index;
+    r = 16 * (longint'(raw[6:0]) - 64);
+    if (stage <= 2) r += longint'(g3) * digit(raw[9:7]);
+    if (stage == 1) r += longint'(g2) * digit(raw[12:10]);
+    case (stage)
+      1: index = (r >>> 7) + 128;
+      2: index = (r >>> 5) + 128;
+      default: index = (r >>> 3) + 128;
+    endcase
+    if (index < 0) index = 0;
+    if (index > 255) index = 255;
+    return int'(index);
+  endfunction
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value < 0) return 16'd0;
+    if (value > 65535) return 16'hFFFF;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] lfsr_next(input logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  function automatic int sign_of(input logic [31:0] value);
+    if (value == 0) return 0;
+    return value[31] ? -1 : 1;
+  endfunction
+
+  // live path scoreboard
+
+  typedef struct packed {
+    logic [15:0] raw0;
+    logic [15:0] raw1;
+    logic valid;
+    logic [13:0] out0;
+    logic [13:0] out1;
+    logic out_valid;
+    logic checkable;
+  } entry_t;
+
+  entry_t ring [RING];
+  longint edge_index = 0;
+  int adc_up_edges = 0;
+  logic [15:0] gain_now [3];
+  longint unresolved_from = -1;
+  longint checked_pairs = 0;
+  bit latency_probe = 1'b0;
+  logic [15:0] latency_marker;
+  longint latency_sent = -1;
+  longint latency_seen = -1;
+
+  initial begin
+    gain_now[0] = NOMINAL1;
+    gain_now[1] = NOMINAL2;
+    gain_now[2] = NOMINAL3;
+  end
+
+  function automatic bit output_matches(input entry_t entry, input logic [15:0] g1,
+                                        input logic [15:0] g2, input logic [15:0] g3);
+    return entry.out0 == correct(entry.raw0, g1, g2, g3) && entry.out1 == correct(entry.raw1, g1, g2, g3);
+  endfunction
+
+  always @(posedge clk_adc) begin
+    longint pair;
+    edge_index++;
+    ring[edge_index % RING] = '{raw0: raw_code0, raw1: raw_code1, valid: raw_valid,
+                                out0: '0, out1: '0, out_valid: 1'b0, checkable: 1'b0};
+    if (latency_probe && latency_sent < 0 && raw_code0 == latency_marker) latency_sent = edge_index;
+    if (!rst_adc_n) begin
+      adc_up_edges = 0;
+      gain_now[0] = NOMINAL1;
+      gain_now[1] = NOMINAL2;
+      gain_now[2] = NOMINAL3;
+      unresolved_from = -1;
+    end else begin
+      adc_up_edges++;
+    end
+
+    // the pair sampled 5 edges ago is due on the outputs now
+    pair = edge_index - 5;
+    if (pair > 0) begin
+      ring[pair % RING].out0 = corr_sample0;
+      ring[pair % RING].out1 = corr_sample1;
+      ring[pair % RING].out_valid = corr_valid;
+      ring[pair % RING].checkable = adc_up_edges >= 10;
+      if (latency_probe && latency_seen < 0 && latency_sent > 0 && edge_index > latency_sent
+          && corr_sample0 == correct(latency_marker, gain_now[0], gain_now[1], gain_now[2]))
+        latency_seen = edge_index;
+      if (ring[pair % RING].checkable) begin
+        if (corr_valid !== ring[pair % RING].valid)
+          fail($sformatf("corr_valid %b for pair %0d sampled with raw_valid %b", corr_valid, pair,
+                         ring[pair % RING].valid));
+        if (unresolved_from < 0 && !output_matches(ring[pair % RING], gain_now[0], gain_now[1], gain_now[2]))
+          unresolved_from = pair;
+        checked_pairs++;
+      end
+      if (unresolved_from >= 0 && pair - unresolved_from > 6000) begin
+        fail($sformatf("live output of pair %0d (raw %h %h, out %h %h) fits no gain change, gains %0d %0d %0d",
+                       unresolved_from, ring[unresolved_from % RING].raw0, ring[unresolved_from % RING].raw1,
+                       ring[unresolved_from % RING].out0, ring[unresolved_from % RING].out1,
+                       gain_now[0], gain_now[1], gain_now[2]));
+        unresolved_from = -1;
+      end
+    end
+  end
+
+  // The live gains may change from gain_now to the given words once, at a pair in lo .. hi.
+  task automatic resolve_gains(input logic [15:0] g1, input logic [15:0] g2, input logic [15:0] g3,
+                               input longint lo, input longint hi, input string what);
+    longint last;
+    longint first_new;
+    last = edge_index - 6;
+    first_new = -1;
+    if (unresolved_from >= 0 && unresolved_from < lo) begin
+      fail($sformatf("%s: live output changed at pair %0d, before the window %0d .. %0d", what,
+                     unresolved_from, lo, hi));
+    end
+    for (longint pair = (lo > last - RING + 16 ? lo : last - RING + 16); pair <= last; pair++) begin
+      entry_t entry;
+      entry = ring[pair % RING];
+      if (!entry.checkable) continue;
+      if (first_new < 0) begin
+        if (!output_matches(entry, gain_now[0], gain_now[1], gain_now[2])) first_new = pair;
+      end
+      if (first_new >= 0 && !output_matches(entry, g1, g2, g3)) begin
+        fail($sformatf("%s: pair %0d (raw %h %h) gives %h %h, not gains %0d %0d %0d", what, pair,
+                       entry.raw0, entry.raw1, entry.out0, entry.out1, g1, g2, g3));
+        break;
+      end
+    end
+    if (first_new > hi)
+      fail($sformatf("%s: live gains changed at pair %0d, after the window %0d .. %0d", what, first_new, lo, hi));
+    gain_now[0] = g1;
+    gain_now[1] = g2;
+    gain_now[2] = g3;
+    unresolved_from = -1;
+  endtask
+
+  task automatic expect_settled(input string what);
+    repeat (8) @(posedge clk_adc);
+    if (unresolved_from >= 0)
+      fail($sformatf("%s: live output of pair %0d differs from gains %0d %0d %0d", what, unresolved_from,
+                     gain_now[0], gain_now[1], gain_now[2]));
+  endtask
+
+  // raw stream driver
+
+  localparam int IDLE = 0;
+  localparam int LOOP = 1;
+  localparam int DIRECT = 2;
+  localparam int RANDOM = 3;
+
+  int stream_mode = IDLE;
+  logic [31:0] stream_words [16384];
+  int stream_length = 1;
+  int stream_position = 0;
+  int valid_percent = 100;
+
+  always @(posedge clk_adc) begin
+    case (stream_mode)
+      IDLE: begin
+        raw_valid <= 1'b0;
+        raw_code0 <= PROBE0;
+        raw_code1 <= PROBE1;
+      end
+      LOOP: begin
+        raw_valid <= 1'b1;
+        {raw_code1, raw_code0} <= stream_words[stream_position];
+        stream_position = (stream_position + 1) % stream_length;
+      end
+      RANDOM: begin
+        logic [31:0] word;
+        word = $urandom;
+        // code 7 only on valid samples, since the status bit for invalid ones is left open
+        raw_valid <= ($urandom % 100) < valid_percent;
+        raw_code0 <= word[15:13] == 3'd7 || word[12:10] == 3'd7 || word[9:7] == 3'd7 ? PROBE0 : word[15:0];
+        raw_code1 <= word[31:29] == 3'd7 || word[28:26] == 3'd7 || word[25:23] == 3'd7 ? PROBE1 : word[31:16];
+      end
+      default: ;
+    endcase
+  end
+
+  task automatic drive_pair(input logic [31:0] word, input bit valid);
+    @(posedge clk_adc);
+    raw_valid <= valid;
+    {raw_code1, raw_code0} <= word;
+  endtask
+
+  task automatic drive_idle();
+    @(posedge clk_adc);
+    raw_valid <= 1'b0;
+    raw_code0 <= PROBE0;
+    raw_code1 <= PROBE1;
+  endtask
+
+  task automatic wait_adc(input int cycles);
+    repeat (cycles) @(posedge clk_adc);
+  endtask
+
+  // APB master
+
+  longint apb_transfers = 0;
+
+  task automatic apb_start(input bit write, input logic [11:0] address, input logic [31:0] data);
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= data;
+    @(posedge pclk);
+    penable <= 1'b1;
+  endtask
+
+  task automatic apb_finish(output logic [31:0] rdata, output bit error);
+    @(posedge pclk);
+    while (pready !== 1'b1) @(posedge pclk);
+    rdata = prdata;
+    error = pslverr;
+    if (pslverr === 1'bx || ^prdata === 1'bx && !pslverr && !pwrite)
+      fail($sformatf("unknown APB response at %h", paddr));
+    psel <= 1'b0;
+    penable <= 1'b0;
+    apb_transfers++;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error);
+    apb_start(write, address, data);
+    apb_finish(rdata, error);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    apb_access(1'b0, address, '0, value, error);
+    if (error) fail($sformatf("read of %h answered pslverr", address));
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, value, unused, error);
+    if (error) fail($sformatf("write of %h to %h answered pslverr", value, address));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  // a gain write changes the live lanes before pready
+  task automatic write_gain(input int stage, input logic [15:0] value);
+    longint lo;
+    logic [15:0] next [3];
+    next = gain_now;
+    next[stage - 1] = value;
+    lo = edge_index - 2;
+    write_reg(GAIN1 + 12'(4 * (stage - 1)), {16'd0, value});
+    wait_adc(8);
+    resolve_gains(next[0], next[1], next[2], lo, edge_index - 6, $sformatf("GAIN%0d write", stage));
+  endtask
+
+  task automatic write_gains(input logic [15:0] g1, input logic [15:0] g2, input logic [15:0] g3);
+    write_gain(1, g1);
+    write_gain(2, g2);
+    write_gain(3, g3);
+  endtask
+
+  // resets
+
+  task automatic apply_resets(input bit adc, input bit apb, input real width_ns);
+    if (adc) rst_adc_n = 1'b0;
+    if (apb) presetn = 1'b0;
+    #(width_ns);
+    if (adc) rst_adc_n = 1'b1;
+    if (apb) presetn = 1'b1;
+  endtask
+
+  // pready must stay low while presetn is asserted
+  always @(posedge pclk) begin
+    if (!presetn && pready === 1'b1) fail("pready high while presetn is asserted");
+  end
+
+  int num_lags = 12;
+
+  task automatic power_on();
+    rst_adc_n = 1'b0;
+    presetn = 1'b0;
+    wait_adc(12);
+    #3.1 rst_adc_n = 1'b1;
+    #5.3 presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic read_id();
+    logic [31:0] value;
+    read_reg(ID, value);
+    if (value[31:8] !== 24'hADCC01 || value[7:0] < 8 || value[7:0] > 16)
+      fail($sformatf("ID reads %h", value));
+    else
+      num_lags = value[7:0];
+  endtask
+
+  task automatic wait_clear_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_reg(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0]) fail("CLEAR_BUSY never fell");
+  endtask
+
+  task automatic hist_read(input int bank, input int index, output logic [31:0] value);
+    write_reg(HIST_ADDR, 32'((bank << 8) | index));
+    read_reg(HIST_DATA, value);
+  endtask
+
+  task automatic hist_write(input int bank, input int index, input logic [31:0] value);
+    write_reg(HIST_ADDR, 32'((bank << 8) | index));
+    write_reg(HIST_DATA, value);
+  endtask
+
+  // every readable register against its reset value
+  task automatic expect_reset_registers(input string what);
+    expect_reg(ID, {24'hADCC01, 8'(num_lags)}, '1, what);
+    expect_reg(CTRL, 32'h7, '1, what);
+    expect_reg(COMMAND, 32'h0, '1, what);
+    expect_reg(STATUS, 32'h0, 32'hFFFF_FFFE, what);
+    expect_reg(GAIN1, 32'(NOMINAL1), '1, what);
+    expect_reg(GAIN2, 32'(NOMINAL2), '1, what);
+    expect_reg(GAIN3, 32'(NOMINAL3), '1, what);
+    expect_reg(TRIAL, 32'h4, '1, what);
+    expect_reg(STEP, 32'h0201, '1, what);
+    expect_reg(HIST_CFG, 32'h3, '1, what);
+    expect_reg(FRAME_COUNT, 32'h0, '1, what);
+    expect_reg(SNAP_INTERVAL, 32'h0, '1, what);
+    expect_reg(LAST_DIR, 32'h0, '1, what);
+    expect_reg(HIST_ADDR, 32'h0, '1, what);
+    expect_reg(CORR_ADDR, 32'h0, '1, what);
+    expect_reg(CORR_DATA_LO, 32'h0, '1, what);
+    expect_reg(CORR_DATA_HI, 32'h0, '1, what);
+    expect_reg(LAST_IMB1, 32'h0, '1, what);
+    expect_reg(LAST_IMB1 + 12'h4, 32'h0, '1, what);
+    expect_reg(LAST_IMB1 + 12'h8, 32'h0, '1, what);
+  endtask
+
+  // the RW registers that no datapath event changes while CAL_EN is 0
+  localparam int HELD = 8;
+  logic [31:0] held_reset [HELD] = '{32'h7, 32'(NOMINAL1), 32'(NOMINAL2), 32'(NOMINAL3), 32'h4, 32'h201, 32'h3, 32'h0};
+  logic [11:0] held_address [HELD] = '{CTRL, GAIN1, GAIN2, GAIN3, TRIAL, STEP, HIST_CFG, CORR_ADDR};
+  logic [31:0] held_mask [HELD] = '{32'h7, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFF, 32'hFFFF, 32'h7, 32'hF};
+
+  task automatic randomize_held(output logic [31:0] values [HELD]);
+    write_reg(CTRL, 32'h6);
+    write_gains(16'($urandom), 16'($urandom), 16'($urandom));
+    for (int i = 4; i < HELD; i++) write_reg(held_address[i], $urandom & held_mask[i]);
+    write_reg(HIST_ADDR, 32'($urandom % 6) << 8 | 32'($urandom % 256));
+    for (int i = 0; i < HELD; i++) read_reg(held_address[i], values[i]);
+  endtask
+
+  task automatic expect_held(input logic [31:0] values [HELD], input int skip, input logic [31:0] alternative,
+                             input string what);
+    for (int i = 0; i < HELD; i++) begin
+      logic [31:0] value;
+      read_reg(held_address[i], value);
+      if (i == skip && (value & held_mask[i]) == (alternative & held_mask[i])) continue;
+      if ((value & held_mask[i]) !== (values[i] & held_mask[i]))
+        fail($sformatf("%s: register %h reads %h, expected %h", what, held_address[i], value, values[i]));
+    end
+  endtask
+
+  // frame starts and steps
+
+  longint frame_seen_lo;
+  longint frame_seen_hi;
+
+  // frame_seen_lo must be set by the caller to a time known to precede the frame start
+  task automatic wait_frame_count(input int target, input int limit_cycles, output bit found);
+    logic [31:0] count;
+    longint start;
+    longint prior;
+    start = edge_index;
+    found = 1'b0;
+    while (edge_index - start < limit_cycles) begin
+      prior = edge_index;
+      read_reg(FRAME_COUNT, count);
+      if (count[15:0] == 16'(target)) begin
+        found = 1'b1;
+        frame_seen_hi = edge_index;
+        return;
+      end
+      frame_seen_lo = prior;
+    end
+  endtask
+
+  task automatic read_gains(output logic [15:0] gains [3]);
+    logic [31:0] value;
+    read_reg(GAIN1, value);
+    gains[0] = value[15:0];
+    read_reg(GAIN2, value);
+    gains[1] = value[15:0];
+    read_reg(GAIN3, value);
+    gains[2] = value[15:0];
+  endtask
+
+  // Follow a frame start whose gains are not known in advance: the live switch must fall
+  // between the polls that saw the old and the new FRAME_COUNT.
+  task automatic follow_frame_start(input int target, output logic [15:0] gains [3], output bit found);
+    wait_frame_count(target, 8000, found);
+    frame_seen_lo = frame_seen_hi;
+    if (!found) begin
+      fail($sformatf("FRAME_COUNT did not reach %0d", target));
+      return;
+    end
+    read_gains(gains);
+    wait_adc(8);
+    resolve_gains(gains[0], gains[1], gains[2], frame_seen_lo - 8, frame_seen_hi + 8,
+                  $sformatf("frame start %0d", target));
+  endtask
+
+  // one step's results against the gains before and after it
+  task automatic check_step_registers(input int frame, input logic [15:0] prior [3], input logic [15:0] after [3],
+                                      input logic [15:0] lfsr, input logic [31:0] ctrl, input logic [31:0] step);
+    logic [31:0] last_dir;
+    logic [31:0] imb [3];
+    int dir;
+    int signs [3];
+    read_reg(LAST_DIR, last_dir);
+    for (int k = 0; k < 3; k++) read_reg(LAST_IMB1 + 12'(4 * k), imb[k]);
+    if (last_dir[6:4] !== lfsr[2:0])
+      fail($sformatf("step %0d: LAST_DIR %h has signs %b, LFSR gives %b", frame, last_dir, last_dir[6:4], lfsr[2:0]));
+    dir = last_dir[1:0] == 2'b01 ? 1 : last_dir[1:0] == 2'b11 ? -1 : 0;
+    if (last_dir[1:0] == 2'b10) fail($sformatf("step %0d: LAST_DIR %h has dir code 10", frame, last_dir));
+    for (int k = 0; k < 3; k++) begin
+      longint delta;
+      signs[k] = lfsr[k] ? 1 : -1;
+      delta = ctrl[1] * dir * signs[k] * (longint'(step[7:0]) << (2 * (2 - k)));
+      delta += ctrl[2] * sign_of(imb[k]) * (longint'(step[15:8]) << (2 * (2 - k)));
+      if (after[k] !== sat16(longint'(prior[k]) + delta))
+        fail($sformatf("step %0d: stage %0d gain %0d -> %0d, expected %0d from LAST_DIR %h and LAST_IMB %h",
+                       frame, k + 1, prior[k], after[k], sat16(longint'(prior[k]) + delta), last_dir, imb[k]));
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [15:0] prior [3];
+    logic [15:0] after [3];
+    logic [15:0] lfsr;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] interval;
+    longint changes [$];
+    bit found;
+    int latency;
+
+    $readmemh("tests/cases/workload_pairs.hex", stream_words);
+    stream_length = 8192;
+    power_on();
+    read_id();
+    wait_clear_done();
+
+    // latency at the ports
+    latency_marker = {3'd5, 3'd1, 3'd4, 7'd100};
+    latency_probe = 1'b1;
+    stream_mode = DIRECT;
+    repeat (20) drive_pair({PROBE1, PROBE0}, 1'b0);
+    drive_pair({PROBE1, latency_marker}, 1'b0);
+    drive_pair({PROBE1, PROBE0}, 1'b0);
+    wait_adc(12);
+    latency = int'(latency_seen - latency_sent);
+    if (latency_seen < 0) begin
+      fail("latency marker never reached the outputs");
+      latency = 99;
+    end
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != 5) fail($sformatf("latency %0d cycles, the interface gives 5", latency));
+
+    // sustained calibration on the ADC stream
+    stream_mode = LOOP;
+    prior = gain_now;
+    lfsr = 16'hACE1;
+    frame_seen_lo = edge_index;
+    follow_frame_start(1, prior, found);
+    lfsr = lfsr_next(lfsr);
+    for (int frame = 2; frame <= 5 && found; frame++) begin
+      if (frame == 3) begin
+        // snapshot interval measured from the CORR_DATA_LO changes of lag 0
+        write_reg(CORR_ADDR, 32'h0);
+        read_reg(CORR_DATA_LO, previous);
+        changes.delete();
+        for (int poll = 0; poll < 400 && changes.size() < 2; poll++) begin
+          read_reg(CORR_DATA_LO, value);
+          if (value != previous) changes.push_back(edge_index);
+          previous = value;
+        end
+      end
+      follow_frame_start(frame, after, found);
+      if (!found) break;
+      check_step_registers(frame - 1, prior, after, lfsr, 32'h7, 32'h0201);
+      lfsr = lfsr_next(lfsr);
+      prior = after;
+    end
+
+    read_reg(SNAP_INTERVAL, interval);
+    $display("FIGURE frame_cycles %0d", interval[15:0]);
+    if (interval[15:0] != 16'd1024) fail($sformatf("SNAP_INTERVAL reads %0d", interval[15:0]));
+    if (changes.size() == 2) begin
+      longint measured;
+      measured = changes[1] - changes[0];
+      $display("note: snapshot interval from the ports %0d cycles, polling resolution about 40", measured);
+      if (measured < 1024 - 60 || measured > 1024 + 60)
+        fail($sformatf("CORR_DATA_LO changed %0d cycles apart", measured));
+    end else begin
+      fail($sformatf("CORR_DATA_LO changed %0d times during one step", changes.size()));
+    end
+    $display("note: %0d pairs checked, %0d APB transfers", checked_pairs, apb_transfers);
+  endtask
+
+  // engine script
+
+  logic [31:0] script [0:127];
+  logic [31:0] expect_words [0:1023];
+  logic [31:0] engine_pairs [0:16383];
+  int feed_position = 0;
+
+  task automatic feed(input int count, input int gap, output longint last_pair);
+    stream_mode = DIRECT;
+    for (int i = 0; i < count; i++) begin
+      if (i == gap) drive_pair({PROBE1, PROBE0}, 1'b0);
+      drive_pair(engine_pairs[feed_position], 1'b1);
+      feed_position++;
+    end
+    drive_idle();
+    last_pair = edge_index;
+    stream_mode = IDLE;
+  endtask
+
+  // a reload clears CAL_EN and so discards the pending result; other settings keep it
+  task automatic apply_settings(input int step);
+    int base;
+    base = 1 + 16 * step;
+    if (script[base + 4] != 0) begin
+      write_reg(CTRL, 32'h0);
+      write_gains(script[base + 5][15:0], script[base + 6][15:0], script[base + 7][15:0]);
+    end
+    write_reg(TRIAL, script[base + 1]);
+    write_reg(STEP, script[base + 2]);
+    write_reg(HIST_CFG, script[base + 3]);
+    if (script[base + 11] != 0) begin
+      write_reg(HIST_ADDR, script[base + 12]);
+      write_reg(HIST_DATA, 32'hFFFF_FFFF);
+    end
+    write_reg(CTRL, script[base]);
+  endtask
+
+  task automatic test_engine();
+    int steps;
+    longint last_pair;
+    longint window_start;
+    bit found;
+    int plus_seen;
+    int checked_plus;
+
+    power_on();
+    read_id();
+    $readmemh("tests/cases/engine_script.hex", script);
+    $readmemh("tests/cases/engine_pairs.hex", engine_pairs);
+    $readmemh($sformatf("tests/cases/engine_expect_%0d.hex", num_lags), expect_words);
+    steps = script[0];
+    wait_clear_done();
+    plus_seen = 0;
+    checked_plus = 0;
+
+    apply_settings(0);
+    feed(1024, -1, last_pair);
+    frame_seen_lo = last_pair;
+
+    for (int step = 0; step < steps; step++) begin
+      int base;
+      int rec;
+      logic [31:0] value;
+      logic [31:0] ctrl;
+      rec = 80 * step;
+      base = 1 + 16 * step;
+      ctrl = script[base];
+
+      // frame start
+      wait_frame_count(step + 1, 4000, found);
+      if (!found) begin
+        fail($sformatf("no frame start for step %0d", step));
+        return;
+      end
+      window_start = edge_index + 400;
+      if (step > 0)
+        resolve_gains(expect_words[rec][15:0], expect_words[rec + 1][15:0], expect_words[rec + 2][15:0],
+                      last_pair - 4, last_pair + 16, $sformatf("gain load at frame start %0d", step + 1));
+      for (int k = 0; k < 3; k++)
+        expect_reg(GAIN1 + 12'(4 * k), expect_words[rec + k], '1, $sformatf("step %0d W", step));
+
+      // live pairs between the two histogram snapshots
+      while (edge_index < window_start) @(posedge clk_adc);
+      feed(1024, script[base + 8], last_pair);
+      if (script[base + 10] != 0) write_reg(COMMAND, 32'h1);
+
+      // first snapshot during the second pass, either snapshot once it has passed
+      for (int lag = 0; lag < 4; lag++) begin
+        write_reg(CORR_ADDR, lag);
+        read_reg(CORR_DATA_LO, value);
+        checked_plus++;
+        if (value == expect_words[rec + 16 + 2 * lag]) plus_seen++;
+        else if (value != expect_words[rec + 48 + 2 * lag])
+          fail($sformatf("step %0d: lag %0d reads %h during the second pass, expected %h or %h", step, lag,
+                         value, expect_words[rec + 16 + 2 * lag], expect_words[rec + 48 + 2 * lag]));
+      end
+
+      // step done and nothing pending on the capture side
+      begin
+        logic [31:0] status;
+        int polls;
+        polls = 0;
+        do begin
+          read_reg(STATUS, status);
+          polls++;
+        end while (status[1] && polls < 400);
+        if (status[1]) fail($sformatf("step %0d: STEP_BUSY never fell", step));
+        if (ctrl[2] && status[4] !== expect_words[rec + 8][0])
+          fail($sformatf("step %0d: HIST_DROPPED %b, expected %b", step, status[4], expect_words[rec + 8][0]));
+      end
+      expect_reg(FRAME_COUNT, step + 1, 32'hFFFF, $sformatf("step %0d frame count", step));
+      expect_reg(SNAP_INTERVAL, 1024, 32'hFFFF, $sformatf("step %0d", step));
+      expect_reg(LAST_DIR, expect_words[rec + 4], {23'd0, ctrl[2], 1'b0, 3'b111, 2'b00, {2{ctrl[1]}}}, $sformatf("step %0d", step));
+      if (ctrl[2])
+        for (int k = 0; k < 3; k++)
+          expect_reg(LAST_IMB1 + 12'(4 * k), expect_words[rec + 5 + k], '1, $sformatf("step %0d imbalance", step));
+      for (int lag = 0; lag < num_lags; lag++) begin
+        write_reg(CORR_ADDR, lag);
+        expect_reg(CORR_DATA_LO, expect_words[rec + 48 + 2 * lag], '1, $sformatf("step %0d C- lag %0d", step, lag));
+        expect_reg(CORR_DATA_HI, expect_words[rec + 49 + 2 * lag], 32'hF, $sformatf("step %0d C- lag %0d", step, lag));
+      end
+      for (int k = 0; k < 3; k++)
+        expect_reg(GAIN1 + 12'(4 * k), expect_words[rec + k], '1, $sformatf("step %0d pending not loaded", step));
+
+      if (step + 1 < steps) begin
+        int next;
+        next = 1 + 16 * (step + 1);
+        if (script[next + 4] != 0 || script[next + 11] != 0 || script[next + 1] != script[base + 1]
+            || script[next + 2] != script[base + 2] || script[next + 3] != script[base + 3]
+            || script[next] != ctrl)
+          apply_settings(step + 1);
+        frame_seen_lo = edge_index;
+        feed(script[base + 9], -1, last_pair);
+      end
+    end
+    if (checked_plus > 0 && plus_seen == 0)
+      fail("no read during a second pass returned the first snapshot");
+    $display("note: %0d of %0d second-pass reads returned the first snapshot", plus_seen, checked_plus);
+
+    // a pending result is discarded by CAL_EN = 0
+    write_reg(CTRL, 32'h0);
+    expect_settled("after the last step");
+    for (int k = 0; k < 3; k++)
+      expect_reg(GAIN1 + 12'(4 * k), expect_words[80 * (steps - 1) + k], '1, "discarded result");
+  endtask
+
+  // convergence of the histogram term alone
+
+  // a stage's residue is scaled right only when the later gains are within a bin
+  function automatic bit later_close(input logic [15:0] gains [3], input logic [31:0] words [0:4200], input int k);
+    for (int j = k + 1; j < 3; j++)
+      if (longint'(gains[j]) - longint'(words[3 + j]) > longint'(words[6 + j]) / 3
+          || longint'(words[3 + j]) - longint'(gains[j]) > longint'(words[6 + j]) / 3)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_converge();
+    logic [31:0] words [0:4200];
+    logic [15:0] gains [3];
+    logic [15:0] lfsr;
+    logic [31:0] imb;
+    bit found;
+    int settle;
+    int hold;
+    int pairs;
+
+    $readmemh("tests/cases/converge.hex", words);
+    settle = 10;
+    hold = 6;
+    pairs = words[10];
+    for (int i = 0; i < pairs; i++) stream_words[i] = words[11 + i];
+    stream_length = pairs;
+    power_on();
+    read_id();
+    wait_clear_done();
+    write_reg(CTRL, 32'h0);
+    write_gains(words[0][15:0], words[1][15:0], words[2][15:0]);
+    write_reg(STEP, {16'd0, words[9][7:0], 8'd1});
+    write_reg(CTRL, 32'h5);
+    stream_mode = LOOP;
+    lfsr = 16'hACE1;
+    frame_seen_lo = edge_index;
+    for (int frame = 1; frame <= settle + hold; frame++) begin
+      logic [15:0] prior [3];
+      prior = gain_now;
+      follow_frame_start(frame, gains, found);
+      if (!found) return;
+      if (frame > 1) check_step_registers(frame - 1, prior, gains, lfsr, 32'h5, {16'd0, words[9][7:0], 8'd1});
+      lfsr = lfsr_next(lfsr);
+
+      // the imbalance points at the true gain while it is far away
+      for (int k = 0; k < 3; k++) begin
+        longint error;
+        error = longint'(prior[k]) - longint'(words[3 + k]);
+        if (frame > 1 && later_close(prior, words, k)
+            && (error > 2 * longint'(words[6 + k]) / 3 || error < -2 * longint'(words[6 + k]) / 3)) begin
+          read_reg(LAST_IMB1 + 12'(4 * k), imb);
+          if (sign_of(imb) != (error > 0 ? -1 : 1))
+            fail($sformatf("step %0d: stage %0d gain %0d, true %0d, imbalance %0d has the wrong sign",
+                           frame - 1, k + 1, prior[k], words[3 + k], $signed(imb)));
+        end
+      end
+      if (frame > settle)
+        for (int k = 0; k < 3; k++) begin
+          longint error;
+          error = longint'(gains[k]) - longint'(words[3 + k]);
+          if (error > longint'(words[6 + k]) || error < -longint'(words[6 + k]))
+            fail($sformatf("after %0d steps stage %0d gain %0d is off the true %0d by more than %0d",
+                           frame - 1, k + 1, gains[k], words[3 + k], words[6 + k]));
+        end
+    end
+    $display("note: gains %0d %0d %0d, true %0d %0d %0d", gain_now[0], gain_now[1], gain_now[2],
+             words[3], words[4], words[5]);
+  endtask
+
+  // histogram hazards
+
+  task automatic test_hist();
+    logic [31:0] hist_words [0:2047];
+    logic [31:0] counts [0:1535];
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] status;
+    bit error;
+    int pairs;
+    int reads;
+    int sent;
+    longint start;
+    logic [15:0] code;
+    int target;
+
+    power_on();
+    read_id();
+    write_reg(CTRL, 32'h0);
+    wait_clear_done();
+
+    // every bin reads 0 after reset
+    for (int bank = 0; bank < 6; bank++)
+      for (int index = 0; index < 256; index++) begin
+        hist_read(bank, index, value);
+        if (value !== 0) fail($sformatf("bank %0d bin %0d reads %h after reset", bank, index, value));
+      end
+
+    // stream with repeated bins and code 7
+    $readmemh("tests/cases/hist_pairs.hex", hist_words);
+    $readmemh("tests/cases/hist_expect.hex", counts);
+    pairs = hist_words[0];
+    write_gains(hist_words[1][15:0], hist_words[2][15:0], hist_words[3][15:0]);
+    stream_mode = DIRECT;
+    for (int i = 0; i < pairs; i++) drive_pair(hist_words[4 + i], 1'b1);
+    drive_idle();
+    stream_mode = IDLE;
+    wait_adc(8);
+    for (int bank = 0; bank < 6; bank++)
+      for (int index = 0; index < 256; index++)
+        if (counts[256 * bank + index] != 0 || $urandom % 16 == 0) begin
+          hist_read(bank, index, value);
+          if (value !== counts[256 * bank + index])
+            fail($sformatf("bank %0d bin %0d counts %0d, expected %0d", bank, index, value,
+                           counts[256 * bank + index]));
+        end
+    read_reg(STATUS, status);
+    if (!status[2]) fail("STATUS.CODE7 not set by a valid sample with code 7");
+    write_reg(STATUS, 32'h4);
+    read_reg(STATUS, status);
+    if (status[2]) fail("STATUS.CODE7 not cleared by writing 1");
+    if (status[3]) fail("STATUS.HIST_SAT set in A0");
+
+    // reads of one bin against updates of it in every cycle
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    code = {3'd3, 3'd3, 3'd3, 7'd70};
+    target = bin_index(code, gain_now[1], gain_now[2], 1);
+    write_reg(HIST_ADDR, 32'(target));
+    stream_mode = DIRECT;
+    sent = 0;
+    reads = 0;
+    first = 0;
+    fork
+      begin
+        repeat (600) begin
+          drive_pair({code, code}, 1'b1);
+          sent++;
+        end
+        drive_idle();
+      end
+      begin
+        wait_adc(40);
+        for (int i = 0; i < 8; i++) begin
+          read_reg(HIST_DATA, value);
+          reads++;
+          if (value < first) fail($sformatf("bin read %0d went back from %0d to %0d", i, first, value));
+          first = value;
+        end
+      end
+    join
+    stream_mode = IDLE;
+    wait_adc(8);
+    hist_read(0, target, value);
+    if (value !== 32'(sent - reads))
+      fail($sformatf("bank 0 bin %0d counts %0d after %0d updates and %0d reads", target, value, sent, reads));
+    hist_read(1, target, value);
+    if (value !== 32'(sent)) fail($sformatf("bank 1 bin %0d counts %0d after %0d updates", target, value, sent));
+
+    // same bin at distances 1, 2 and 3
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    stream_mode = DIRECT;
+    begin
+      logic [15:0] other;
+      other = {3'd3, 3'd3, 3'd3, 7'd20};
+      for (int i = 0; i < 40; i++) drive_pair(i % 5 == 2 || i % 7 == 0 ? {other, other} : {code, code}, 1'b1);
+    end
+    drive_idle();
+    stream_mode = IDLE;
+    wait_adc(8);
+    begin
+      int hits;
+      hits = 0;
+      for (int i = 0; i < 40; i++) hits += !(i % 5 == 2 || i % 7 == 0);
+      for (int stage = 1; stage <= 3; stage++) begin
+        hist_read(2 * (stage - 1), bin_index(code, gain_now[1], gain_now[2], stage), value);
+        if (value !== 32'(hits)) fail($sformatf("stage %0d bin counts %0d, expected %0d", stage, value, hits));
+      end
+    end
+
+    // a read or write against a clear waits for it and sees the cleared bin
+    write_reg(COMMAND, 32'h1);
+    read_reg(STATUS, status);
+    if (!status[0]) fail("CLEAR_BUSY not set right after a clear command");
+    hist_read(0, target, value);
+    if (value !== 0) fail($sformatf("bin read during a clear returned %0d", value));
+    write_reg(COMMAND, 32'h1);
+    start = edge_index;
+    wait_adc(100);
+    write_reg(COMMAND, 32'h1);
+    do read_reg(STATUS, status); while (status[0] && edge_index - start < 2000);
+    if (edge_index - start > 256 + 4 + 60)
+      fail($sformatf("a clear command during a clear restarted it (busy for %0d cycles)", edge_index - start));
+    write_reg(COMMAND, 32'h1);
+    hist_write(2, 7, 32'h1234_5678);
+    read_reg(STATUS, status);
+    if (status[0]) fail("CLEAR_BUSY still set after a bin write that waited for the clear");
+    hist_read(2, 7, value);
+    if (value !== 32'h1234_5678) fail($sformatf("bin written during a clear reads %h", value));
+
+    // counts wrap in A0
+    hist_write(0, target, 32'hFFFF_FFFF);
+    stream_mode = DIRECT;
+    drive_pair({code, code}, 1'b1);
+    drive_pair({code, code}, 1'b1);
+    drive_idle();
+    stream_mode = IDLE;
+    wait_adc(8);
+    hist_read(0, target, value);
+    if (value !== 32'h1) fail($sformatf("bin at 0xFFFFFFFF plus two updates reads %h", value));
+    read_reg(STATUS, status);
+    if (status[3]) fail("STATUS.HIST_SAT set in A0");
+
+    // banks 6 and 7 do not exist
+    for (int bank = 6; bank < 8; bank++) begin
+      write_reg(HIST_ADDR, 32'(bank << 8));
+      apb_access(1'b0, HIST_DATA, 0, value, error);
+      if (!error || value !== 0) fail($sformatf("read of bank %0d: pslverr %b prdata %h", bank, error, value));
+      apb_access(1'b1, HIST_DATA, 5, value, error);
+      if (!error) fail($sformatf("write to bank %0d accepted", bank));
+    end
+  endtask
+
+  // live lanes, register map, access rules
+
+  task automatic test_live();
+    logic [31:0] vectors [0:4095];
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    logic [11:0] unlisted [10] = '{12'h01C, 12'h02C, 12'h03C, 12'h054, 12'h058, 12'h05C, 12'h06C, 12'h070,
+                                   12'h800, 12'hFFC};
+
+    power_on();
+    read_id();
+    expect_reset_registers("after power-on");
+    write_reg(CTRL, 32'h0);
+
+    // generated vectors, gain sets with clipping at both ends
+    $readmemh("tests/cases/live_vectors.hex", vectors);
+    for (int set = 0; set < 5; set++) begin
+      int base;
+      longint first;
+      base = set * (3 + 512);
+      write_gains(vectors[base][15:0], vectors[base + 1][15:0], vectors[base + 2][15:0]);
+      stream_mode = DIRECT;
+      for (int i = 0; i < 256; i++) drive_pair(vectors[base + 3 + 2 * i], i % 3 != 0);
+      drive_idle();
+      stream_mode = IDLE;
+      wait_adc(8);
+      first = -1;
+      for (longint pair = edge_index - 275; pair < edge_index - 255; pair++)
+        if ({ring[pair % RING].raw1, ring[pair % RING].raw0} == vectors[base + 3]
+            && {ring[(pair + 1) % RING].raw1, ring[(pair + 1) % RING].raw0} == vectors[base + 5])
+          first = pair;
+      if (first < 0) fail($sformatf("vectors of set %0d not found on the inputs", set));
+      else for (int i = 0; i < 256; i++) begin
+        entry_t entry;
+        entry = ring[(first + i) % RING];
+        if ({entry.raw1, entry.raw0} !== vectors[base + 3 + 2 * i])
+          fail($sformatf("vector %0d of set %0d was not sampled where expected", i, set));
+        else if ({2'b0, entry.out1, 2'b0, entry.out0} !== vectors[base + 4 + 2 * i])
+          fail($sformatf("set %0d vector %0d: raw %h gives %h, model %h", set, i, vectors[base + 3 + 2 * i],
+                         {2'b0, entry.out1, 2'b0, entry.out0}, vectors[base + 4 + 2 * i]));
+      end
+    end
+    read_reg(STATUS, status);
+    if (!status[2]) fail("STATUS.CODE7 not set by the vectors");
+
+    // random codes with raw_valid gaps
+    write_gains(NOMINAL1 + 16'd77, NOMINAL2 - 16'd55, NOMINAL3 + 16'd33);
+    valid_percent = 70;
+    stream_mode = RANDOM;
+    wait_adc(3000);
+    stream_mode = IDLE;
+    expect_settled("random codes");
+
+    // gain writes are refused while CAL_EN is 1
+    write_reg(CTRL, 32'h1);
+    apb_access(1'b1, GAIN2, 32'h1111, value, error);
+    if (!error) fail("gain write accepted while CAL_EN is 1");
+    expect_reg(GAIN2, 32'(gain_now[1]), '1, "refused gain write");
+    expect_settled("refused gain write");
+    write_reg(CTRL, 32'h0);
+
+    // register map rules
+    foreach (unlisted[i]) begin
+      apb_access(1'b0, unlisted[i], 0, value, error);
+      if (!error || value !== 0) fail($sformatf("read of unlisted %h: pslverr %b prdata %h", unlisted[i], error, value));
+      apb_access(1'b1, unlisted[i], '1, value, error);
+      if (!error) fail($sformatf("write to unlisted %h accepted", unlisted[i]));
+    end
+    write_reg(TRIAL, 32'hFFFF_FF5A);
+    expect_reg(TRIAL, 32'h5A, '1, "unused bits");
+    expect_reg(TRIAL + 12'h3, 32'h5A, '1, "byte address bits");
+    write_reg(HIST_CFG + 12'h2, 32'hFFFF_FFFD);
+    expect_reg(HIST_CFG, 32'h5, '1, "unused bits");
+    write_reg(ID, 32'h0);
+    expect_reg(ID, {24'hADCC01, 8'(num_lags)}, '1, "write to ID");
+    write_reg(FRAME_COUNT, 32'h55);
+    expect_reg(FRAME_COUNT, 32'h0, '1, "write to FRAME_COUNT");
+    expect_reg(COMMAND, 32'h0, '1, "COMMAND reads 0");
+    write_reg(CTRL, 32'hFFFF_FFF8);
+    expect_reg(CTRL, 32'h0, '1, "unused CTRL bits");
+    write_reg(CORR_ADDR, 32'(num_lags));
+    apb_access(1'b0, CORR_DATA_LO, 0, value, error);
+    if (!error || value !== 0) fail($sformatf("CORR_DATA_LO at LAG %0d: pslverr %b prdata %h", num_lags, error, value));
+    write_reg(CORR_ADDR, 32'(num_lags - 1));
+    expect_reg(CORR_DATA_LO, 0, '1, "snapshot before any step");
+    expect_reg(CORR_ADDR, 32'(num_lags - 1), '1, "CORR_ADDR");
+    write_reg(HIST_ADDR, 32'hFFFF_F5A3);
+    expect_reg(HIST_ADDR, 32'h5A3, '1, "unused HIST_ADDR bits");
+
+    // code 7 in each stage sets the status bit
+    for (int stage = 0; stage < 3; stage++) begin
+      write_reg(STATUS, 32'h4);
+      expect_reg(STATUS, 32'h0, 32'h4, "CODE7 cleared");
+      stream_mode = DIRECT;
+      drive_pair({PROBE1, PROBE0 | (16'h7 << (13 - 3 * stage))}, 1'b1);
+      drive_idle();
+      stream_mode = IDLE;
+      wait_adc(8);
+      expect_reg(STATUS, 32'h4, 32'h4, $sformatf("CODE7 from stage %0d", stage + 1));
+    end
+    expect_settled("end of live test");
+  endtask
+
+  // resets
+
+  // reset in every clk_adc cycle of a write and of a read
+  task automatic reset_sweep(input bit adc, input bit apb);
+    logic [31:0] held [HELD];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    real start_ns;
+    real duration_ns;
+    logic [11:0] target;
+    int target_index;
+
+    write_reg(CTRL, 32'h0);
+    start_ns = $realtime;
+    read_reg(STEP, value);
+    duration_ns = $realtime - start_ns;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int position = 0; -25.0 + position * adc_period_ns * 0.93 < duration_ns + 30.0; position++) begin
+        real offset;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        offset = -25.0 + position * adc_period_ns * 0.93;
+        target_index = 4 + $urandom % 4;
+        target = held_address[target_index];
+        randomize_held(held);
+        old_value = held[target_index];
+        new_value = ~old_value & held_mask[target_index];
+
+        fork
+          begin
+            @(posedge pclk);
+            #(offset + 30.0);
+            apply_resets(adc, apb, MIN_RESET_NS);
+          end
+          begin
+            @(posedge pclk);
+            #30.0;
+            apb_access(kind == 0, target, new_value, rdata, error);
+          end
+        join
+        repeat (5) @(posedge pclk);
+
+        if (adc) begin
+          expect_reset_registers($sformatf("reset at %.1f ns into a %s", offset, kind == 0 ? "write" : "read"));
+          if (kind == 1 && !error && rdata !== old_value && rdata !== held_reset[target_index])
+            fail($sformatf("read interrupted at %.1f ns returned %h", offset, rdata));
+        end else begin
+          expect_held(held, kind == 0 ? target_index : -1, new_value,
+                      $sformatf("presetn at %.1f ns into a %s", offset, kind == 0 ? "write" : "read"));
+          if (kind == 0 && !error) begin
+            read_reg(target, value);
+            if (value !== new_value) fail($sformatf("write completed at %.1f ns without effect", offset));
+          end
+          if (kind == 1 && !error && rdata !== old_value)
+            fail($sformatf("read during presetn at %.1f ns returned %h, not %h", offset, rdata, old_value));
+        end
+
+        // the next transfer completes and no late repeat overwrites it
+        write_reg(target, 32'h2);
+        repeat (20) @(posedge pclk);
+        expect_reg(target, 32'h2, held_mask[target_index], $sformatf("repeat after reset at %.1f ns", offset));
+        expect_settled("reset sweep");
+      end
+    end
+  endtask
+
+  // calibration with no gain change, so the live scoreboard can run through resets
+  task automatic start_traffic();
+    write_reg(CTRL, 32'h0);
+    write_reg(STEP, 32'h0);
+    write_reg(CTRL, 32'h7);
+    $readmemh("tests/cases/workload_pairs.hex", stream_words);
+    stream_length = 8192;
+    stream_mode = LOOP;
+  endtask
+
+  // an access in the first pclk cycle after rst_adc_n either fails or takes effect
+  task automatic access_after_adc_reset(input string what);
+    logic [31:0] value;
+    bit error;
+    apb_access(1'b1, TRIAL, 32'h66, value, error);
+    repeat (4) @(posedge pclk);
+    expect_reg(TRIAL, error ? 32'h4 : 32'h66, '1, what);
+  endtask
+
+  task automatic test_reset_adc();
+    logic [31:0] value;
+    logic [31:0] frames;
+    bit error;
+    bit found;
+
+    power_on();
+    read_id();
+    wait_clear_done();
+
+    // mid-traffic, then an access in the first cycle after
+    start_traffic();
+    wait_frame_count(2, 9000, found);
+    if (!found) fail("no steps before the reset");
+    fork
+      begin
+        wait_adc(300);
+        @(posedge pclk);
+        #4.0 rst_adc_n = 1'b0;
+      end
+      begin
+        wait_adc(290);
+        for (int i = 0; i < 3; i++) apb_access(1'b0, FRAME_COUNT, 0, value, error);
+        if (!error) fail("read waiting across rst_adc_n ended without pslverr");
+      end
+    join
+    repeat (6) @(posedge pclk);
+
+    // the pclk side answers at once while the other domain is in reset
+    apb_start(1'b1, TRIAL, 32'h77);
+    @(posedge pclk);
+    if (pready !== 1'b1 || pslverr !== 1'b1) fail("access during rst_adc_n not answered with pslverr at once");
+    psel <= 1'b0;
+    penable <= 1'b0;
+    @(posedge pclk);
+    #3.0 rst_adc_n = 1'b1;
+    stream_mode = IDLE;
+    access_after_adc_reset("access in the first cycle after rst_adc_n");
+    expect_reset_registers("after rst_adc_n in traffic");
+    wait_clear_done();
+    for (int i = 0; i < 12; i++) begin
+      hist_read(i % 6, $urandom % 256, value);
+      if (value !== 0) fail($sformatf("bin reads %h after rst_adc_n", value));
+    end
+
+    // no step before a full frame captured after the reset
+    stream_mode = LOOP;
+    wait_adc(900);
+    expect_reg(FRAME_COUNT, 0, '1, "frame start before a full frame after reset");
+    write_reg(CTRL, 32'h0);
+    stream_mode = IDLE;
+    expect_settled("after rst_adc_n");
+
+    reset_sweep(1'b1, 1'b0);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] prior [HELD];
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    bit error;
+    bit found;
+
+    power_on();
+    read_id();
+    wait_clear_done();
+
+    // mid-traffic, with an access in flight
+    start_traffic();
+    wait_frame_count(1, 6000, found);
+    read_reg(FRAME_COUNT, count_before);
+    for (int i = 0; i < HELD; i++) read_reg(held_address[i], prior[i]);
+    fork
+      begin
+        wait_adc(20);
+        #1.7 presetn = 1'b0;
+        #150.0 presetn = 1'b1;
+      end
+      begin
+        apb_access(1'b0, FRAME_COUNT, 0, value, error);
+        if (!error && value < count_before) fail("FRAME_COUNT read across presetn went back");
+      end
+    join
+
+    // an access in the first cycle after presetn
+    apb_access(1'b1, TRIAL, 32'h99, value, error);
+    if (error) fail("access in the first cycle after presetn answered pslverr");
+    expect_reg(TRIAL, 32'h99, '1, "access in the first cycle after presetn");
+    prior[4] = 32'h99;
+    expect_held(prior, -1, 0, "after presetn in traffic");
+    wait_adc(3000);
+    read_reg(FRAME_COUNT, count_after);
+    if (count_after[15:0] <= count_before[15:0]) fail("calibration stopped after presetn");
+    write_reg(CTRL, 32'h0);
+    stream_mode = IDLE;
+    expect_settled("after presetn");
+
+    // setup phase sampled at edge last + setup, where last is the last edge that sees presetn low
+    for (int setup = -1; setup <= 1; setup++) begin
+      for (int side = 0; side < 2; side++) begin
+        logic [31:0] written;
+        written = 32'(8'h30 + 4 * (setup + 2) + side);
+        write_reg(TRIAL, 32'h11);
+        @(posedge pclk);
+        #2.0 presetn = 1'b0;
+        repeat (4 + setup) @(posedge pclk);
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= 1'b1;
+        paddr <= TRIAL;
+        pwdata <= written;
+        fork
+          begin
+            repeat (1 - setup) @(posedge pclk);
+            if (side == 0) #1.0 presetn = 1'b1;
+            else #18.0 presetn = 1'b1;
+          end
+          begin
+            @(posedge pclk);
+            penable <= 1'b1;
+            apb_finish(value, error);
+          end
+        join
+        repeat (4) @(posedge pclk);
+        read_reg(TRIAL, value);
+        if (setup >= 0) begin
+          if (error || value !== written)
+            fail($sformatf("setup phase %0d cycles after the last reset cycle, release %0s: pslverr %b, TRIAL %h",
+                           setup, side ? "late in the cycle" : "just after the edge", error, value));
+        end else begin
+          if (!error) fail("transfer held across the release of presetn ended without pslverr");
+          if (value !== 32'h11 && value !== written) fail($sformatf("interrupted write left TRIAL %h", value));
+          write_reg(TRIAL, 32'h22);
+          repeat (20) @(posedge pclk);
+          expect_reg(TRIAL, 32'h22, '1, "interrupted write repeated");
+        end
+      end
+    end
+
+    reset_sweep(1'b0, 1'b1);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] value;
+    bit error;
+    bit found;
+
+    power_on();
+    read_id();
+    wait_clear_done();
+    start_traffic();
+    wait_frame_count(1, 6000, found);
+    write_reg(COMMAND, 32'h1);
+    fork
+      apply_resets(1'b1, 1'b1, MIN_RESET_NS);
+      apb_access(1'b1, HIST_CFG, 32'h6, value, error);
+    join
+    access_after_adc_reset("access in the first cycle after both resets");
+    expect_reset_registers("after both resets");
+    stream_mode = IDLE;
+    wait_clear_done();
+    for (int i = 0; i < 12; i++) begin
+      hist_read(i % 6, $urandom % 256, value);
+      if (value !== 0) fail($sformatf("bin reads %h after both resets", value));
+    end
+    expect_settled("after both resets");
+
+    // together with staggered releases
+    for (int i = 0; i < 4; i++) begin
+      start_traffic();
+      wait_adc(500 + $urandom % 2000);
+      fork
+        apply_resets(1'b1, 1'b0, MIN_RESET_NS + 7.0 * i);
+        apply_resets(1'b0, 1'b1, MIN_RESET_NS + 11.0 * (3 - i));
+      join
+      stream_mode = IDLE;
+      repeat (5) @(posedge pclk);
+      expect_reset_registers($sformatf("staggered resets %0d", i));
+      expect_settled("staggered resets");
+    end
+    reset_sweep(1'b1, 1'b1);
+  endtask
+
+  // minimum-length resets from random states
+  task automatic test_reset_random();
+    logic [31:0] held [HELD];
+    logic [31:0] written;
+    logic [31:0] value;
+    bit error;
+
+    power_on();
+    read_id();
+    wait_clear_done();
+    for (int round = 0; round < 24; round++) begin
+      int kind;
+      bit adc;
+      bit apb;
+      bit calibrate;
+      written = $urandom & 32'hFF;
+      kind = $urandom % 3;
+      adc = kind != 1;
+      apb = kind != 0;
+      calibrate = $urandom % 2;
+      randomize_held(held);
+      if (calibrate) begin
+        write_reg(CTRL, 32'h0);
+        write_reg(STEP, 32'h0);
+        held[5] = 0;
+        write_reg(CTRL, 32'h7);
+        held[0] = 7;
+      end
+      valid_percent = $urandom % 2 ? 100 : 95;
+      stream_mode = RANDOM;
+      if ($urandom % 3 == 0) write_reg(COMMAND, 32'h1);
+      wait_adc($urandom % 3000);
+      fork
+        begin
+          #($urandom % 200);
+          apply_resets(adc, apb, MIN_RESET_NS);
+        end
+        if ($urandom % 2) apb_access(1'b1, TRIAL, written, value, error);
+        else if ($urandom % 2) apb_access(1'b0, STEP, 0, value, error);
+      join
+      stream_mode = IDLE;
+      repeat (5) @(posedge pclk);
+      if (adc) begin
+        expect_reset_registers($sformatf("round %0d, %s", round, apb ? "both resets" : "rst_adc_n"));
+        wait_clear_done();
+        hist_read($urandom % 6, $urandom % 256, value);
+        if (value !== 0) fail($sformatf("round %0d: bin reads %h after reset", round, value));
+      end else begin
+        write_reg(CTRL, held[0]);
+        expect_held(held, 4, written, $sformatf("round %0d, presetn", round));
+      end
+      write_reg(CTRL, 32'h0);
+      expect_settled($sformatf("round %0d", round));
+    end
+  endtask
+
+  // run selection
+
+  initial begin
+    #4ms;
+    fail("watchdog after 4 ms");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "engine": test_engine();
+      "converge": test_converge();
+      "hist": test_hist();
+      "live": test_live();
+      "reset_adc": test_reset_adc();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "reset_random": test_reset_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    expect_settled("end of run");
+    finish_run();
+  end
+
+endmodule
