@@ -54,7 +54,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=engine",
+      "+test=converge",
+      "+test=hist",
+      "+test=live",
+      "+test=reset_adc",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
