@@ -73,13 +73,12 @@ module grad_engine #(
 
   logic [15:0] gain [3];
   logic [15:0] w_q [3];
-  logic [15:0] w_start [3];
   logic [15:0] trial_p_q [3];
   logic [15:0] trial_m_q [3];
   logic [15:0] lfsr_q;
   logic [15:0] lfsr_next;
-  logic [2:0]  sign_next;
   logic        busy_q;
+  logic        first_q;
   logic        pending_q;
   logic        discard_seen_q;
   logic [15:0] frame_count_q;
@@ -96,17 +95,19 @@ module grad_engine #(
   assign frame_start = cal_en && frame_full && !busy_q;
   assign step_load = frame_start && pending_q;
   assign lfsr_next = {lfsr_q[14:0], lfsr_q[15] ^ lfsr_q[13] ^ lfsr_q[12] ^ lfsr_q[10]};
-  assign sign_next = lfsr_next[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
+      first_q <= 1'b0;
       pending_q <= 1'b0;
       discard_seen_q <= 1'b0;
       lfsr_q <= 16'hACE1;
       frame_count_q <= 16'd0;
       edge_q <= 3'd0;
     end else begin
+      first_q <= frame_start;
+
       if (frame_start) begin
         busy_q <= 1'b1;
       end else if (result2_q) begin
@@ -135,7 +136,8 @@ module grad_engine #(
     end
   end
 
-  // W and trial gains
+  // W is taken from the gain registers in the cycle after the frame start, so a load that
+  // is blocked there leaves the step on the gains actually in use
   for (genvar stage = 0; stage < 3; stage++) begin : g_trial
     localparam int SHIFT = 2 * (2 - stage);
     logic [16:0] step_d;
@@ -144,18 +146,16 @@ module grad_engine #(
     logic [15:0] up_sat;
     logic [15:0] down_sat;
 
-    // a pending result is loaded into the gains in this cycle, so it is the step's W
-    assign w_start[stage] = pending_q ? w_q[stage] : gain[stage];
     assign step_d = 17'(trial_d) << SHIFT;
-    assign up = {1'b0, w_start[stage]} + step_d;
-    assign down = {1'b0, w_start[stage]} - step_d;
+    assign up = {1'b0, gain[stage]} + step_d;
+    assign down = {1'b0, gain[stage]} - step_d;
     assign up_sat = up[16] ? 16'hFFFF : up[15:0];
     assign down_sat = down[16] ? 16'h0000 : down[15:0];
 
     always_ff @(posedge clk) begin
-      if (frame_start) begin
-        trial_p_q[stage] <= sign_next[stage] ? up_sat : down_sat;
-        trial_m_q[stage] <= sign_next[stage] ? down_sat : up_sat;
+      if (first_q) begin
+        trial_p_q[stage] <= lfsr_q[stage] ? up_sat : down_sat;
+        trial_m_q[stage] <= lfsr_q[stage] ? down_sat : up_sat;
       end
     end
   end
@@ -178,7 +178,7 @@ module grad_engine #(
   logic [1:0]  next_range;
   logic [11:0] position [3];
   logic [11:0] next_position;
-  logic [2:0]  edge_start;
+  logic        seq_close_q;
   logic [13:0] next_base;
   logic        subtract;
   logic [2:0]  grant_pipe_q;
@@ -195,11 +195,10 @@ module grad_engine #(
   logic        full_seen_q;
   logic        close_ready;
 
-  // Positions come from W, which is latched in the cycle of the frame start; the opening
-  // snapshot computes its first index from the same value before the latch is visible.
-  assign position[0] = (frame_start && !pending_q) ? {4'd0, gain1[15:8]} : {4'd0, w_q[0][15:8]};
-  assign position[1] = (frame_start && !pending_q) ? {2'd0, gain2[15:6]} : {2'd0, w_q[1][15:6]};
-  assign position[2] = (frame_start && !pending_q) ? gain3[15:4] : w_q[2][15:4];
+  // the opening snapshot starts in the cycle that latches W, so it takes W from the gains
+  assign position[0] = first_q ? {4'd0, gain1[15:8]} : {4'd0, w_q[0][15:8]};
+  assign position[1] = first_q ? {2'd0, gain2[15:6]} : {2'd0, w_q[1][15:6]};
+  assign position[2] = first_q ? gain3[15:4] : w_q[2][15:4];
 
   assign in_range = (seq_index_q[13:8] == 6'd0);
   assign bank_granted = |(hop_grant & (6'd1 << seq_bank_q));
@@ -207,7 +206,7 @@ module grad_engine #(
   assign last_offset = (seq_offset_q == {edge_q, 1'b1});
   assign seq_end = advance && last_offset && (seq_range_q == 2'd2) && (seq_bank_q == 3'd5);
   assign close_ready = (hist_state_q == HIST_WAIT) && (corr_state_q == CORR_SUM1 || corr_state_q == CORR_MUL || corr_state_q == CORR_DONE);
-  assign seq_start = frame_start || close_ready;
+  assign seq_start = first_q || close_ready;
 
   always_comb begin
     next_bank = seq_bank_q;
@@ -222,8 +221,6 @@ module grad_engine #(
   end
 
   // ranges: lower edge, upper edge, centre
-  assign edge_start = frame_start ? edge_bins_m1 : edge_q;
-
   always_comb begin
     case (next_bank[2:1])
       2'd0:    next_position = position[0];
@@ -231,9 +228,9 @@ module grad_engine #(
       default: next_position = position[2];
     endcase
     case (next_range)
-      2'd0:    next_base = 14'd127 - 14'(edge_start) - 14'(next_position);
-      2'd1:    next_base = 14'd127 - 14'(edge_start) + 14'(next_position);
-      default: next_base = 14'd127 - 14'(edge_start);
+      2'd0:    next_base = 14'd127 - 14'(edge_q) - 14'(next_position);
+      2'd1:    next_base = 14'd127 - 14'(edge_q) + 14'(next_position);
+      default: next_base = 14'd127 - 14'(edge_q);
     endcase
   end
 
@@ -245,9 +242,11 @@ module grad_engine #(
       seq_range_q <= 2'd0;
       seq_offset_q <= 4'd0;
       seq_index_q <= 14'd0;
+      seq_close_q <= 1'b0;
     end else begin
       if (seq_start) begin
         seq_run_q <= 1'b1;
+        seq_close_q <= close_ready;
         seq_bank_q <= next_bank;
         seq_range_q <= next_range;
         seq_offset_q <= 4'd0;
@@ -266,7 +265,7 @@ module grad_engine #(
 
       case (hist_state_q)
         HIST_IDLE: begin
-          if (frame_start) begin
+          if (first_q) begin
             hist_state_q <= HIST_OPEN;
           end
         end
@@ -300,7 +299,7 @@ module grad_engine #(
   end
 
   // the opening snapshot counts negative, so the closing one leaves V_close - V_open
-  assign subtract = (seq_range_q == 2'd2) ^ (hist_state_q == HIST_OPEN);
+  assign subtract = (seq_range_q == 2'd2) ^ !seq_close_q;
 
   always_comb begin
     read_data = 32'd0;
@@ -356,7 +355,7 @@ module grad_engine #(
       clear_seen_q <= 1'b0;
       full_seen_q <= 1'b0;
     end else begin
-      if (clearing && (hist_state_q == HIST_OPEN || hist_state_q == HIST_WAIT || hist_state_q == HIST_CLOSE)) begin
+      if (clearing && (first_q || hist_state_q == HIST_OPEN || hist_state_q == HIST_WAIT || hist_state_q == HIST_CLOSE)) begin
         clear_seen_q <= 1'b1;
       end
       if ((|read_hot_q) && (&read_data_q)) begin
@@ -563,8 +562,8 @@ module grad_engine #(
     assign gain_sat = gain_sum[17] ? 16'h0000 : gain_sum[16] ? 16'hFFFF : gain_sum[15:0];
 
     always_ff @(posedge clk) begin
-      if (frame_start) begin
-        w_q[stage] <= w_start[stage];
+      if (first_q) begin
+        w_q[stage] <= gain[stage];
       end else if (result2_q) begin
         w_q[stage] <= gain_sat;
       end
