@@ -13,13 +13,18 @@ module gain_regs (
 
   // B1 adds the clip term to this enable with spare cells
   (* keep *) logic gain_load_en;
+  logic gate_open;
   logic gated_clk;
 
   assign gain_load_en = load_en;
 
+  // The gate also opens in reset. A simulation that starts with rst_n already low sees no
+  // reset edge, and the registers would otherwise wait for a load to take their reset.
+  assign gate_open = gain_load_en || !rst_n;
+
   clock_gate u_cg (
     .clk(clk),
-    .enable(gain_load_en),
+    .enable(gate_open),
     .test_enable(scan_en),
     .gclk(gated_clk)
   );
