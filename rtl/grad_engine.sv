@@ -71,6 +71,8 @@ module grad_engine #(
     CORR_DONE
   } corr_state_t;
 
+  hist_state_t hist_state_q;
+  corr_state_t corr_state_q;
   logic [15:0] gain [3];
   logic [15:0] w_q [3];
   logic [15:0] trial_p_q [3];
@@ -162,7 +164,6 @@ module grad_engine #(
 
   // histogram snapshots
 
-  hist_state_t hist_state_q;
   logic        seq_run_q;
   logic [2:0]  seq_bank_q;
   logic [1:0]  seq_range_q;
@@ -366,7 +367,6 @@ module grad_engine #(
 
   // correlation cost
 
-  corr_state_t corr_state_q;
   logic [35:0]                snap [NUM_LAGS];
   logic [LAG_WIDTH-1:0]       lag_q;
   logic [35:0]                lag_value;
@@ -391,7 +391,14 @@ module grad_engine #(
   end
 
   // the sum runs one cycle after the snapshot pulse, when every snapshot register holds
-  assign lag_value = snap[lag_q];
+  always_comb begin
+    lag_value = snap[0];
+    for (int lag = 1; lag < NUM_LAGS; lag++) begin
+      if (32'(lag_q) == lag) begin
+        lag_value = snap[lag];
+      end
+    end
+  end
   assign lag_negative = lag_value[35];
   assign magnitude_sum = a_sum_q + SUM_WIDTH'(lag_value ^ {36{lag_negative}}) + SUM_WIDTH'(lag_negative);
 

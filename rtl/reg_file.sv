@@ -268,7 +268,12 @@ module reg_file #(
   end
 
   assign bin_grant = bin_wait_q && |(bank_op_grant & bank_hot & ~eng_op_req);
-  assign bin_rdata = (hist_bank_q < 3'd6) ? bank_op_rdata_flat[32*hist_bank_q +: 32] : 32'd0;
+  always_comb begin
+    bin_rdata = 32'd0;
+    for (int bank = 0; bank < 6; bank++) begin
+      bin_rdata = bin_rdata | (bank_hot[bank] ? bank_op_rdata_flat[bank*32 +: 32] : 32'd0);
+    end
+  end
 
   // The read data register carries the write data of a bin write while it waits for its
   // slot, because the held APB data may change once presetn has abandoned the transfer.
