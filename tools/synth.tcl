@@ -32,6 +32,25 @@ set_keep_registers
 link_design
 read_sdc -read_dir /opt/signoff $sdc
 
+# Nets that the RTL marks (* keep *) for the B1 change are also held by dont_touch. A kept net
+# that equals another kept net, as a write enable equals its valid flag in A0, then gets a driver
+# of its own instead of losing its name.
+set kept_names {}
+foreach source $sources {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {\(\*\s*keep\s*\*\)\s*(?:input|output)?\s*(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)*(\w+)} $text] {
+        lappend kept_names $name
+    }
+}
+set kept_nets {}
+foreach name [lsort -unique $kept_names] {
+    lappend kept_nets {*}[get_nets -quiet [list $name *.$name]]
+}
+puts "kept nets held: [llength $kept_nets]"
+if {[llength $kept_nets]} { set_dont_touch $kept_nets }
+
 # explicit clock gates, held also where an enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 puts "clock gates held: [llength $clock_gates]"
@@ -53,7 +72,7 @@ set marked [open $out_dir/$top.marks.v]
 set listed [open $out_dir/keep_nets.txt w]
 set kept 0
 while {[gets $marked line] >= 0} {
-    if {[string match {*(\* keep \*)*} $line]} { set kept 1; continue }
+    if {[regexp {\(\* (keep|dont_touch) \*\)} $line]} { set kept 1; continue }
     if {$kept && [regexp {^\s*wire\s+\\?(\S+)\s*;} $line -> name]} { puts $listed $name }
     set kept 0
 }

@@ -12,5 +12,7 @@ EQUIV_RUN = sh tools/equivalence.sh
 
 SIGNOFF = signoff
 
-# log lines that fail synthesis: a kept net renamed, an SDC command that did not run
-SYNTH_FAILURES = OUT-027|SDC-002\].*\.sdc
+# log lines that fail synthesis: an SDC command that did not run
+SYNTH_FAILURES = SDC-002\].*\.sdc
+# log lines of a kept net that lost its name, which fail check-keep
+SYNTH_LOST_NETS = OUT-027|OUT-014
