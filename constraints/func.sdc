@@ -69,6 +69,11 @@ set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_c
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks pclk]
 
+# resets, each given its own domain's budget so that no endpoint is left untimed
+set_input_delay {*}$adc_edge -max 2.6 [get_ports rst_adc_n]
+set_input_delay {*}$adc_edge -min 0.0 [get_ports rst_adc_n]
+set_input_delay {*}$apb_edge -max 2.6 [get_ports presetn]
+set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
 # Both resets are asserted asynchronously and released through reset synchronizers. Bound the
 # assertion wire to the synchronizers to within one clk_adc period.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]

@@ -50,6 +50,11 @@ set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_c
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks pclk]
 
+# resets
+set_input_delay {*}$adc_edge -max 10.0 [get_ports rst_adc_n]
+set_input_delay {*}$adc_edge -min 0.0 [get_ports rst_adc_n]
+set_input_delay {*}$apb_edge -max 10.0 [get_ports presetn]
+set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
 # With test_mode set, the raw resets reach every register, asserted asynchronously by the tester
 # and held inactive during shift. Bound their wires to a quarter of the shift period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]
