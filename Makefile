@@ -1,0 +1,121 @@
+include tools/tools.mk
+
+TOP := adccal
+BUILD := build/flow
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMP := python3 scripts/content_stamp.py
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_COMMON := flow/config.tcl flow/die.tcl flow/open.tcl
+NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
+
+.PHONY: all synth check-keep floorplan place check-floorplan check-floorplan-case eqcheck early ci-flow ci \
+	die-size FORCE
+.SECONDARY:
+
+all: place
+
+FORCE:
+
+# synthesis
+
+$(BUILD)/stamps/synth: FORCE
+	@$(STAMP) $@ $(RTL) constraints/func.sdc tools/synth.tcl
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
+	mkdir -p $(BUILD)/synth
+	printf '%s\n' $(RTL) > $(BUILD)/synth/files.txt
+	$(SYNTH_RUN) $(TOP) $(BUILD)/synth/files.txt constraints/func.sdc $(BUILD)/synth $(THREADS) \
+		> $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_FAILURES)' $(BUILD)/synth/synth.log; then \
+		echo "synthesis skipped a constraint"; rm -f $@; exit 1; fi
+	@grep -E '$(SYNTH_LOST_NETS)' $(BUILD)/synth/synth.log || true
+	@grep -E 'FLOW-040' $(BUILD)/synth/synth.log || true
+
+synth: $(BUILD)/synth/$(TOP).v
+
+# every net that the RTL keeps for B1 must reach the netlist under its own name
+check-keep: $(BUILD)/synth/$(TOP).v
+	@if grep -E '$(SYNTH_LOST_NETS)' $(BUILD)/synth/synth.log; then \
+		echo "kept nets lost their names in synthesis"; exit 1; fi
+	@echo "$$(wc -l < $(BUILD)/synth/keep_nets.txt) kept nets in the netlist"
+
+# The outline is frozen at RTL freeze: this target is run once on the first full synthesis and
+# its result is committed.
+die-size: $(BUILD)/synth/$(TOP).v
+	python3 scripts/size_die.py $(BUILD)/synth/cells.rpt $(SLOW_LIB) flow/die.tcl
+
+# layout stages, each restarted from the database of the one before when its inputs are unchanged
+
+define stage
+$(BUILD)/stamps/$(1): $(2) FORCE
+	@$(STAMP) $$@ flow/$(1).tcl $(FLOW_COMMON) $(2) $(3)
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	$(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; rm -f $$@; exit 1; }
+	@if grep -E '$(NOT_FOUND)' $(BUILD)/$(1).log; then \
+		echo "a constraint or query matched nothing in $(1)"; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call stage,1_floorplan,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/keep_nets.txt))
+$(eval $(call stage,2_macros,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_pins,$(BUILD)/2_macros.odb))
+$(eval $(call stage,4_scan,$(BUILD)/3_pins.odb))
+$(eval $(call stage,5_pdn,$(BUILD)/4_scan.odb))
+$(eval $(call stage,6_place,$(BUILD)/5_pdn.odb,constraints/func.sdc))
+
+$(BUILD)/stamps/7_timing: $(BUILD)/6_place.odb FORCE
+	@$(STAMP) $@ flow/7_timing.tcl $(FLOW_COMMON) $(BUILD)/6_place.odb constraints/func.sdc
+
+$(BUILD)/reports/place_timing.rpt: $(BUILD)/stamps/7_timing
+	$(PNR_RUN) flow/7_timing.tcl > $(BUILD)/7_timing.log 2>&1 || { tail -20 $(BUILD)/7_timing.log; exit 1; }
+	@if grep -E '$(NOT_FOUND)' $(BUILD)/7_timing.log; then \
+		echo "a constraint matched nothing"; rm -f $@; exit 1; fi
+	@head -3 $@
+
+floorplan: $(BUILD)/5_pdn.odb
+
+place: $(BUILD)/reports/place_timing.rpt
+
+# floorplan and scan targets on the placed design
+
+check-floorplan: $(BUILD)/reports/place_timing.rpt
+	python3 scripts/check_floorplan.py --def $(BUILD)/6_place.def --config flow/config.tcl \
+		--die flow/die.tcl --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# The check must fail a layout with a turned histogram memory, a cell in a halo, a pin off its
+# edge and a plain flop, each by its own rule and with exit code 1, not 2 for a file it cannot read.
+CASE := tests/cases/floorplan_bad
+CASE_RULES := histogram column|keep-outs|pins corrected samples|scan flops
+
+check-floorplan-case:
+	mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --def $(CASE)/placed.def --config $(CASE)/config.tcl \
+		--die $(CASE)/die.tcl --lef $(CASE)/cells.lef > $(BUILD)/check_floorplan_case.log 2>&1; \
+	status=$$?; cat $(BUILD)/check_floorplan_case.log; \
+	found=$$(grep -cE '^FAIL ($(CASE_RULES)):' $(BUILD)/check_floorplan_case.log); \
+	if [ $$status -ne 1 ] || [ $$found -ne 4 ]; then \
+		echo "the floorplan check missed the faults of $(CASE) (exit $$status, $$found of 4 rules)"; exit 1; fi
+	@echo "the floorplan check fails the bad layout on all four faults"
+
+# equivalence of the last netlist of the flow with the RTL
+
+eqcheck: $(BUILD)/6_place.odb
+	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
+	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/6_place.v $(BUILD)/synth/stages \
+		$(BUILD)/eqcheck $(THREADS)
+
+# constraints and placement before routing
+
+early: $(BUILD)/6_place.odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/6_place.def
+
+ci-flow: check-keep check-floorplan check-floorplan-case
+	@if grep -Eq 'unconstrained|no clock' $(BUILD)/reports/place_check_setup.rpt; then \
+		cat $(BUILD)/reports/place_check_setup.rpt; echo "unconstrained endpoints"; exit 1; fi
+
+ci: ci-flow eqcheck early
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
