@@ -5,6 +5,7 @@ BUILD := build/flow
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMP := python3 scripts/content_stamp.py
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FLOW_COMMON := flow/config.tcl flow/die.tcl flow/open.tcl
 NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
@@ -81,8 +82,8 @@ place: $(BUILD)/reports/place_timing.rpt
 
 check-floorplan: $(BUILD)/reports/place_timing.rpt
 	python3 scripts/check_floorplan.py --def $(BUILD)/6_place.def --config flow/config.tcl \
-		--die flow/die.tcl --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--die flow/die.tcl --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 		--lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 

@@ -8,13 +8,14 @@ estimate_parasitics -placement
 
 set reports $build/reports
 file mkdir $reports
-check_setup -verbose > $reports/place_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    > $reports/place_check_setup.rpt
 report_wns > $reports/place_timing.rpt
 report_tns >> $reports/place_timing.rpt
 report_worst_slack -min >> $reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
     -digits 3 >> $reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format end \
-    -slack_max 0.5 > $reports/place_endpoints.rpt
+    -slack_max 2.0 > $reports/place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area >> $reports/place_timing.rpt

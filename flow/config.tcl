@@ -7,9 +7,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set histogram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+# The flow platform's technology and cell LEF are the ones that sign-off reads, and differ from
+# the kit's in via rule names and the TopMetal1 pitch.
 set lef_files [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/$capture_master.lef \
     $kit/sg13g2_sram/lef/$histogram_master.lef]
 set slow_libs [list \
