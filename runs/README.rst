@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is the functional mode at the slow
+corner (1.08 V, 125 C) with 5% early and late derates and the specification's uncertainties.
+Before the clock tree, clocks are ideal, so hold figures show what hold repair must still do.
+Overflow and DRC count are given once the design is routed. Area is the placed cell area with
+the fourteen memories (973,508 um2). Runs that decided something have a record of their own.
+
+=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
+Run      Date        Commit              Stage reached  WNS ns   TNS ns   Hold ns  Overflow  DRC    Area um2
+=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
+place-1  2026-12-22  before 25067e4      placement      -0.13    -0.19    -0.47    not run   n/a    not recorded
+place-2  2026-12-22  before 25067e4      placement      -0.71    -3.58    -0.45    not run   n/a    not recorded
+place-3  2026-12-22  25067e4             placement      0.00     0.00     -0.45    not run   n/a    not recorded
+place-4  2026-12-22  831a265             placement      0.00     0.00     -0.45    not run   n/a    1,513,649
+=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
+
+Records
+-------
+
+* ``place-3.rst``: setup repair at placement, after place-2 missed by 0.71 ns.
+* ``place-4.rst``: the platform's technology LEF, after the early sign-off run could not read the
+  placed DEF.
