@@ -13,6 +13,22 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# supplies of the cells that repair added
+global_connect
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins unconnected, such as [lrange $unconnected 0 4]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $build/6_place.odb
 write_def $build/6_place.def
 write_verilog $build/6_place.v
