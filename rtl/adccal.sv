@@ -1,5 +1,5 @@
 module adccal #(
-  parameter int NUM_LAGS = 12
+  parameter int NUM_LAGS = 16
 ) (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
