@@ -40,7 +40,8 @@ class ScriptStep:
     step: int
     hist_cfg: int
     gap: int
-    completion: int
+    lead: int
+    last: bool = False
     reload: tuple = None
     clear_mid: bool = False
     poke: int = None
@@ -54,20 +55,21 @@ class ScriptStep:
     def words(self):
         reload = self.reload or (0, 0, 0)
         return [self.ctrl, self.trial, self.step, self.hist_cfg, int(self.reload is not None),
-                *reload, self.gap, self.completion, int(self.clear_mid), int(self.poke is not None),
-                self.poke or 0, 0, 0, 0]
+                *reload, self.gap, self.lead, int(self.clear_mid), int(self.poke is not None),
+                self.poke or 0, int(not self.last), 0, 0]
 
 
+# Each step's window holds a gap, so it never fills the capture frame. The next frame is fed
+# after the step has ended, behind lead pairs and a gap that restarts the capture.
 ENGINE_SCRIPT = [
-    ScriptStep(ctrl=0x7, trial=0x04, step=0x0201, hist_cfg=3, gap=900, completion=900),
-    ScriptStep(ctrl=0x7, trial=0x20, step=0x0810, hist_cfg=3, gap=600, completion=600,
-               clear_mid=True),
-    ScriptStep(ctrl=0x7, trial=0x00, step=0x0810, hist_cfg=1, gap=1000, completion=1000),
-    ScriptStep(ctrl=0x7, trial=0x80, step=0xFFFF, hist_cfg=7, gap=512, completion=512,
+    ScriptStep(ctrl=0x7, trial=0x04, step=0x0201, hist_cfg=3, gap=900, lead=0),
+    ScriptStep(ctrl=0x7, trial=0x20, step=0x0810, hist_cfg=3, gap=600, lead=700, clear_mid=True),
+    ScriptStep(ctrl=0x7, trial=0x00, step=0x0810, hist_cfg=1, gap=1000, lead=1023),
+    ScriptStep(ctrl=0x7, trial=0x80, step=0xFFFF, hist_cfg=7, gap=512, lead=0,
                reload=(65500, 3, 40000), poke=(4 << 8) | 129),
-    ScriptStep(ctrl=0x5, trial=0x04, step=0x0401, hist_cfg=0, gap=1023, completion=1023,
+    ScriptStep(ctrl=0x5, trial=0x04, step=0x0401, hist_cfg=0, gap=1, lead=5,
                reload=(16000, 4200, 1000)),
-    ScriptStep(ctrl=0x3, trial=0x08, step=0x0102, hist_cfg=3, gap=512, completion=0),
+    ScriptStep(ctrl=0x3, trial=0x08, step=0x0102, hist_cfg=3, gap=512, lead=0, last=True),
 ]
 
 
@@ -88,10 +90,11 @@ def engine_streams(generator):
     windows, completions = [], []
     for index, step in enumerate(ENGINE_SCRIPT):
         windows.append(segment(1024, 29.0 + 7 * index))
-        if step.completion:
-            completions.append(segment(step.completion - 16, 53.0) + end_code_pairs(16, generator))
-        else:
+        if step.last:
             completions.append([])
+        else:
+            lead = segment(step.lead, 61.0) if step.lead else []
+            completions.append(lead + segment(1008, 53.0 - 3 * index) + end_code_pairs(16, generator))
     return initial, windows, completions
 
 
@@ -123,7 +126,7 @@ def engine_expect(num_lags, initial, windows, completions):
             following = ENGINE_SCRIPT[index + 1]
             live = following.reload or gains
             histograms.update_stream(completions[index], live)
-            replay = windows[index][step.gap:] + completions[index]
+            replay = completions[index][step.lead:]
             assert len(replay) == 1024
             gains = following.reload or result.gains_new
     return words

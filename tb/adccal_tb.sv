@@ -347,6 +347,8 @@ module adccal_tb;
   // APB master
 
   longint apb_transfers = 0;
+  realtime apb_setup_ns;
+  realtime apb_done_ns;
 
   task automatic apb_start(input bit write, input logic [11:0] address, input logic [31:0] data);
     @(posedge pclk);
@@ -356,6 +358,7 @@ module adccal_tb;
     paddr <= address;
     pwdata <= data;
     @(posedge pclk);
+    apb_setup_ns = $realtime;
     penable <= 1'b1;
   endtask
 
@@ -364,6 +367,7 @@ module adccal_tb;
     while (pready !== 1'b1) @(posedge pclk);
     rdata = prdata;
     error = pslverr;
+    apb_done_ns = $realtime;
     if (pslverr === 1'bx || ^prdata === 1'bx && !pslverr && !pwrite)
       fail($sformatf("unknown APB response at %h", paddr));
     psel <= 1'b0;
@@ -394,6 +398,7 @@ module adccal_tb;
                             input string what);
     logic [31:0] value;
     read_reg(address, value);
+    if (address == served_address && (value & mask) == (served_value & mask)) return;
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
   endtask
@@ -419,6 +424,7 @@ module adccal_tb;
   // resets
 
   task automatic apply_resets(input bit adc, input bit apb, input real width_ns);
+    #0.3;
     if (adc) rst_adc_n = 1'b0;
     if (apb) presetn = 1'b0;
     #(width_ns);
@@ -426,8 +432,8 @@ module adccal_tb;
     if (apb) presetn = 1'b1;
   endtask
 
-  // pready must stay low while presetn is asserted
-  always @(posedge pclk) begin
+  // pready must stay low while presetn is asserted; checked mid-cycle, since a reset can start on an edge
+  always @(negedge pclk) begin
     if (!presetn && pready === 1'b1) fail("pready high while presetn is asserted");
   end
 
@@ -473,6 +479,10 @@ module adccal_tb;
   endtask
 
   // every readable register against its reset value
+  // a transfer begun while both domains were in reset may be served after the release
+  logic [11:0] served_address = 12'hFFF;
+  logic [31:0] served_value;
+
   task automatic expect_reset_registers(input string what);
     expect_reg(ID, {24'hADCC01, 8'(num_lags)}, '1, what);
     expect_reg(CTRL, 32'h7, '1, what);
@@ -558,7 +568,9 @@ module adccal_tb;
   // Follow a frame start whose gains are not known in advance: the live switch must fall
   // between the polls that saw the old and the new FRAME_COUNT.
   task automatic follow_frame_start(input int target, output logic [15:0] gains [3], output bit found);
+    longint lo;
     wait_frame_count(target, 8000, found);
+    lo = frame_seen_lo;
     frame_seen_lo = frame_seen_hi;
     if (!found) begin
       fail($sformatf("FRAME_COUNT did not reach %0d", target));
@@ -566,8 +578,7 @@ module adccal_tb;
     end
     read_gains(gains);
     wait_adc(8);
-    resolve_gains(gains[0], gains[1], gains[2], frame_seen_lo - 8, frame_seen_hi + 8,
-                  $sformatf("frame start %0d", target));
+    resolve_gains(gains[0], gains[1], gains[2], lo - 8, frame_seen_hi + 8, $sformatf("frame start %0d", target));
   endtask
 
   // one step's results against the gains before and after it
@@ -586,8 +597,9 @@ module adccal_tb;
     for (int k = 0; k < 3; k++) begin
       longint delta;
       signs[k] = lfsr[k] ? 1 : -1;
-      delta = ctrl[1] * dir * signs[k] * (longint'(step[7:0]) << (2 * (2 - k)));
-      delta += ctrl[2] * sign_of(imb[k]) * (longint'(step[15:8]) << (2 * (2 - k)));
+      delta = 0;
+      if (ctrl[1]) delta += dir * signs[k] * (longint'(step[7:0]) << (2 * (2 - k)));
+      if (ctrl[2]) delta += sign_of(imb[k]) * (longint'(step[15:8]) << (2 * (2 - k)));
       if (after[k] !== sat16(longint'(prior[k]) + delta))
         fail($sformatf("step %0d: stage %0d gain %0d -> %0d, expected %0d from LAST_DIR %h and LAST_IMB %h",
                        frame, k + 1, prior[k], after[k], sat16(longint'(prior[k]) + delta), last_dir, imb[k]));
@@ -794,7 +806,7 @@ module adccal_tb;
       for (int k = 0; k < 3; k++)
         expect_reg(GAIN1 + 12'(4 * k), expect_words[rec + k], '1, $sformatf("step %0d pending not loaded", step));
 
-      if (step + 1 < steps) begin
+      if (script[base + 13] != 0) begin
         int next;
         next = 1 + 16 * (step + 1);
         if (script[next + 4] != 0 || script[next + 11] != 0 || script[next + 1] != script[base + 1]
@@ -802,7 +814,8 @@ module adccal_tb;
             || script[next] != ctrl)
           apply_settings(step + 1);
         frame_seen_lo = edge_index;
-        feed(script[base + 9], -1, last_pair);
+        if (script[base + 9] != 0) feed(script[base + 9] + 1024, script[base + 9], last_pair);
+        else feed(1024, -1, last_pair);
       end
     end
     if (checked_plus > 0 && plus_seen == 0)
@@ -1154,6 +1167,7 @@ module adccal_tb;
     bit error;
     real start_ns;
     real duration_ns;
+    realtime reset_at_ns;
     logic [11:0] target;
     int target_index;
 
@@ -1177,6 +1191,7 @@ module adccal_tb;
           begin
             @(posedge pclk);
             #(offset + 30.0);
+            reset_at_ns = $realtime;
             apply_resets(adc, apb, MIN_RESET_NS);
           end
           begin
@@ -1186,9 +1201,15 @@ module adccal_tb;
           end
         join
         repeat (5) @(posedge pclk);
+        if (apb && apb_setup_ns < reset_at_ns && reset_at_ns < apb_done_ns && !error)
+          fail($sformatf("%s interrupted by presetn at %.1f ns ended without pslverr", kind == 0 ? "write" : "read",
+                         offset));
 
         if (adc) begin
+          served_address = apb && kind == 0 && !error ? target : 12'hFFF;
+          served_value = new_value;
           expect_reset_registers($sformatf("reset at %.1f ns into a %s", offset, kind == 0 ? "write" : "read"));
+          served_address = 12'hFFF;
           if (kind == 1 && !error && rdata !== old_value && rdata !== held_reset[target_index])
             fail($sformatf("read interrupted at %.1f ns returned %h", offset, rdata));
         end else begin
@@ -1228,6 +1249,7 @@ module adccal_tb;
     apb_access(1'b1, TRIAL, 32'h66, value, error);
     repeat (4) @(posedge pclk);
     expect_reg(TRIAL, error ? 32'h4 : 32'h66, '1, what);
+    if (!error) write_reg(TRIAL, 32'h4);
   endtask
 
   task automatic test_reset_adc();
@@ -1361,13 +1383,38 @@ module adccal_tb;
             fail($sformatf("setup phase %0d cycles after the last reset cycle, release %0s: pslverr %b, TRIAL %h",
                            setup, side ? "late in the cycle" : "just after the edge", error, value));
         end else begin
-          if (!error) fail("transfer held across the release of presetn ended without pslverr");
-          if (value !== 32'h11 && value !== written) fail($sformatf("interrupted write left TRIAL %h", value));
+          // a transfer that began inside the reset may be served or refused
+          if (value !== (error ? 32'h11 : written))
+            fail($sformatf("transfer begun in reset: pslverr %b and TRIAL %h", error, value));
           write_reg(TRIAL, 32'h22);
           repeat (20) @(posedge pclk);
-          expect_reg(TRIAL, 32'h22, '1, "interrupted write repeated");
+          expect_reg(TRIAL, 32'h22, '1, "write begun in reset repeated");
         end
       end
+    end
+
+    // a transfer begun outside reset and still held after presetn ends with pslverr, once
+    for (int wait_cycles = 0; wait_cycles < 3; wait_cycles++) begin
+      write_reg(TRIAL, 32'h11);
+      fork
+        begin
+          apb_start(1'b1, TRIAL, 32'h44);
+          apb_finish(value, error);
+        end
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          repeat (wait_cycles) @(posedge pclk);
+          #3.0 presetn = 1'b0;
+          #(MIN_RESET_NS);
+          presetn = 1'b1;
+        end
+      join
+      if (apb_done_ns > apb_setup_ns + 20.0 * wait_cycles + 3.0 && !error)
+        fail($sformatf("write interrupted by presetn %0d cycles into it ended without pslverr", wait_cycles));
+      write_reg(TRIAL, 32'h22);
+      repeat (20) @(posedge pclk);
+      expect_reg(TRIAL, 32'h22, '1, "interrupted write repeated");
     end
 
     reset_sweep(1'b0, 1'b1);
@@ -1388,9 +1435,12 @@ module adccal_tb;
       apply_resets(1'b1, 1'b1, MIN_RESET_NS);
       apb_access(1'b1, HIST_CFG, 32'h6, value, error);
     join
-    access_after_adc_reset("access in the first cycle after both resets");
-    expect_reset_registers("after both resets");
     stream_mode = IDLE;
+    access_after_adc_reset("access in the first cycle after both resets");
+    served_address = error ? 12'hFFF : HIST_CFG;
+    served_value = 32'h6;
+    expect_reset_registers("after both resets");
+    served_address = 12'hFFF;
     wait_clear_done();
     for (int i = 0; i < 12; i++) begin
       hist_read(i % 6, $urandom % 256, value);
@@ -1417,6 +1467,7 @@ module adccal_tb;
   // minimum-length resets from random states
   task automatic test_reset_random();
     logic [31:0] held [HELD];
+    bit wrote;
     logic [31:0] written;
     logic [31:0] value;
     bit error;
@@ -1430,6 +1481,8 @@ module adccal_tb;
       bit apb;
       bit calibrate;
       written = $urandom & 32'hFF;
+      wrote = $urandom % 2;
+      error = 1'b1;
       kind = $urandom % 3;
       adc = kind != 1;
       apb = kind != 0;
@@ -1451,13 +1504,16 @@ module adccal_tb;
           #($urandom % 200);
           apply_resets(adc, apb, MIN_RESET_NS);
         end
-        if ($urandom % 2) apb_access(1'b1, TRIAL, written, value, error);
+        if (wrote) apb_access(1'b1, TRIAL, written, value, error);
         else if ($urandom % 2) apb_access(1'b0, STEP, 0, value, error);
       join
       stream_mode = IDLE;
       repeat (5) @(posedge pclk);
       if (adc) begin
+        served_address = apb && wrote && !error ? TRIAL : 12'hFFF;
+        served_value = written;
         expect_reset_registers($sformatf("round %0d, %s", round, apb ? "both resets" : "rst_adc_n"));
+        served_address = 12'hFFF;
         wait_clear_done();
         hist_read($urandom % 6, $urandom % 256, value);
         if (value !== 0) fail($sformatf("round %0d: bin reads %h after reset", round, value));
