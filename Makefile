@@ -120,3 +120,4 @@ ci-flow: check-keep check-floorplan check-floorplan-case
 
 ci: ci-flow eqcheck early
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+include flow/backend.mk

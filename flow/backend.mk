@@ -1,0 +1,120 @@
+# stages after global placement, each restarted when the content of its inputs changes
+
+BACKEND_CPUS ?= 9-14
+BACKEND_RUN = taskset -c $(BACKEND_CPUS) $(PNR_RUN)
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LEF_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+
+.PHONY: spares stitch cts route final gds picture views scan-sim scan-sim-case check-clock \
+	check-clock-case check-spares check-spares-case backend-checks signoff-full signoff
+
+# script, folder, database it reads, other inputs
+define backend_stage
+$(BUILD)/stamps/$(1): $(3) FORCE
+	@$(STAMP) $$@ flow/$(1).tcl $(BACKEND_COMMON) $(3) $(4)
+
+$(BUILD)/$(2)/$(TOP).odb: $(BUILD)/stamps/$(1)
+	mkdir -p $(BUILD)/$(2)
+	$(BACKEND_RUN) flow/$(1).tcl > $(BUILD)/$(2)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(2)/$(1).log; rm -f $$@; exit 1; }
+	@if grep -E '$(NOT_FOUND)' $(BUILD)/$(2)/$(1).log; then \
+		echo "a constraint or query matched nothing in $(1)"; rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call backend_stage,spares,spares,$(BUILD)/6_place.odb,constraints/func.sdc))
+$(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc flow/balance.tcl))
+$(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,finish,final,$(BUILD)/eco_route/$(TOP).odb,constraints/func.sdc))
+
+spares: $(BUILD)/spares/$(TOP).odb
+stitch: $(BUILD)/stitch/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+
+# GDS with the drawn cells and memories, and the layout picture
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/def_to_gds.py
+	$(PYTHON_KLAYOUT) scripts/def_to_gds.py --def $(BUILD)/final/$(TOP).def --lef $(LEF_FILES) \
+		--map $(PLATFORM)/sg13g2.map --cells $(CELL_GDS) --top $(TOP) --out $@
+
+gds: $(BUILD)/final/$(TOP).gds
+
+picture: $(BUILD)/final/$(TOP).odb
+	grep -v ' sg13g2_fill_' $(BUILD)/final/$(TOP).def > $(BUILD)/final/picture.def
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(BUILD)/final/picture.def IMAGE=$(BUILD)/final/layout.png \
+		IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		> $(BUILD)/final/picture.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/final/layout.png doc/layout.png
+
+# hand-off views
+
+$(BUILD)/views/func_views.sdc: constraints/func.sdc
+	mkdir -p $(BUILD)/views
+	grep -v set_driving_cell constraints/func.sdc > $@
+
+views: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/views/func_views.sdc
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/views/
+
+# checks of the project's own
+
+scan-sim: $(BUILD)/stitch/$(TOP).odb $(BUILD)/final/$(TOP).odb
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/$(TOP).v --chains $(BUILD)/stitch/chains.tsv \
+		--models $(CELL_MODELS) --simulator "$(GATE_SIM)" --out $(BUILD)/scan_sim
+
+scan-sim-case:
+	@if python3 scripts/scan_shift_sim.py --netlist tests/cases/backend/scan_broken_chain.v \
+		--chains tests/cases/backend/scan_broken_chain.tsv --models $(CELL_MODELS) --simulator "$(GATE_SIM)" \
+		--out $(BUILD)/scan_sim_case > $(BUILD)/scan_sim_case.log 2>&1; then \
+		cat $(BUILD)/scan_sim_case.log; echo "the scan simulation passed a broken chain"; exit 1; \
+	else grep -E 'chain|FAIL' $(BUILD)/scan_sim_case.log; echo "the scan simulation failed the broken chain, as it must"; fi
+
+$(BUILD)/final/clock.tsv: $(BUILD)/final/$(TOP).odb scripts/check_clock.tcl
+	CLOCK_DB=$(BUILD)/final/$(TOP).odb CLOCK_TABLE=$@ $(BACKEND_RUN) scripts/check_clock.tcl \
+		> $(BUILD)/final/check_clock.log 2>&1 || { tail -20 $(BUILD)/final/check_clock.log; rm -f $@; exit 1; }
+
+check-clock: $(BUILD)/final/clock.tsv
+	python3 scripts/check_clock.py $<
+
+check-clock-case:
+	@if python3 scripts/check_clock.py tests/cases/backend/clock_sram_early.tsv > $(BUILD)/check_clock_case.log 2>&1; then \
+		cat $(BUILD)/check_clock_case.log; echo "the clock check passed an early SRAM clock"; exit 1; \
+	else grep FAIL $(BUILD)/check_clock_case.log; echo "the clock check failed the early SRAM clock, as it must"; fi
+
+check-spares: $(BUILD)/final/$(TOP).odb
+	python3 scripts/check_spares.py --def $(BUILD)/final/$(TOP).def --lef $(LEF_FILES)
+
+check-spares-case:
+	@if python3 scripts/check_spares.py --def tests/cases/backend/spares_far.def --lef $(LEF_FILES) \
+		> $(BUILD)/check_spares_case.log 2>&1; then \
+		cat $(BUILD)/check_spares_case.log; echo "the spare check passed a layout with a cell out of reach"; exit 1; \
+	else grep FAIL $(BUILD)/check_spares_case.log; echo "the spare check failed the bad layout, as it must"; fi
+
+backend-checks: scan-sim scan-sim-case check-clock check-clock-case check-spares check-spares-case
+
+# sign-off, one whole run at a time
+
+signoff-full: gds
+	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff-full -j 6 > build/signoff-full.log 2>&1; \
+		status=$$?; tail -40 build/signoff-full.log; exit $$status
+
+# A failing step does not stop the others, so that one run lists every miss.
+signoff:
+	$(MAKE) -k gds views backend-checks check-floorplan signoff-full

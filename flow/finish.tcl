@@ -1,0 +1,31 @@
+source flow/config.tcl
+set threads 6
+source flow/corners.tcl
+read_db $build/eco_route/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+file mkdir $build/final
+
+# extracted timing, functional mode
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set report $build/final/timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format end >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end >> $report
+}
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -scenes fast >> $report
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/electrical.rpt
+check_placement
+
+write_db $build/final/$top.odb
+write_def $build/final/$top.def
+write_verilog $build/final/$top.v

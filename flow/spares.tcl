@@ -1,0 +1,276 @@
+source flow/config.tcl
+set threads 6
+source flow/open.tcl
+read_db $build/6_place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# group contents
+set group_cells {
+    sg13g2_sdfrbp_1 2
+    sg13g2_nand2_1 2
+    sg13g2_nor2_1 2
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_mux2_1 2
+    sg13g2_inv_1 2
+    sg13g2_xor2_1 1
+    sg13g2_tielo 3
+    sg13g2_tiehi 1
+}
+set spare_share 0.02
+set reach 150.0
+# Groups are placed so that no cell is beyond 140 um of a group's centre, because legalizing moves
+# the group's cells a few microns from the point that was measured.
+set aim [expr {$reach - 10.0}]
+
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set group_area 0.0
+dict for {name count} $group_cells {
+    set group_area [expr {$group_area + $count * [master_area $name]}]
+}
+
+# standard cells and blocked area
+set cell_area 0.0
+set cell_points {}
+set blocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set halo [expr {round($macro_halo * $dbu)}]
+        lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    lappend cell_points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Port buffers and the hold buffers at the SRAM pins come after this stage and sit at their pins,
+# so the ports and the macros' signal pins count as cells too.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend cell_points $x $y }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend cell_points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set free_area [expr {double([$core dx]) * [$core dy]}]
+foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    set free_area [expr {$free_area - double($x1 - $x0) * ($y1 - $y0)}]
+}
+set free_area [expr {$free_area / $dbu / $dbu}]
+
+# Groups sit on a triangular lattice, whose farthest point from a group is pitch / sqrt(3). The
+# pitch comes from the area share, capped by the reach.
+set wanted [expr {int(ceil($spare_share * $cell_area / $group_area))}]
+set pitch [expr {sqrt($free_area / $wanted / 0.866)}]
+set pitch [expr {min($pitch, $aim * sqrt(3.0) * 0.97)}]
+puts [format "spares: cells %.0f um2, group %.1f um2, %d groups wanted, pitch %.1f um" \
+    $cell_area $group_area $wanted $pitch]
+
+# group footprint, two rows of about 40 um around its point
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width [expr {round(22.0 * $dbu)}]
+proc fits {x y} {
+    global blocked core_box half_width row_height
+    lassign $core_box cx0 cy0 cx1 cy1
+    if {$x - $half_width < $cx0 || $x + $half_width > $cx1} { return 0 }
+    if {$y - $row_height < $cy0 || $y + $row_height > $cy1} { return 0 }
+    foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x + $half_width > $x0 && $x - $half_width < $x1 && $y + $row_height > $y0 && $y - $row_height < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Lattice points clear of the macros, then a group at each cell that is still out of reach. The
+# channels between macros get groups of their own, so the grid offset that needs fewest of those
+# is kept.
+set step [expr {round($pitch * $dbu)}]
+set row_step [expr {round($pitch * 0.866 * $dbu)}]
+set limit [expr {($aim * $dbu) ** 2}]
+lassign $core_box cx0 cy0 cx1 cy1
+
+proc cover {offset_x offset_y} {
+    global cx0 cy0 cx1 cy1 step row_step limit cell_points dbu
+    set points {}
+    set odd 0
+    for {set y [expr {$cy0 + $offset_y}]} {$y < $cy1} {incr y $row_step} {
+        set start [expr {$cx0 + $offset_x - $odd * $step / 2}]
+        set odd [expr {1 - $odd}]
+        for {set x $start} {$x < $cx1} {incr x $step} {
+            if {[fits $x $y]} { lappend points [list $x $y] }
+        }
+    }
+    set far {}
+    foreach {x y} $cell_points {
+        set near 0
+        foreach point $points {
+            lassign $point px py
+            if {($px - $x) ** 2 + ($py - $y) ** 2 <= $limit} { set near 1; break }
+        }
+        if {!$near} { lappend far $x $y }
+    }
+    set added 0
+    while {[llength $far]} {
+        lassign $far x y
+        set placed 0
+        foreach radius {0 10 20 40 60 80 100} {
+            foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 -1 1 -1 -1 1} {
+                set px [expr {$x + $dx * round($radius * $dbu)}]
+                set py [expr {$y + $dy * round($radius * $dbu)}]
+                if {[fits $px $py]} { set placed 1; break }
+            }
+            if {$placed} break
+        }
+        if {!$placed} { error "spares: no room for a group near ([expr {$x / $dbu}], [expr {$y / $dbu}])" }
+        lappend points [list $px $py]
+        incr added
+        set rest {}
+        foreach {x y} $far {
+            if {($px - $x) ** 2 + ($py - $y) ** 2 > $limit} { lappend rest $x $y }
+        }
+        set far $rest
+    }
+    return [list $points $added]
+}
+
+set points {}
+foreach fx {0.125 0.375 0.625 0.875} {
+    foreach fy {0.125 0.375 0.625 0.875} {
+        lassign [cover [expr {round($step * $fx)}] [expr {round($step * $fy)}]] trial added
+        if {$points eq {} || [llength $trial] < [llength $points]} {
+            set points $trial
+            set patched $added
+        }
+    }
+}
+puts "spares: [llength $points] groups, $patched of them placed at cells out of the grid's reach"
+
+# clock domain of each group from its nearest registers
+read_sdc constraints/func.sdc
+set apb_registers {}
+foreach cell [all_registers -clock pclk -edge_triggered] {
+    set inst [$block findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    lappend apb_registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set adc_clock [[$block findBTerm clk_adc] getNet]
+set apb_clock [[$block findBTerm pclk] getNet]
+set scan_enable [$block findNet scan_en]
+
+proc near_apb {x y} {
+    global apb_registers dbu
+    foreach {rx ry} $apb_registers {
+        if {abs($rx - $x) + abs($ry - $y) < 100 * $dbu} { return 1 }
+    }
+    return 0
+}
+
+# build the groups
+set index 0
+set apb_groups 0
+foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+    lassign $point x y
+    set prefix spare_$index
+
+    # Each tie cell drives at most eight inputs, the library's fanout limit.
+    set ties {}
+    set tie_nets {}
+    for {set i 0} {$i < [dict get $group_cells sg13g2_tielo]} {incr i} {
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_$i]
+        set net [odb::dbNet_create $block ${prefix}_low_$i]
+        [$tie findITerm L_LO] connect $net
+        lappend ties $tie
+        lappend tie_nets $net
+    }
+    set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${prefix}_tiehi_0]
+    set high_net [odb::dbNet_create $block ${prefix}_high_0]
+    [$high findITerm L_HI] connect $high_net
+    lappend ties $high
+    set tied 0
+    set clock $adc_clock
+    if {[near_apb $x $y]} {
+        set clock $apb_clock
+        incr apb_groups
+    }
+    set members $ties
+    dict for {name count} $group_cells {
+        if {[string match *tie* $name]} continue
+        regsub {^sg13g2_} $name {} kind
+        for {set i 0} {$i < $count} {incr i} {
+            set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_${kind}_$i]
+            lappend members $inst
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+                switch [$mterm getName] {
+                    CLK { $iterm connect $clock }
+                    SCE { $iterm connect $scan_enable }
+                    RESET_B { $iterm connect $high_net }
+                    SCD {}
+                    default {
+                        $iterm connect [lindex $tie_nets [expr {$tied / 8}]]
+                        incr tied
+                    }
+                }
+            }
+            # a spare flop shifts its own output until the chains are stitched
+            if {[string match *sdf* $name]} {
+                set q [odb::dbNet_create $block ${prefix}_${kind}_${i}_q]
+                [$inst findITerm Q] connect $q
+                [$inst findITerm SCD] connect $q
+            }
+        }
+    }
+
+    # two rows, centred on the point
+    set left [expr {$x - $half_width}]
+    set cursor [list $left $left]
+    set slot 0
+    foreach inst $members {
+        set row [expr {$slot % 2}]
+        set cx [lindex $cursor $row]
+        set cy [expr {$y - $row_height + $row * $row_height}]
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+        lset cursor $row [expr {$cx + [[$inst getMaster] getWidth]}]
+        incr slot
+        if {![string match *sdf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+    incr index
+}
+puts "spares: $index groups, $apb_groups of them on pclk"
+
+global_connect
+source $platform/setRC.tcl
+set_dont_use $dont_use
+detailed_placement
+check_placement
+
+file mkdir $build/spares
+write_db $build/spares/$top.odb

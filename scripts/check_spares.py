@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Measure the spare cells of a placed DEF: their share of the cell area, the contents of each
+group, that every input is tied, and the distance from every cell to the nearest group."""
+import argparse
+import math
+import re
+import sys
+
+REACH_UM = 150.0
+SHARE_RANGE = (0.015, 0.03)
+GROUP = {
+    "sg13g2_sdfrbp_1": 2,
+    "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 2,
+    "sg13g2_and2_1": 1,
+    "sg13g2_or2_1": 1,
+    "sg13g2_mux2_1": 2,
+    "sg13g2_inv_1": 2,
+    "sg13g2_xor2_1": 1,
+}
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+SPARE = re.compile(r"^spare_(\d+)_")
+# cells that carry no logic and are left out of the area and the distances
+PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
+
+
+def read_lef(paths):
+    sizes = {}
+    inputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        direction = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                inputs[macro] = set()
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+                direction = None
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+            elif words[0] == "USE" and pin and direction == "INPUT" and words[1].rstrip(";") in ("SIGNAL", "CLOCK"):
+                inputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, inputs
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    if not section:
+        sys.exit("check_spares: FAIL, no COMPONENTS in the DEF")
+    for entry in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if found:
+            name, master, x, y = found.groups()
+            components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units)
+    pins = {}
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if not section:
+        sys.exit("check_spares: FAIL, no NETS in the DEF")
+    for entry in section.group(1).split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        net = found.group(1)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2)):
+            pins[(instance.replace("\\", ""), pin)] = net
+    return components, pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    sizes, inputs = read_lef(args.lef)
+    components, pins = read_def(args.def_file)
+
+    failures = []
+    groups = {}
+    cell_area = 0.0
+    spare_area = 0.0
+    cells = []
+    for name, (master, x, y) in components.items():
+        if master not in sizes:
+            failures.append(f"no LEF size for {master}")
+            continue
+        width, height = sizes[master]
+        if master.startswith("RM_IHPSG13") or master.startswith(PHYSICAL):
+            continue
+        cell_area += width * height
+        centre = (x + width / 2, y + height / 2)
+        found = SPARE.match(name)
+        if found:
+            spare_area += width * height
+            groups.setdefault(int(found.group(1)), []).append((name, master, centre))
+        else:
+            cells.append((name, centre))
+
+    if not groups:
+        sys.exit("check_spares: FAIL, no spare groups in the DEF")
+
+    # contents and ties
+    drivers = {}
+    for (instance, pin), net in pins.items():
+        if instance in components and components[instance][0] in TIES:
+            drivers[net] = components[instance][0]
+    centres = []
+    for index, members in sorted(groups.items()):
+        counts = {}
+        for name, master, _ in members:
+            counts[master] = counts.get(master, 0) + 1
+        for master, wanted in GROUP.items():
+            if counts.get(master, 0) != wanted:
+                failures.append(f"group {index} holds {counts.get(master, 0)} {master}, not {wanted}")
+        for name, master, _ in members:
+            for pin in sorted(inputs.get(master, ())):
+                if pin in ("CLK", "SCD", "SCE"):
+                    if (name, pin) not in pins:
+                        failures.append(f"{name}/{pin} is not connected")
+                    continue
+                if drivers.get(pins.get((name, pin))) is None:
+                    failures.append(f"{name}/{pin} is not tied")
+        xs = [centre[0] for _, _, centre in members]
+        ys = [centre[1] for _, _, centre in members]
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+
+    # reach, on a grid of buckets so that each cell looks only at nearby groups
+    bucket = REACH_UM
+    buckets = {}
+    for cx, cy in centres:
+        buckets.setdefault((int(cx // bucket), int(cy // bucket)), []).append((cx, cy))
+    farthest = 0.0
+    out_of_reach = []
+    for name, (x, y) in cells:
+        bx, by = int(x // bucket), int(y // bucket)
+        best = math.inf
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                for cx, cy in buckets.get((bx + dx, by + dy), ()):
+                    best = min(best, math.hypot(cx - x, cy - y))
+        if best == math.inf:
+            best = min(math.hypot(cx - x, cy - y) for cx, cy in centres)
+        farthest = max(farthest, best)
+        if best > REACH_UM:
+            out_of_reach.append((best, name))
+    share = spare_area / cell_area if cell_area else 0.0
+
+    print(f"spare groups          {len(groups)}")
+    print(f"spare cell area       {spare_area:.0f} um2")
+    print(f"share of cell area    {100 * share:.2f} %")
+    print(f"farthest cell         {farthest:.1f} um from a group")
+    if out_of_reach:
+        worst = ", ".join(f"{name} ({distance:.0f} um)" for distance, name in sorted(out_of_reach)[-3:])
+        failures.append(f"{len(out_of_reach)} cells lie beyond {REACH_UM:.0f} um of every group: {worst}")
+    if not SHARE_RANGE[0] <= share <= SHARE_RANGE[1]:
+        failures.append(f"spares take {100 * share:.2f} % of the cell area, outside "
+                        f"{100 * SHARE_RANGE[0]:.1f} to {100 * SHARE_RANGE[1]:.1f} %")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("check_spares: PASS")
+
+
+if __name__ == "__main__":
+    main()
