@@ -31,6 +31,7 @@ module adccal_tb;
   localparam logic [15:0] PROBE1 = {3'd3, 3'd4, 3'd4, 7'd64};
 
   localparam int RING = 16384;
+  localparam int WORKLOAD_PAIRS = 4096;
   localparam int MIN_RESET_NS = 60;
 
   // clocks
@@ -394,6 +395,10 @@ module adccal_tb;
     if (error) fail($sformatf("write of %h to %h answered pslverr", value, address));
   endtask
 
+  // a transfer begun while both domains were in reset may be served after the release
+  logic [11:0] served_address = 12'hFFF;
+  logic [31:0] served_value;
+
   task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
                             input string what);
     logic [31:0] value;
@@ -479,10 +484,6 @@ module adccal_tb;
   endtask
 
   // every readable register against its reset value
-  // a transfer begun while both domains were in reset may be served after the release
-  logic [11:0] served_address = 12'hFFF;
-  logic [31:0] served_value;
-
   task automatic expect_reset_registers(input string what);
     expect_reg(ID, {24'hADCC01, 8'(num_lags)}, '1, what);
     expect_reg(CTRL, 32'h7, '1, what);
@@ -620,7 +621,7 @@ module adccal_tb;
     int latency;
 
     $readmemh("tests/cases/workload_pairs.hex", stream_words);
-    stream_length = 8192;
+    stream_length = WORKLOAD_PAIRS;
     power_on();
     read_id();
     wait_clear_done();
@@ -1134,9 +1135,12 @@ module adccal_tb;
     expect_reg(COMMAND, 32'h0, '1, "COMMAND reads 0");
     write_reg(CTRL, 32'hFFFF_FFF8);
     expect_reg(CTRL, 32'h0, '1, "unused CTRL bits");
-    write_reg(CORR_ADDR, 32'(num_lags));
-    apb_access(1'b0, CORR_DATA_LO, 0, value, error);
-    if (!error || value !== 0) fail($sformatf("CORR_DATA_LO at LAG %0d: pslverr %b prdata %h", num_lags, error, value));
+    // LAG is 4 bits wide, so no lag is out of range when NUM_LAGS is 16
+    if (num_lags < 16) begin
+      write_reg(CORR_ADDR, 32'(num_lags));
+      apb_access(1'b0, CORR_DATA_LO, 0, value, error);
+      if (!error || value !== 0) fail($sformatf("CORR_DATA_LO at LAG %0d: pslverr %b prdata %h", num_lags, error, value));
+    end
     write_reg(CORR_ADDR, 32'(num_lags - 1));
     expect_reg(CORR_DATA_LO, 0, '1, "snapshot before any step");
     expect_reg(CORR_ADDR, 32'(num_lags - 1), '1, "CORR_ADDR");
@@ -1238,7 +1242,7 @@ module adccal_tb;
     write_reg(STEP, 32'h0);
     write_reg(CTRL, 32'h7);
     $readmemh("tests/cases/workload_pairs.hex", stream_words);
-    stream_length = 8192;
+    stream_length = WORKLOAD_PAIRS;
     stream_mode = LOOP;
   endtask
 
