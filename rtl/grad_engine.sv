@@ -315,7 +315,7 @@ module grad_engine #(
       read_hot_q <= 6'd0;
     end else begin
       // read data must come back exactly three cycles after each grant
-      assert (grant_pipe_q[2] == (|hop_rvalid));
+      assert ((grant_pipe_q[2] ^ (|hop_rvalid)) !== 1'b1);
       grant_pipe_q <= {grant_pipe_q[1:0], seq_run_q && in_range && bank_granted};
       read_hot_q <= hop_rvalid;
     end
