@@ -30,7 +30,9 @@ First review
        its own domain through a synchronizer. An interrupted transfer
        ends with ``pslverr``. The held fields are never reset. No reset
        is shorter than 60 ns.
-     - bench runs ``reset_adc``, ``reset_p``, ``reset_sweep``
+     - bench runs ``reset_adc``, ``reset_apb``, ``reset_both`` and
+       ``reset_random`` (60 ns pulses in every cycle of a read and a
+       write)
    * - DR-2
      - B1 clip term: with frames captured in one period and replayed in
        the next two, the sticky bit held the clips of a later frame, not
@@ -39,7 +41,7 @@ First review
      - Each step evaluates one frame twice between one frame start and
        the next, the gains load at that next frame start, and the sticky
        bit is set by the calibration lanes.
-     - B1 bench run ``b1_clip`` (with the B1 patch)
+     - B1 bench run ``b1_clip`` with the B1 patch, not yet built
    * - DR-3
      - Bins indexed through fixed weights: the edge-bin difference did
        not depend on the gain word and pushed W2 to the end of its word.
@@ -54,22 +56,23 @@ First review
      - high
      - The histogram term is dropped for a step that a clear overlapped
        or in which a snapshot read all ones.
-     - bench run ``hist`` (clear mid-step, ``HIST_DROPPED``); B1 run
-       ``b1_sat``
+     - bench run ``engine`` (a clear mid-step and a bin preset to all
+       ones give ``HIST_DROPPED``); B1 run ``b1_sat``, not yet built
    * - DR-5
      - B1 carry gate on a shared write enable blocks the clear of a full
        bin, and a stale read register keeps setting the saturation bit.
      - high
      - The sweep's enable is ORed in after the update's own enable, and
        the carry sets the status bit only with a valid update.
-     - B1 bench run ``b1_sat``
+     - B1 bench run ``b1_sat`` with the B1 patch, not yet built
    * - DR-6
      - Gains loaded between the two trials of a pair, which then
        compared W_old + dS with W_new - dS.
      - medium
      - Trial gains are latched at the frame start, and the gains load
        only in the cycle of a frame start.
-     - bench assertion on gain changes in every run; run ``workload``
+     - live scoreboard of every run (a gain change outside a frame-start
+       window fails); runs ``workload`` and ``engine``
    * - DR-7
      - Replay buffer and bins start unknown, so the first step and then
        the live lanes are unknown.
@@ -84,8 +87,8 @@ First review
      - medium
      - ``pready`` is low in reset, and a transfer starts on ``psel``
        alone.
-     - bench run ``reset_p`` (setup phase in the last reset cycle and in
-       the first cycle after it)
+     - bench run ``reset_apb`` (setup phase in the last reset cycle and
+       in the first cycle after it)
    * - DR-9
      - The corridor would have held 70 to 90% of its area in cells while
        the band and the south-west block stayed nearly empty.
@@ -138,8 +141,8 @@ Second review
      - high
      - Products of the first (``NUM_LAGS`` + 6)/2 pairs of each pass are
        zero.
-     - bench run ``corr`` (equal costs with d = 0 and snapshots against
-       the model)
+     - bench run ``engine`` (every lag of the snapshots against the
+       model, ``TRIAL_D`` = 0); model tests of equal costs
    * - R2-3
      - Each reset cleared bridge logic of the other, running domain
        asynchronously, so a strobe could drop in a setup window.
@@ -147,14 +150,14 @@ Second review
      - Each half sees the other domain's reset only through a
        two-stage synchronizer, as a synchronous clear. The minimum
        reset length covers it.
-     - bench runs ``reset_p`` and ``reset_sweep``; crossing check
+     - bench runs ``reset_apb`` and ``reset_random``; crossing check
    * - R2-4
      - A ``raw_valid`` pause let a frame with unwritten or
        non-consecutive words be evaluated.
      - high
      - A frame starts only with a full capture frame of consecutive
        valid pairs, and a gap restarts the capture frame.
-     - bench run ``edges``
+     - bench run ``engine`` (a frame completed with a gap)
    * - R2-5
      - The closing snapshot at the next frame start came too late for
        the step that needs it, and the order was left open.
@@ -162,7 +165,8 @@ Second review
      - Opening snapshot just after the frame start, closing one after
        the second evaluation, both at the positions latched for the
        step.
-     - bench run ``converge``; model
+     - bench run ``engine`` (snapshots and the load at the next frame
+       start against the model)
    * - R2-6
      - After ``presetn`` an interrupted transfer and a new one look alike
        and need opposite answers.
@@ -170,4 +174,4 @@ Second review
      - A ``pclk`` flop that ``presetn`` does not clear marks a transfer
        that started outside reset; if it is set at the release the
        transfer ends with ``pslverr`` and is not executed.
-     - bench run ``reset_p``
+     - bench run ``reset_apb``
