@@ -308,6 +308,14 @@ all k, ``STATUS.HIST_DROPPED`` set) when a clear was running at any
 time from the start of the opening snapshot to the end of the closing
 one, or when any bin read of either snapshot returned 0xFFFFFFFF.
 
+The imbalance is exactly zero at the right gain only where the residue
+density is the same in the edge and the centre bins. That holds for
+stage 1 with a busy input, while the residues of stages 2 and 3 are not
+flat, so their term settles up to two bins away. With the correlation
+term off, the histogram term holds every gain word within 3 bins of the
+word that linearizes its stage, that is within 768, 192 and 48 units for
+stages 1, 2 and 3. The correlation term removes the rest.
+
 Gain result
 ~~~~~~~~~~~
 
