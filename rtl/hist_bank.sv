@@ -19,15 +19,16 @@ module hist_bank (
 );
 
   logic [7:0]  index_1;
-  logic        update_1;
-  logic        lookup_1;
+  logic        busy_1;
+  logic        host_1;
   logic        store_1;
   logic [7:0]  index_2;
-  logic        update_2;
-  logic        lookup_2;
+  logic        busy_2;
+  logic        host_2;
   logic        store_2;
   logic [7:0]  index_3;
-  logic        lookup_3;
+  logic        busy_3;
+  logic        host_3;
   logic        store_3;
   logic        hit_recent_3;
   logic        hit_older_3;
@@ -67,12 +68,12 @@ module hist_bank (
   // stage 1, index and port A read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_1 <= 1'b0;
-      lookup_1 <= 1'b0;
+      busy_1 <= 1'b0;
+      host_1 <= 1'b0;
       store_1 <= 1'b0;
     end else begin
-      update_1 <= update_accept;
-      lookup_1 <= op_grant & ~op_write;
+      busy_1 <= update_accept | op_grant;
+      host_1 <= op_grant;
       store_1 <= op_grant & op_write;
     end
   end
@@ -87,7 +88,7 @@ module hist_bank (
   sram_2p_256x32 u_sram (
     .clk     (clk),
     .scan_en (scan_en),
-    .rd_en   (update_1 | lookup_1),
+    .rd_en   (busy_1 & ~store_1),
     .rd_addr (index_1),
     .rd_data (read_data),
     .wr_en   (wr_en),
@@ -98,12 +99,12 @@ module hist_bank (
   // stage 2, read data at the pins and address matches
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_2 <= 1'b0;
-      lookup_2 <= 1'b0;
+      busy_2 <= 1'b0;
+      host_2 <= 1'b0;
       store_2 <= 1'b0;
     end else begin
-      update_2 <= update_1;
-      lookup_2 <= lookup_1;
+      busy_2 <= busy_1;
+      host_2 <= host_1;
       store_2 <= store_1;
     end
   end
@@ -115,14 +116,14 @@ module hist_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upd_valid <= 1'b0;
-      lookup_3 <= 1'b0;
+      busy_3 <= 1'b0;
+      host_3 <= 1'b0;
       store_3 <= 1'b0;
       hit_recent_3 <= 1'b0;
       hit_older_3 <= 1'b0;
     end else begin
-      upd_valid <= update_2;
-      lookup_3 <= lookup_2;
+      busy_3 <= busy_2;
+      host_3 <= host_2;
       store_3 <= store_2;
       hit_recent_3 <= index_2 == wr_addr;
       hit_older_3 <= index_2 == recent_addr;
@@ -145,6 +146,7 @@ module hist_bank (
   end
 
   assign {inc_carry, incremented} = {1'b0, current} + 33'd1;
+  assign upd_valid = busy_3 & ~host_3;
   assign upd_wen = upd_valid;
 
   assign wr_en = upd_wen | store_3 | sweep_wen;
@@ -160,7 +162,7 @@ module hist_bank (
     end
   end
 
-  assign op_rvalid = lookup_3;
+  assign op_rvalid = host_3 & ~store_3;
   assign op_rdata = current;
 
   // port B writes in flight
