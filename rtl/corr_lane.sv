@@ -51,8 +51,8 @@ module corr_lane #(
   assign gain[2] = gain3;
 
   // product stage
-  // d = code - 3, and code 7 counts as d = 0. The product is G or 2G, plus G for |d| = 3,
-  // kept in one's complement when d < 0. The missing ones are added in the sum stage.
+  // d is code - 3, and 0 for code 7. a negative product is kept in one's complement and the
+  // missing ones are added in the sum stage
   for (genvar k = 0; k < 3; k++) begin : g_stage
     logic once;
     logic twice;

@@ -58,9 +58,8 @@ module hist_bank (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // slot arbitration
-  // A host write is held back while another host write is in stage 1 or 2, because all
-  // host writes share one data register. Writes come from APB transfers, so this never
-  // delays one in practice.
+  // a host write waits while another host write is in stage 1 or 2, because all host writes
+  // share one data register
   assign slot_open = ~clearing;
   assign op_grant = op_req & slot_open & ~(op_write & (store_1 | store_2));
   assign update_accept = upd_in_valid & slot_open & ~op_grant;
@@ -183,9 +182,8 @@ module hist_bank (
   end
 
   // clear sweep
-  // The count starts three below zero so that the slots already issued finish their writes
-  // before bin 0 is written. Reset enters the same sweep, so the bank never counts into
-  // power-up contents.
+  // the count starts three below zero so that slots already issued finish their writes before
+  // bin 0 is written, and reset enters the same sweep so no bin counts from power-up contents
   assign sweep_wen = clearing & ~sweep_count[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
