@@ -14,6 +14,7 @@ place-1  2026-12-22  before 25067e4      placement      -0.13    -0.19    -0.47 
 place-2  2026-12-22  before 25067e4      placement      -0.71    -3.58    -0.45    not run   n/a    not recorded
 place-3  2026-12-22  25067e4             placement      0.00     0.00     -0.45    not run   n/a    not recorded
 place-4  2026-12-22  831a265             placement      0.00     0.00     -0.45    not run   n/a    1,513,649
+place-5  2026-12-22  52d443b             placement      0.00     0.00     -0.44    not run   n/a    1,570,351
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -22,3 +23,5 @@ Records
 * ``place-3.rst``: setup repair at placement, after place-2 missed by 0.71 ns.
 * ``place-4.rst``: the platform's technology LEF, after the early sign-off run could not read the
   placed DEF.
+* ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
+  first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
