@@ -11,6 +11,7 @@ FLOW_COMMON := flow/config.tcl flow/die.tcl flow/open.tcl
 NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
 
 .PHONY: all synth check-keep floorplan place check-floorplan check-floorplan-case eqcheck early ci-flow ci \
+	model-test bench \
 	die-size FORCE
 .SECONDARY:
 
@@ -118,6 +119,12 @@ ci-flow: check-keep check-floorplan check-floorplan-case
 	@if grep -Eq 'unconstrained|no clock' $(BUILD)/reports/place_check_setup.rpt; then \
 		cat $(BUILD)/reports/place_check_setup.rpt; echo "unconstrained endpoints"; exit 1; fi
 
-ci: ci-flow eqcheck early
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench
+# model self-checks, then the bench on the RTL with its mutants
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-bench
+
+ci: model-test ci-flow eqcheck early bench
 include flow/backend.mk
