@@ -33,7 +33,7 @@ $(BUILD)/$(2)/$(TOP).odb: $(BUILD)/stamps/$(1)
 endef
 
 $(eval $(call backend_stage,spares,spares,$(BUILD)/6_place.odb,constraints/func.sdc))
-$(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints/func.sdc $(BUILD)/synth/keep_nets.txt))
 $(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc flow/balance.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc))
 $(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc))

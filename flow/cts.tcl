@@ -252,6 +252,31 @@ foreach net $tap_nets {
 set tap_nets $used
 puts "clock taps with sinks: [llength $tap_nets]"
 
+# No trunk net drives more than eight loads: the taps and feeds beyond the trunk's own next
+# buffers go to split buffers beside the driver.
+foreach net $trunk_nets {
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {![string match clock_trunk_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    set own [expr {[llength [$net getITerms]] - 1 - [llength $loads]}]
+    if {$own + [llength $loads] <= 8} continue
+    set box [$driver getBBox]
+    set index 0
+    while {[llength $loads] && $own + [llength $loads] > 8} {
+        set split [add_buffer $trunk_cell [$net getName]_split_$index $net [$box xMin] [$box yMin]]
+        lappend trunk_nets $split
+        foreach iterm [lrange $loads 0 6] {
+            $iterm disconnect
+            $iterm connect $split
+        }
+        set loads [lrange $loads 7 end]
+        incr own
+        incr index
+    }
+}
+
 # double width and spacing on the trunk
 create_ndr -name clock_trunk -width {Metal3:Metal4 *2} -spacing {Metal3:Metal4 *2}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }

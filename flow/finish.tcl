@@ -21,6 +21,7 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast >> $report
+report_design_area >> $report
 report_clock_skew >> $report
 report_clock_latency >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/electrical.rpt

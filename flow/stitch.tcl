@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set adc_chains 7
+set channel [open $build/synth/keep_nets.txt]
+set kept_nets [split [string trim [read $channel]] "\n"]
+close $channel
 set scan_enable [$block findNet scan_en]
 
 proc centre {inst} {
@@ -200,47 +203,61 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
 }
 close $record
 
-# scan_en buffer tree, eight loads a driver and one buffer at the port
-set loads {}
-foreach iterm [$scan_enable getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-}
-set level 0
-set total 0
-while {[llength $loads] > 1 || $level == 0} {
-    set keyed {}
-    foreach iterm $loads {
-        lassign [centre [$iterm getInst]] x y
-        lappend keyed [list [curve_index $x $y] $iterm $x $y]
+# A buffer tree under a net, eight loads a driver, whose top buffer is the net's only load. The
+# net keeps its driver and its name, so a kept net is still there by name for the B1 change.
+proc buffer_tree {net prefix} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    set keyed [lsort -integer -index 0 $keyed]
-    set cell [lindex {sg13g2_buf_2 sg13g2_buf_4} [expr {min($level, 1)}]]
-    if {$level > 1} { set cell sg13g2_buf_8 }
-    set drivers {}
-    for {set i 0} {$i < [llength $keyed]} {incr i 8} {
-        set group [lrange $keyed $i [expr {$i + 7}]]
-        set name scan_en_${level}_[expr {$i / 8}]
-        set driver [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
-        set net [odb::dbNet_create $block $name]
-        [$driver findITerm X] connect $net
-        set sx 0
-        set sy 0
-        foreach entry $group {
-            lassign $entry - iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            incr sx $x
-            incr sy $y
+    set level 0
+    set total 0
+    while {[llength $loads] > 1 || $level == 0} {
+        set keyed {}
+        foreach iterm $loads {
+            lassign [centre [$iterm getInst]] x y
+            lappend keyed [list [curve_index $x $y] $iterm $x $y]
         }
-        place_near $driver [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-        [$driver findITerm A] connect $scan_enable
-        lappend drivers [$driver findITerm A]
-        incr total
+        set keyed [lsort -integer -index 0 $keyed]
+        set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 2)}]]
+        set drivers {}
+        for {set i 0} {$i < [llength $keyed]} {incr i 8} {
+            set group [lrange $keyed $i [expr {$i + 7}]]
+            set name ${prefix}_${level}_[expr {$i / 8}]
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
+            set branch [odb::dbNet_create $block $name]
+            [$driver findITerm X] connect $branch
+            set sx 0
+            set sy 0
+            foreach entry $group {
+                lassign $entry - iterm x y
+                $iterm disconnect
+                $iterm connect $branch
+                incr sx $x
+                incr sy $y
+            }
+            place_near $driver [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            [$driver findITerm A] connect $net
+            lappend drivers [$driver findITerm A]
+            incr total
+        }
+        set loads $drivers
+        incr level
     }
-    set loads $drivers
-    incr level
+    puts "$prefix: [$net getName] drives $total buffers in $level levels"
 }
-puts "scan_en tree: $total buffers in $level levels"
+
+buffer_tree $scan_enable scan_en
+
+# kept nets, which repair leaves alone, get their trees here
+foreach name $kept_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 9} continue
+    $net setDoNotTouch 0
+    buffer_tree $net [string map {. _ [ _ ] _} $name]_fanout
+    $net setDoNotTouch 1
+}
 
 foreach net $held_nets { $net setDoNotTouch 1 }
 global_connect

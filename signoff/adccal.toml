@@ -19,3 +19,70 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan muxes, chains and port buffers come after synthesis; functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so scan_out is rewired and every flop's scan input added by the layout"
+
+# The chip's TopMetal2 grid feeds the block's TopMetal1 straps. The feed points stand for its straps
+# crossing the block about every 355 um.
+[power]
+sources.VDD = [
+    ["TopMetal1", 66.76, 190.0], ["TopMetal1", 66.76, 545.0], ["TopMetal1", 66.76, 900.0], ["TopMetal1", 66.76, 1250.0],
+    ["TopMetal1", 142.36, 190.0], ["TopMetal1", 142.36, 545.0], ["TopMetal1", 142.36, 900.0], ["TopMetal1", 142.36, 1250.0],
+    ["TopMetal1", 217.96, 190.0], ["TopMetal1", 217.96, 545.0], ["TopMetal1", 217.96, 900.0], ["TopMetal1", 217.96, 1250.0],
+    ["TopMetal1", 293.56, 190.0], ["TopMetal1", 293.56, 545.0], ["TopMetal1", 293.56, 900.0], ["TopMetal1", 293.56, 1250.0],
+    ["TopMetal1", 369.16, 190.0], ["TopMetal1", 369.16, 545.0], ["TopMetal1", 369.16, 900.0], ["TopMetal1", 369.16, 1250.0],
+    ["TopMetal1", 444.76, 190.0], ["TopMetal1", 444.76, 545.0], ["TopMetal1", 444.76, 900.0], ["TopMetal1", 444.76, 1250.0],
+    ["TopMetal1", 520.36, 190.0], ["TopMetal1", 520.36, 545.0], ["TopMetal1", 520.36, 900.0], ["TopMetal1", 520.36, 1250.0],
+    ["TopMetal1", 595.96, 190.0], ["TopMetal1", 595.96, 545.0], ["TopMetal1", 595.96, 900.0], ["TopMetal1", 595.96, 1250.0],
+    ["TopMetal1", 671.56, 190.0], ["TopMetal1", 671.56, 545.0], ["TopMetal1", 671.56, 900.0], ["TopMetal1", 671.56, 1250.0],
+    ["TopMetal1", 747.16, 190.0], ["TopMetal1", 747.16, 545.0], ["TopMetal1", 747.16, 900.0], ["TopMetal1", 747.16, 1250.0],
+    ["TopMetal1", 822.76, 190.0], ["TopMetal1", 822.76, 545.0], ["TopMetal1", 822.76, 900.0], ["TopMetal1", 822.76, 1250.0],
+    ["TopMetal1", 898.36, 190.0], ["TopMetal1", 898.36, 545.0], ["TopMetal1", 898.36, 900.0], ["TopMetal1", 898.36, 1250.0],
+    ["TopMetal1", 973.96, 190.0], ["TopMetal1", 973.96, 545.0], ["TopMetal1", 973.96, 900.0], ["TopMetal1", 973.96, 1250.0],
+    ["TopMetal1", 1049.56, 190.0], ["TopMetal1", 1049.56, 545.0], ["TopMetal1", 1049.56, 900.0], ["TopMetal1", 1049.56, 1250.0],
+    ["TopMetal1", 1125.16, 190.0], ["TopMetal1", 1125.16, 545.0], ["TopMetal1", 1125.16, 900.0], ["TopMetal1", 1125.16, 1250.0],
+    ["TopMetal1", 1200.76, 190.0], ["TopMetal1", 1200.76, 545.0], ["TopMetal1", 1200.76, 900.0], ["TopMetal1", 1200.76, 1250.0],
+    ["TopMetal1", 1276.36, 190.0], ["TopMetal1", 1276.36, 545.0], ["TopMetal1", 1276.36, 900.0], ["TopMetal1", 1276.36, 1250.0],
+    ["TopMetal1", 1351.96, 190.0], ["TopMetal1", 1351.96, 545.0], ["TopMetal1", 1351.96, 900.0], ["TopMetal1", 1351.96, 1250.0],
+    ["TopMetal1", 1427.56, 190.0], ["TopMetal1", 1427.56, 545.0], ["TopMetal1", 1427.56, 900.0], ["TopMetal1", 1427.56, 1250.0],
+    ["TopMetal1", 1503.16, 190.0], ["TopMetal1", 1503.16, 545.0], ["TopMetal1", 1503.16, 900.0], ["TopMetal1", 1503.16, 1250.0],
+    ["TopMetal1", 1578.76, 190.0], ["TopMetal1", 1578.76, 545.0], ["TopMetal1", 1578.76, 900.0], ["TopMetal1", 1578.76, 1250.0],
+    ["TopMetal1", 1654.36, 190.0], ["TopMetal1", 1654.36, 545.0], ["TopMetal1", 1654.36, 900.0], ["TopMetal1", 1654.36, 1250.0],
+    ["TopMetal1", 1729.96, 190.0], ["TopMetal1", 1729.96, 545.0], ["TopMetal1", 1729.96, 900.0], ["TopMetal1", 1729.96, 1250.0],
+    ["TopMetal1", 1805.56, 190.0], ["TopMetal1", 1805.56, 545.0], ["TopMetal1", 1805.56, 900.0], ["TopMetal1", 1805.56, 1250.0],
+    ["TopMetal1", 1881.16, 190.0], ["TopMetal1", 1881.16, 545.0], ["TopMetal1", 1881.16, 900.0], ["TopMetal1", 1881.16, 1250.0],
+    ["TopMetal1", 1956.76, 190.0], ["TopMetal1", 1956.76, 545.0], ["TopMetal1", 1956.76, 900.0], ["TopMetal1", 1956.76, 1250.0],
+]
+sources.VSS = [
+    ["TopMetal1", 28.96, 190.0], ["TopMetal1", 28.96, 545.0], ["TopMetal1", 28.96, 900.0], ["TopMetal1", 28.96, 1250.0],
+    ["TopMetal1", 104.56, 190.0], ["TopMetal1", 104.56, 545.0], ["TopMetal1", 104.56, 900.0], ["TopMetal1", 104.56, 1250.0],
+    ["TopMetal1", 180.16, 190.0], ["TopMetal1", 180.16, 545.0], ["TopMetal1", 180.16, 900.0], ["TopMetal1", 180.16, 1250.0],
+    ["TopMetal1", 255.76, 190.0], ["TopMetal1", 255.76, 545.0], ["TopMetal1", 255.76, 900.0], ["TopMetal1", 255.76, 1250.0],
+    ["TopMetal1", 331.36, 190.0], ["TopMetal1", 331.36, 545.0], ["TopMetal1", 331.36, 900.0], ["TopMetal1", 331.36, 1250.0],
+    ["TopMetal1", 406.96, 190.0], ["TopMetal1", 406.96, 545.0], ["TopMetal1", 406.96, 900.0], ["TopMetal1", 406.96, 1250.0],
+    ["TopMetal1", 482.56, 190.0], ["TopMetal1", 482.56, 545.0], ["TopMetal1", 482.56, 900.0], ["TopMetal1", 482.56, 1250.0],
+    ["TopMetal1", 558.16, 190.0], ["TopMetal1", 558.16, 545.0], ["TopMetal1", 558.16, 900.0], ["TopMetal1", 558.16, 1250.0],
+    ["TopMetal1", 633.76, 190.0], ["TopMetal1", 633.76, 545.0], ["TopMetal1", 633.76, 900.0], ["TopMetal1", 633.76, 1250.0],
+    ["TopMetal1", 709.36, 190.0], ["TopMetal1", 709.36, 545.0], ["TopMetal1", 709.36, 900.0], ["TopMetal1", 709.36, 1250.0],
+    ["TopMetal1", 784.96, 190.0], ["TopMetal1", 784.96, 545.0], ["TopMetal1", 784.96, 900.0], ["TopMetal1", 784.96, 1250.0],
+    ["TopMetal1", 860.56, 190.0], ["TopMetal1", 860.56, 545.0], ["TopMetal1", 860.56, 900.0], ["TopMetal1", 860.56, 1250.0],
+    ["TopMetal1", 936.16, 190.0], ["TopMetal1", 936.16, 545.0], ["TopMetal1", 936.16, 900.0], ["TopMetal1", 936.16, 1250.0],
+    ["TopMetal1", 1011.76, 190.0], ["TopMetal1", 1011.76, 545.0], ["TopMetal1", 1011.76, 900.0], ["TopMetal1", 1011.76, 1250.0],
+    ["TopMetal1", 1087.36, 190.0], ["TopMetal1", 1087.36, 545.0], ["TopMetal1", 1087.36, 900.0], ["TopMetal1", 1087.36, 1250.0],
+    ["TopMetal1", 1162.96, 190.0], ["TopMetal1", 1162.96, 545.0], ["TopMetal1", 1162.96, 900.0], ["TopMetal1", 1162.96, 1250.0],
+    ["TopMetal1", 1238.56, 190.0], ["TopMetal1", 1238.56, 545.0], ["TopMetal1", 1238.56, 900.0], ["TopMetal1", 1238.56, 1250.0],
+    ["TopMetal1", 1314.16, 190.0], ["TopMetal1", 1314.16, 545.0], ["TopMetal1", 1314.16, 900.0], ["TopMetal1", 1314.16, 1250.0],
+    ["TopMetal1", 1389.76, 190.0], ["TopMetal1", 1389.76, 545.0], ["TopMetal1", 1389.76, 900.0], ["TopMetal1", 1389.76, 1250.0],
+    ["TopMetal1", 1465.36, 190.0], ["TopMetal1", 1465.36, 545.0], ["TopMetal1", 1465.36, 900.0], ["TopMetal1", 1465.36, 1250.0],
+    ["TopMetal1", 1540.96, 190.0], ["TopMetal1", 1540.96, 545.0], ["TopMetal1", 1540.96, 900.0], ["TopMetal1", 1540.96, 1250.0],
+    ["TopMetal1", 1616.56, 190.0], ["TopMetal1", 1616.56, 545.0], ["TopMetal1", 1616.56, 900.0], ["TopMetal1", 1616.56, 1250.0],
+    ["TopMetal1", 1692.16, 190.0], ["TopMetal1", 1692.16, 545.0], ["TopMetal1", 1692.16, 900.0], ["TopMetal1", 1692.16, 1250.0],
+    ["TopMetal1", 1767.76, 190.0], ["TopMetal1", 1767.76, 545.0], ["TopMetal1", 1767.76, 900.0], ["TopMetal1", 1767.76, 1250.0],
+    ["TopMetal1", 1843.36, 190.0], ["TopMetal1", 1843.36, 545.0], ["TopMetal1", 1843.36, 900.0], ["TopMetal1", 1843.36, 1250.0],
+    ["TopMetal1", 1918.96, 190.0], ["TopMetal1", 1918.96, 545.0], ["TopMetal1", 1918.96, 900.0], ["TopMetal1", 1918.96, 1250.0],
+]
