@@ -59,10 +59,12 @@ proc place_cell {inst x y} {
 
 set trunk_nets {}
 set trunk_points {}
+# a buffer and its output net, which takes the buffer's name with _clock after it, since a
+# netlist reader refuses a net and a cell of one name
 proc add_buffer {cell name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
     place_cell $inst $x $y
@@ -236,7 +238,7 @@ foreach net $tap_nets {
         lappend used $net
         continue
     }
-    set tap [$block findInst [$net getName]]
+    set tap [$block findInst [string range [$net getName] 0 end-6]]
     set feed [[$tap findITerm A] getNet]
     odb::dbInst_destroy $tap
     odb::dbNet_destroy $net
@@ -265,7 +267,7 @@ foreach net $trunk_nets {
     set box [$driver getBBox]
     set index 0
     while {[llength $loads] && $own + [llength $loads] > 8} {
-        set split [add_buffer $trunk_cell [$net getName]_split_$index $net [$box xMin] [$box yMin]]
+        set split [add_buffer $trunk_cell [$driver getName]_split_$index $net [$box xMin] [$box yMin]]
         lappend trunk_nets $split
         foreach iterm [lrange $loads 0 6] {
             $iterm disconnect
