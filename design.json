@@ -63,7 +63,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=frames"
     ]
   },
   "spec": "doc/specification.rst",

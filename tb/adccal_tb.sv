@@ -159,6 +159,17 @@ module adccal_tb;
     return int'(index);
   endfunction
 
+  function automatic bit updates_bank(input logic [15:0] raw, input int stage);
+    logic [2:0] codes [3];
+    codes[0] = raw[15:13];
+    codes[1] = raw[12:10];
+    codes[2] = raw[9:7];
+    if (codes[stage - 1] == 3'd0 || codes[stage - 1] > 3'd5) return 1'b0;
+    for (int later = stage; later < 3; later++)
+      if (codes[later] == 3'd7) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic [15:0] sat16(input longint value);
     if (value < 0) return 16'd0;
     if (value > 65535) return 16'hFFFF;
@@ -1044,6 +1055,41 @@ module adccal_tb;
     read_reg(STATUS, status);
     if (status[3]) fail("STATUS.HIST_SAT set in A0");
 
+    // code 7 on either lane stops its own stage and every earlier one
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    begin
+      logic [31:0] sevens [4];
+      int repeats [4];
+      sevens[0] = {3'd2, 3'd4, 3'd7, 7'd80, 3'd2, 3'd4, 3'd3, 7'd80};
+      sevens[1] = {3'd1, 3'd3, 3'd5, 7'd50, 3'd5, 3'd7, 3'd1, 7'd30};
+      sevens[2] = {3'd3, 3'd7, 3'd2, 7'd99, 3'd4, 3'd1, 3'd7, 7'd10};
+      sevens[3] = {3'd7, 3'd5, 3'd4, 7'd64, 3'd7, 3'd2, 3'd2, 7'd64};
+      repeats = '{3, 2, 4, 1};
+      stream_mode = DIRECT;
+      for (int i = 0; i < 4; i++)
+        repeat (repeats[i]) drive_pair(sevens[i], 1'b1);
+      drive_idle();
+      stream_mode = IDLE;
+      wait_adc(8);
+      for (int i = 0; i < 4; i++)
+        for (int lane = 0; lane < 2; lane++)
+          for (int stage = 1; stage <= 3; stage++) begin
+            int index;
+            int expected;
+            index = bin_index(sevens[i][16 * lane +: 16], gain_now[1], gain_now[2], stage);
+            expected = 0;
+            for (int j = 0; j < 4; j++)
+              if (updates_bank(sevens[j][16 * lane +: 16], stage)
+                  && bin_index(sevens[j][16 * lane +: 16], gain_now[1], gain_now[2], stage) == index)
+                expected += repeats[j];
+            hist_read(2 * (stage - 1) + lane, index, value);
+            if (value !== 32'(expected))
+              fail($sformatf("code 7 pattern %0d: bank %0d bin %0d counts %0d, expected %0d", i,
+                             2 * (stage - 1) + lane, index, value, expected));
+          end
+    end
+
     // banks 6 and 7 do not exist
     for (int bank = 6; bank < 8; bank++) begin
       write_reg(HIST_ADDR, 32'(bank << 8));
@@ -1256,9 +1302,36 @@ module adccal_tb;
     if (!error) write_reg(TRIAL, 32'h4);
   endtask
 
+  // The first pair that corr_valid carries after rst_adc_n rises is sampled at the third edge,
+  // after the two synchronizer stages, or at the first edge when test_mode bypasses them.
+  task automatic release_latency(input bit bypass);
+    longint held;
+    int first;
+    test_mode = bypass;
+    valid_percent = 100;
+    stream_mode = RANDOM;
+    wait_adc(4);
+    #1.0 rst_adc_n = 1'b0;
+    wait_adc(12);
+    #(adc_period_ns / 2.0);
+    held = edge_index;
+    rst_adc_n = 1'b1;
+    wait_adc(16);
+    stream_mode = IDLE;
+    first = bypass ? 1 : 3;
+    for (int k = 1; k <= 8; k++)
+      if (ring[(held + k) % RING].out_valid !== (k >= first))
+        fail($sformatf("test_mode %b: corr_valid %b for the pair sampled %0d edges after the release",
+                       bypass, ring[(held + k) % RING].out_valid, k));
+    test_mode = 1'b0;
+    wait_clear_done();
+    expect_settled($sformatf("release with test_mode %b", bypass));
+  endtask
+
   task automatic test_reset_adc();
     logic [31:0] value;
     logic [31:0] frames;
+    longint released;
     bit error;
     bit found;
 
@@ -1292,6 +1365,7 @@ module adccal_tb;
     penable <= 1'b0;
     @(posedge pclk);
     #3.0 rst_adc_n = 1'b1;
+    released = edge_index;
     stream_mode = IDLE;
     access_after_adc_reset("access in the first cycle after rst_adc_n");
     expect_reset_registers("after rst_adc_n in traffic");
@@ -1309,7 +1383,19 @@ module adccal_tb;
     stream_mode = IDLE;
     expect_settled("after rst_adc_n");
 
+    // The frame captured before the reset is still in its memories, but without a frame start
+    // nothing may replay it, so every snapshot keeps its reset value.
+    while (edge_index - released < 2600) @(posedge clk_adc);
+    expect_reg(FRAME_COUNT, 0, '1, "frame start without a full frame after reset");
+    for (int lag = 0; lag < num_lags; lag++) begin
+      write_reg(CORR_ADDR, lag);
+      expect_reg(CORR_DATA_LO, 0, '1, $sformatf("lag %0d snapshot without a step after reset", lag));
+      expect_reg(CORR_DATA_HI, 0, 32'hF, $sformatf("lag %0d snapshot without a step after reset", lag));
+    end
+
     reset_sweep(1'b1, 1'b0);
+    release_latency(1'b0);
+    release_latency(1'b1);
   endtask
 
   task automatic test_reset_apb();
@@ -1530,6 +1616,156 @@ module adccal_tb;
     end
   endtask
 
+  // frames replayed from both halves of the capture memory
+
+  logic [31:0] frame_words [1024];
+  longint corr_expected [16];
+
+  // snapshots of one pass over frame_words with the given trial gains
+  task automatic evaluate_frame(input logic [15:0] gains [3]);
+    longint x [2048];
+    longint h [2048];
+    int first;
+    for (int i = 0; i < 1024; i++) begin
+      x[2 * i] = longint'(signed'(correct(frame_words[i][15:0], gains[0], gains[1], gains[2])));
+      x[2 * i + 1] = longint'(signed'(correct(frame_words[i][31:16], gains[0], gains[1], gains[2])));
+    end
+    for (int m = 6; m < 2048; m++) begin
+      longint v;
+      v = x[m] - 6 * x[m - 1] + 15 * x[m - 2] - 20 * x[m - 3] + 15 * x[m - 4] - 6 * x[m - 5] + x[m - 6];
+      v = v >>> 6;
+      h[m] = v > 127 ? 127 : v < -128 ? -128 : v;
+    end
+    first = (num_lags + 6) / 2;
+    for (int k = 0; k < num_lags; k++) begin
+      corr_expected[k] = 0;
+      for (int j = first; j < 1024; j++)
+        corr_expected[k] += h[2 * j] * h[2 * j - k] + h[2 * j + 1] * h[2 * j + 1 - k];
+    end
+  endtask
+
+  function automatic logic [15:0] trial_gain(input logic [15:0] w, input logic [7:0] d, input int stage,
+                                             input bit up);
+    longint size;
+    size = longint'(d) << (2 * (3 - stage));
+    return sat16(up ? longint'(w) + size : longint'(w) - size);
+  endfunction
+
+  // a gap, then exactly one frame of valid pairs, then idle codes
+  task automatic feed_frame(input logic [31:0] words [1024], output longint last_pair);
+    stream_mode = DIRECT;
+    drive_pair({PROBE1, PROBE0}, 1'b0);
+    for (int i = 0; i < 1024; i++) drive_pair(words[i], 1'b1);
+    drive_idle();
+    last_pair = edge_index;
+    stream_mode = IDLE;
+  endtask
+
+  task automatic wait_step_done(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_reg(STATUS, status);
+      polls++;
+    end while (status[1] && polls < 400);
+    if (status[1]) fail($sformatf("%s: STEP_BUSY never fell", what));
+  endtask
+
+  task automatic test_frames();
+    logic [31:0] workload [16384];
+    logic [31:0] frames [3][1024];
+    logic [31:0] ends [1024];
+    logic [15:0] lfsr;
+    logic [15:0] minus [3];
+    logic [15:0] next [3];
+    logic [7:0] trial_d;
+    longint last_pair;
+    bit found;
+
+    $readmemh("tests/cases/workload_pairs.hex", workload);
+    for (int f = 0; f < 3; f++)
+      for (int i = 0; i < 1024; i++) frames[f][i] = workload[1024 * f + i];
+    for (int i = 0; i < 1024; i++) ends[i] = {3'd0, 3'd0, 3'd0, 7'(i % 64), 3'd6, 3'd6, 3'd6, 7'(64 + i % 64)};
+    power_on();
+    read_id();
+    wait_clear_done();
+    write_reg(CTRL, 32'h0);
+    trial_d = 8'h20;
+    write_reg(TRIAL, 32'(trial_d));
+    lfsr = 16'hACE1;
+
+    // Frame 0 gets A, frame 1 gets B during step 1 and frame 0 gets C during step 2, so that C
+    // is complete while step 2 still replays frame 1. CAL_EN falls inside every step, which
+    // discards a result that equals W anyway with both terms off, and holds the next step back
+    // until the snapshots are read.
+    feed_frame(frames[0], last_pair);
+    for (int step = 1; step <= 3; step++) begin
+      frame_seen_lo = edge_index;
+      write_reg(CTRL, 32'h1);
+      wait_frame_count(step, 4000, found);
+      if (!found) begin
+        fail($sformatf("no frame start for replay step %0d", step));
+        return;
+      end
+      lfsr = lfsr_next(lfsr);
+      fork
+        write_reg(CTRL, 32'h0);
+        if (step < 3) feed_frame(frames[step], last_pair);
+      join
+      wait_step_done($sformatf("replay step %0d", step));
+      for (int k = 0; k < 3; k++) minus[k] = trial_gain(gain_now[k], trial_d, k + 1, !lfsr[k]);
+      frame_words = frames[step - 1];
+      evaluate_frame(minus);
+      for (int lag = 0; lag < num_lags; lag++) begin
+        write_reg(CORR_ADDR, lag);
+        expect_reg(CORR_DATA_LO, corr_expected[lag][31:0], '1,
+                   $sformatf("replay step %0d, frame %0d, C- lag %0d", step, (step - 1) % 2, lag));
+        expect_reg(CORR_DATA_HI, 32'(corr_expected[lag][35:32]), 32'hF,
+                   $sformatf("replay step %0d, frame %0d, C- lag %0d", step, (step - 1) % 2, lag));
+      end
+    end
+    expect_reg(SNAP_INTERVAL, 1024, 32'hFFFF, "replay steps");
+
+    // An imbalance beyond 32 bits saturates. The frame holds end codes only, so no bin counts,
+    // and edge and centre bins are set between the two histogram snapshots.
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    feed_frame(ends, last_pair);
+    frame_seen_lo = edge_index;
+    write_reg(CTRL, 32'h5);
+    wait_frame_count(4, 4000, found);
+    if (!found) begin
+      fail("no frame start for the saturation step");
+      return;
+    end
+    lfsr = lfsr_next(lfsr);
+    while (edge_index < frame_seen_hi + 400) @(posedge clk_adc);
+    hist_write(0, 128 - int'(gain_now[0] >> 8) - 4, 32'h7FFF_FFFF);
+    hist_write(1, 128 - int'(gain_now[0] >> 8) - 4, 32'h7FFF_FFFF);
+    hist_write(2, 128, 32'h7FFF_FFFF);
+    hist_write(3, 128, 32'h7FFF_FFFF);
+    wait_step_done("saturation step");
+    expect_reg(LAST_IMB1, 32'h7FFF_FFFF, '1, "stage 1 imbalance above 32 bits");
+    expect_reg(LAST_IMB1 + 12'h4, 32'h8000_0000, '1, "stage 2 imbalance below 32 bits");
+    expect_reg(LAST_IMB1 + 12'h8, 32'h0, '1, "stage 3 imbalance");
+    expect_reg(STATUS, 32'h0, 32'h10, "HIST_DROPPED with saturated imbalances");
+    expect_reg(LAST_DIR, 32'h100, 32'h100, "histogram term used");
+
+    // the saturated imbalances keep their signs in the gain step
+    next = gain_now;
+    next[0] = sat16(longint'(gain_now[0]) + (longint'(8'h02) << 4));
+    next[1] = sat16(longint'(gain_now[1]) - (longint'(8'h02) << 2));
+    feed_frame(ends, last_pair);
+    wait_adc(12);
+    resolve_gains(next[0], next[1], next[2], last_pair - 4, last_pair + 16, "gain load after saturation");
+    frame_seen_lo = last_pair;
+    wait_frame_count(5, 4000, found);
+    write_reg(CTRL, 32'h0);
+    for (int k = 0; k < 3; k++)
+      expect_reg(GAIN1 + 12'(4 * k), 32'(next[k]), '1, "gains after the saturation step");
+  endtask
+
   // run selection
 
   initial begin
@@ -1552,6 +1788,7 @@ module adccal_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
+      "frames": test_frames();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_settled("end of run");
