@@ -1090,6 +1090,15 @@ module adccal_tb;
           end
     end
 
+    // a host write reaches every bank with its own data
+    for (int bank = 0; bank < 6; bank++)
+      hist_write(bank, 200 + bank, 32'h5A00_0000 | 32'(bank << 16) | 32'(200 + bank));
+    for (int bank = 0; bank < 6; bank++) begin
+      hist_read(bank, 200 + bank, value);
+      if (value !== (32'h5A00_0000 | 32'(bank << 16) | 32'(200 + bank)))
+        fail($sformatf("bank %0d bin %0d reads %h after a write", bank, 200 + bank, value));
+    end
+
     // banks 6 and 7 do not exist
     for (int bank = 6; bank < 8; bank++) begin
       write_reg(HIST_ADDR, 32'(bank << 8));
