@@ -56,7 +56,8 @@ set_input_delay {*}$adc_edge -min 0.0 [get_ports rst_adc_n]
 set_input_delay {*}$apb_edge -max 10.0 [get_ports presetn]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
 # With test_mode set, the raw resets reach every register, asserted asynchronously by the tester
-# and held inactive during shift. Bound their wires to a quarter of the shift period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]
+# and held inactive during shift. The bound counts from the port, so it holds the 10 ns input
+# budget plus 10 ns for the reset trees, half the shift period.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]
 # The tester releases the resets with the clocks stopped, so they carry no hold requirement.
 set_false_path -hold -from [get_ports {rst_adc_n presetn}]
