@@ -27,6 +27,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so scan_out is rewired and every flop's scan input added by the layout"
 
+# APB addresses are byte addresses of 32-bit registers, so the specification ignores their two
+# lowest bits.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are 32-bit words and the interface specification ignores paddr bits 1:0"
+
 # The chip's TopMetal2 grid feeds the block's TopMetal1 straps. The feed points stand for its straps
 # crossing the block about every 355 um.
 [power]
@@ -86,3 +93,47 @@ sources.VSS = [
     ["TopMetal1", 1843.36, 190.0], ["TopMetal1", 1843.36, 545.0], ["TopMetal1", 1843.36, 900.0], ["TopMetal1", 1843.36, 1250.0],
     ["TopMetal1", 1918.96, 190.0], ["TopMetal1", 1918.96, 545.0], ["TopMetal1", 1918.96, 900.0], ["TopMetal1", 1918.96, 1250.0],
 ]
+
+# Clock-domain crossings. The two clocks meet only in the APB bridge, and each reset reaches the
+# other domain only through a synchronizer.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_apb.ack_q"]
+reason = "four-phase request and acknowledge of the APB handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+reason = "address, direction and write data are held on the pclk side from the request to the acknowledge and are sampled in clk_adc only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.data_q", "u_regs.err_q"]
+reason = "read data and error are held on the clk_adc side while the acknowledge is high and are sampled in pclk only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_adc_n"]
+to = ["u_rst_adc_sync.stage1_q", "u_rst_adc_sync.stage2_q"]
+reason = "rst_adc_n is asserted asynchronously and released through the two-stage reset synchronizer of clk_adc"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst_p_sync.stage1_q", "u_rst_p_sync.stage2_q", "u_apb.u_presetn_sync.stage1_q"]
+reason = "presetn is asserted asynchronously and released through the reset synchronizer of pclk, and reaches the clk_adc half of the bridge only through a two-flop synchronizer used as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_adc_sync.stage2_q"]
+reason = "the clk_adc domain's reset reaches the pclk half of the bridge only through a two-flop synchronizer used as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_adc_n", "presetn"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
