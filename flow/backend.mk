@@ -76,10 +76,12 @@ views: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).gds $(BUILD)/views/func_v
 # checks of the project's own
 
 scan-sim: $(BUILD)/stitch/$(TOP).odb $(BUILD)/final/$(TOP).odb
+	@test -n '$(GATE_SIM)' || { echo "GATE_SIM, the gate-level simulator command, is not set"; exit 1; }
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD)/final/$(TOP).v --chains $(BUILD)/stitch/chains.tsv \
 		--models $(CELL_MODELS) --simulator "$(GATE_SIM)" --out $(BUILD)/scan_sim
 
 scan-sim-case:
+	@test -n '$(GATE_SIM)' || { echo "GATE_SIM, the gate-level simulator command, is not set"; exit 1; }
 	@if python3 scripts/scan_shift_sim.py --netlist tests/cases/backend/scan_broken_chain.v \
 		--chains tests/cases/backend/scan_broken_chain.tsv --models $(CELL_MODELS) --simulator "$(GATE_SIM)" \
 		--out $(BUILD)/scan_sim_case > $(BUILD)/scan_sim_case.log 2>&1; then \

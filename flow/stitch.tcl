@@ -262,12 +262,14 @@ foreach name $kept_nets {
 foreach net $held_nets { $net setDoNotTouch 1 }
 global_connect
 
-# legalize and repair, with the test ports free so that the shift paths count
+# port buffers, then legalize and repair, with the test ports free so that the shift paths count
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
+global_connect
 detailed_placement
 check_placement
 

@@ -15,6 +15,12 @@ place-2  2026-12-22  before 25067e4      placement      -0.71    -3.58    -0.45 
 place-3  2026-12-22  25067e4             placement      0.00     0.00     -0.45    not run   n/a    not recorded
 place-4  2026-12-22  831a265             placement      0.00     0.00     -0.45    not run   n/a    1,513,649
 place-5  2026-12-22  52d443b             placement      0.00     0.00     -0.44    not run   n/a    1,570,351
+route-1  2026-12-22  before 283a6e4      routed         -0.02    -0.03    0.07     4,192     0      not recorded
+route-2  2026-12-22  before 29c69a3      routed         0.20     0.00     0.07     16        0      not recorded
+route-3  2026-12-22  before 29c69a3      routed         0.15     0.00     0.07     not read  0      not recorded
+route-4  2026-12-22  29c69a3             routed         0.62     0.00     0.10     0         0      1,644,478
+route-5  2026-12-22  9829791             GDS            0.62     0.00     0.10     0         0      1,644,478
+sign-1   2026-12-22  9829791             sign-off       0.92     0.00     0.09     0         0      1,644,478
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -23,5 +29,10 @@ Records
 * ``place-3.rst``: setup repair at placement, after place-2 missed by 0.71 ns.
 * ``place-4.rst``: the platform's technology LEF, after the early sign-off run could not read the
   placed DEF.
+* ``route-1.rst``: the clock trunk held from repair and lighter global route adjustments, after
+  route-1 missed the insertion delay and skew limits.
+* ``route-3.rst``: buffer trees for the trunk and the kept nets, after route-2 broke the fanout
+  limit.
+* ``sign-1.rst``: the first whole sign-off run on the layout.
 * ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
   first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
