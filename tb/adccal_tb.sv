@@ -1516,6 +1516,32 @@ module adccal_tb;
       expect_reg(TRIAL, 32'h22, '1, "interrupted write repeated");
     end
 
+    // A master that is reset with the block drops the write and drives other data. The write
+    // then takes effect once with its own data or not at all.
+    for (int position = 0; position < 14; position++) begin
+      write_reg(TRIAL, 32'h11);
+      @(posedge pclk);
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= 1'b1;
+      paddr <= TRIAL;
+      pwdata <= 32'h44;
+      @(posedge pclk);
+      penable <= 1'b1;
+      #(1.0 + 1.4 * position);
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwdata = 32'h99;
+      #(MIN_RESET_NS);
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+      read_reg(TRIAL, value);
+      if (value !== 32'h11 && value !== 32'h44)
+        fail($sformatf("write dropped in presetn %.1f ns after its start left TRIAL at %h", 1.0 + 1.4 * position,
+                       value));
+    end
+
     reset_sweep(1'b0, 1'b1);
   endtask
 
@@ -1630,7 +1656,7 @@ module adccal_tb;
   logic [31:0] frame_words [1024];
   longint corr_expected [16];
 
-  // snapshots of one pass over frame_words with the given trial gains
+  // snapshots of one pass over frame_words with the given trial gains, into corr_expected
   task automatic evaluate_frame(input logic [15:0] gains [3]);
     longint x [2048];
     longint h [2048];
@@ -1681,12 +1707,45 @@ module adccal_tb;
     if (status[1]) fail($sformatf("%s: STEP_BUSY never fell", what));
   endtask
 
+  // C- of every lag and LAST_DIR of the step that replayed frame_words
+  task automatic check_replay(input logic [15:0] lfsr, input logic [7:0] trial_d, input string what);
+    logic [15:0] plus [3];
+    logic [15:0] minus [3];
+    longint c_plus [16];
+    logic signed [127:0] a_plus;
+    logic signed [127:0] a_minus;
+    logic signed [127:0] left;
+    logic signed [127:0] right;
+    logic [1:0] dir;
+    for (int k = 0; k < 3; k++) begin
+      plus[k] = trial_gain(gain_now[k], trial_d, k + 1, lfsr[k]);
+      minus[k] = trial_gain(gain_now[k], trial_d, k + 1, !lfsr[k]);
+    end
+    evaluate_frame(plus);
+    c_plus = corr_expected;
+    evaluate_frame(minus);
+    a_plus = 0;
+    a_minus = 0;
+    for (int k = 1; k < num_lags; k++) begin
+      a_plus += c_plus[k] < 0 ? -c_plus[k] : c_plus[k];
+      a_minus += corr_expected[k] < 0 ? -corr_expected[k] : corr_expected[k];
+    end
+    left = a_plus * corr_expected[0];
+    right = a_minus * c_plus[0];
+    dir = left < right ? 2'b01 : left > right ? 2'b11 : 2'b00;
+    expect_reg(LAST_DIR, {23'd0, 1'b0, 1'b0, lfsr[2:0], 2'b00, dir}, 32'h173, $sformatf("%s, direction", what));
+    for (int lag = 0; lag < num_lags; lag++) begin
+      write_reg(CORR_ADDR, lag);
+      expect_reg(CORR_DATA_LO, corr_expected[lag][31:0], '1, $sformatf("%s, C- lag %0d", what, lag));
+      expect_reg(CORR_DATA_HI, 32'(corr_expected[lag][35:32]), 32'hF, $sformatf("%s, C- lag %0d", what, lag));
+    end
+  endtask
+
   task automatic test_frames();
     logic [31:0] workload [16384];
     logic [31:0] frames [3][1024];
     logic [31:0] ends [1024];
     logic [15:0] lfsr;
-    logic [15:0] minus [3];
     logic [15:0] next [3];
     logic [7:0] trial_d;
     longint last_pair;
@@ -1702,16 +1761,17 @@ module adccal_tb;
     write_reg(CTRL, 32'h0);
     trial_d = 8'h20;
     write_reg(TRIAL, 32'(trial_d));
+    write_reg(STEP, 32'h0200);
     lfsr = 16'hACE1;
 
     // Frame 0 gets A, frame 1 gets B during step 1 and frame 0 gets C during step 2, so that C
-    // is complete while step 2 still replays frame 1. CAL_EN falls inside every step, which
-    // discards a result that equals W anyway with both terms off, and holds the next step back
+    // is complete while step 2 still replays frame 1. The correlation term runs with a zero
+    // step, so the gains stay put. CAL_EN falls inside every step to hold the next one back
     // until the snapshots are read.
     feed_frame(frames[0], last_pair);
     for (int step = 1; step <= 3; step++) begin
       frame_seen_lo = edge_index;
-      write_reg(CTRL, 32'h1);
+      write_reg(CTRL, 32'h3);
       wait_frame_count(step, 4000, found);
       if (!found) begin
         fail($sformatf("no frame start for replay step %0d", step));
@@ -1719,20 +1779,12 @@ module adccal_tb;
       end
       lfsr = lfsr_next(lfsr);
       fork
-        write_reg(CTRL, 32'h0);
+        write_reg(CTRL, 32'h2);
         if (step < 3) feed_frame(frames[step], last_pair);
       join
       wait_step_done($sformatf("replay step %0d", step));
-      for (int k = 0; k < 3; k++) minus[k] = trial_gain(gain_now[k], trial_d, k + 1, !lfsr[k]);
       frame_words = frames[step - 1];
-      evaluate_frame(minus);
-      for (int lag = 0; lag < num_lags; lag++) begin
-        write_reg(CORR_ADDR, lag);
-        expect_reg(CORR_DATA_LO, corr_expected[lag][31:0], '1,
-                   $sformatf("replay step %0d, frame %0d, C- lag %0d", step, (step - 1) % 2, lag));
-        expect_reg(CORR_DATA_HI, 32'(corr_expected[lag][35:32]), 32'hF,
-                   $sformatf("replay step %0d, frame %0d, C- lag %0d", step, (step - 1) % 2, lag));
-      end
+      check_replay(lfsr, trial_d, $sformatf("replay step %0d, frame %0d", step, (step - 1) % 2));
     end
     expect_reg(SNAP_INTERVAL, 1024, 32'hFFFF, "replay steps");
 
@@ -1770,9 +1822,38 @@ module adccal_tb;
     resolve_gains(next[0], next[1], next[2], last_pair - 4, last_pair + 16, "gain load after saturation");
     frame_seen_lo = last_pair;
     wait_frame_count(5, 4000, found);
-    write_reg(CTRL, 32'h0);
+    lfsr = lfsr_next(lfsr);
+    write_reg(CTRL, 32'h2);
     for (int k = 0; k < 3; k++)
       expect_reg(GAIN1 + 12'(4 * k), 32'(next[k]), '1, "gains after the saturation step");
+    wait_step_done("step after saturation");
+
+    // A constant stream across a frame start fills both frames with one sample whatever the
+    // cycle of the frame start, and filters to zero, as long as capture starts at word 0.
+    stream_words[0] = {PROBE0, PROBE0};
+    stream_length = 1;
+    stream_position = 0;
+    stream_mode = LOOP;
+    wait_adc(1100);
+    for (int i = 0; i < 1024; i++) frame_words[i] = {PROBE0, PROBE0};
+    for (int step = 6; step <= 7; step++) begin
+      frame_seen_lo = edge_index;
+      write_reg(CTRL, 32'h3);
+      wait_frame_count(step, 4000, found);
+      if (!found) begin
+        fail($sformatf("no frame start for constant step %0d", step));
+        return;
+      end
+      lfsr = lfsr_next(lfsr);
+      write_reg(CTRL, 32'h2);
+      if (step == 6) begin
+        wait_adc(1100);
+        stream_mode = IDLE;
+      end
+      wait_step_done($sformatf("constant step %0d", step));
+      check_replay(lfsr, trial_d, $sformatf("constant step %0d, frame %0d", step, step % 2));
+    end
+    write_reg(CTRL, 32'h0);
   endtask
 
   // run selection
