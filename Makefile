@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 TOP := adccal
 BUILD := build/flow
