@@ -3,8 +3,9 @@ Verification
 
 ``adccal`` is verified against the interface specification by a reference
 model in Python and a self-checking top-level testbench. Both were written
-from the specification alone. The RTL was not read, apart from the port list
-of the top module.
+from the specification alone. The RTL was read only to find out what a
+surviving mutant changes at the ports, and every test that followed was
+written from the specification.
 
 Reference model
 ---------------
@@ -103,11 +104,13 @@ Runs
      - DR-3, second review 1
    * - ``hist``
      - streams with repeated bins at distances 1 to 3, code 7 in each
-       stage, reads during updates, clears during reads and writes
+       stage of either lane, reads during updates, clears during reads and
+       writes, a bin write to every bank
      - all 1,536 bins 0 after reset, counts against the model, a dropped
        update per read slot, a read or write waiting for a clear, a clear
        command during a clear ignored, wrap at 0xFFFFFFFF, ``CODE7`` and
-       its clear, banks 6 and 7 refused
+       its clear, no count in the stage of a code 7 or any earlier one,
+       written data read back from every bank, banks 6 and 7 refused
      - DR-7
    * - ``live``
      - model vectors at five gain sets (0, full scale, nominal and
@@ -123,16 +126,22 @@ Runs
      - the waiting read ends with ``pslverr``, an access during reset is
        refused in its first access cycle, an access in the first cycle
        after, reset values, bins 0, no frame start before a full frame,
-       no repeated write, the next transfer completes
+       every snapshot still 0 2,600 cycles after the release although the
+       other frame holds data, no repeated write, the next transfer
+       completes, and the first pair that ``corr_valid`` carries after the
+       release (the third with ``test_mode`` = 0, the first with
+       ``test_mode`` = 1)
      - DR-1, requirements
    * - ``reset_apb``
      - ``presetn`` in traffic, setup phases around the release, transfers
-       held across it, then 60 ns pulses in every ``clk_adc`` cycle of a
-       write and of a read
+       held across it, a write that the master drops in reset while it
+       drives other data, then 60 ns pulses in every ``clk_adc`` cycle of
+       a write and of a read
      - ``pready`` low in reset, an access in the first cycle after, setup
        in the last reset cycle and the first cycle after served, an
-       interrupted transfer ends with ``pslverr`` and runs at most once,
-       ``clk_adc`` registers and gains untouched
+       interrupted transfer ends with ``pslverr`` and runs at most once
+       and only with its own data, ``clk_adc`` registers and gains
+       untouched
      - DR-1, DR-8, second review 3 and 6
    * - ``reset_both``
      - both resets together and staggered in traffic, then the sweep
@@ -144,6 +153,16 @@ Runs
        (``+seed=1`` and ``+seed=2``)
      - reset values or untouched registers by reset, bins 0, gains
      - requirements, DR-1
+   * - ``frames``
+     - three frames of the workload stream, each fed while the step
+       before replays the other half of the capture memory, a frame of
+       end codes with bins set to 0x7FFFFFFF between the snapshots, and a
+       constant stream across a frame start
+     - every lag of C- and the direction of each step against the bench's
+       own filter and correlator, imbalances saturated to 0x7FFFFFFF and
+       0x80000000 and their gain step, zero snapshots of both constant
+       frames
+     - capture, replay
 
 Figures
 -------
@@ -183,6 +202,14 @@ Decisions where the specification is open
 - A transfer whose setup phase lies before the last reset cycle of
   ``presetn`` is neither a new access nor an interrupted one. Either outcome
   is accepted, with an effect that matches ``pslverr``.
+- ``HIST_CFG`` is written only while no step runs, because the
+  specification does not say which E a step uses when the field changes
+  during it.
+- The cycle in which a new snapshot becomes readable is not fixed. Reads
+  during the second pass accept either snapshot.
+- The domain leaves reset at the second ``clk_adc`` edge after the release
+  of ``rst_adc_n``, one for each synchronizer stage, so the first pair that
+  reaches ``corr_valid`` is the one sampled at the third edge.
 - The frame start is not tied to a port cycle. The bench expects the live
   gains to change within 4 pairs before and 16 pairs after the last pair of
   the frame that completes the capture, and feeds the histogram window from
@@ -203,12 +230,13 @@ The B1 runs need the B1 patch and are not built yet:
 Results
 -------
 
-All runs pass on the RTL with ``NUM_LAGS`` = 16 under the sign-off bench
-check (``--only lock,design,bench``), which reports
+All eleven runs pass on the RTL with ``NUM_LAGS`` = 16 under the sign-off
+bench check (``--only lock,design,bench``), which reports
 ``bench_latency_cycles`` = 5 and ``bench_frame_cycles`` = 1024. The
 snapshot interval measured from the ports was 1,034 cycles, inside the
 polling resolution. The ``converge`` run ends at gains 17511, 4237 and 1083
-against true words of 17200, 4175 and 1065.
+against true words of 17200, 4175 and 1065. Every run also passes in the
+four-state simulator with the kit's memory and cell models.
 
 .. list-table::
    :header-rows: 1
@@ -216,61 +244,220 @@ against true words of 17200, 4175 and 1065.
    * - Run
      - Result
      - Simulated time (us)
-     - Run time (s)
    * - ``workload``
      - pass
      - 76
-     - 0.02
    * - ``engine``
      - pass
      - 217
-     - 0.06
    * - ``converge``
      - pass
      - 253
-     - 0.06
    * - ``hist``
      - pass
-     - 713
-     - 0.20
+     - 727
    * - ``live``
      - pass
      - 47
-     - 0.01
    * - ``reset_adc``
      - pass
-     - 441
-     - 0.10
+     - 500
    * - ``reset_apb``
      - pass
-     - 339
-     - 0.08
+     - 377
    * - ``reset_both``
      - pass
      - 501
-     - 0.12
    * - ``reset_random`` (seed 1, seed 2)
      - pass
      - 456, 431
-     - 0.12, 0.11
+   * - ``frames``
+     - pass
+     - 190
 
-The build takes about 20 s and all runs together about 1 s, so the runs
-can be repeated many times for netlists and mutants.
+The build takes about 45 s and all runs together 1 to 2 s, so the runs can
+be repeated many times for netlists and mutants.
 
 The bench was seen to fail on a behavioural stand-in with single faults:
 rounding by 3 instead of 4, a dropped update when a bin repeats, the
 correlator mask one pair short, and the gain result loaded in the middle
 of the next step.
 
+Coverage
+--------
+
+The sign-off coverage check (``--only lock,design,coverage``) over all
+eleven runs reaches 100% of lines (743 of 743) and 100% of branches (351 of
+351). No exclusion is needed. The last two branches were reached by the
+``frames`` run (the saturated imbalance) and the ``test_mode`` release in
+``reset_adc``.
+
+Mutants
+-------
+
+The sign-off mutant check was run with three draws, and each passes its
+bars (85% of all, 70% of control logic). The figures before are those of
+the first run of each draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - All, now
+     - Control, before
+     - Control, now
+   * - default
+     - 27 of 30
+     - 29 of 30
+     - 14 of 20
+     - 16 of 20
+   * - ``--seed 2``
+     - 27 of 30
+     - 27 of 30
+     - 16 of 20
+     - 17 of 20
+   * - ``--seed 3``
+     - 27 of 30
+     - 28 of 30
+     - 14 of 20
+     - 15 of 20
+
+The tests added for the survivors of earlier draws are code 7 in stage 3
+on lane 1 (``hist``), a bin write to every bank (``hist``), the snapshots
+after a reset while the other frame holds data and the release with
+``test_mode`` = 1 (``reset_adc``), a write dropped by the master in
+``presetn`` (``reset_apb``), and the ``frames`` run. In seed 2, three of
+the remaining survivors of all logic were proved equivalent by the check
+and one was set aside.
+
+Several survivors remove the reset of a flop that loads a reset flop, or a
+term gated by one, in every cycle (for example ``product_valid`` from
+``live_valid``). The first ``clk_adc`` edge in reset clears such a flop.
+Every legal reset is held for 60 ns with both clocks running, which is at
+least eight ``clk_adc`` edges, so a lost reset of this kind cannot be seen
+at the ports. They are recorded as equivalent under the reset rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Draw
+     - Change
+     - Verdict
+     - Reason
+   * - default
+     - ``hpf.sv:68`` bit 0 of ``scaled0`` stuck at 0 in ``value > 127``
+     - equivalent
+     - for an integer x, x > 127 holds exactly when x with bit 0 cleared is
+       greater than 127, and the returned value is not changed
+   * - default
+     - ``corr_lane.sv:87`` ``product_valid`` of ``u_lane_live0`` not reset
+     - equivalent
+     - reset rules
+   * - default
+     - ``grad_engine.sv:344`` bit 0 of the clear constant of ``bin_sum``
+     - equivalent
+     - the change does not cancel in the difference (it would move every
+       imbalance by 2). In the design it lets the accumulator of bank 2
+       take its add path in the frame-start cycle instead of 0. No bin
+       read is in flight then, because a step ends only after the reads of
+       the closing snapshot have drained, so the add path also gives 0
+   * - default, 2
+     - ``capture.sv:36`` ``cap_valid`` stuck at 1 in the capture write
+     - equivalent
+     - an invalid pair is written only into the capture frame, at the
+       word where the capture restarts, and a frame becomes full only after
+       all 1,024 words have been written again from word 0
+   * - default
+     - ``hist_bank.sv:68`` ``host_1`` of ``u_hist_s1_l1`` not reset
+     - equivalent
+     - reset rules (the clear that reset starts blocks every grant)
+   * - 2
+     - ``reg_file.sv:282`` ``bin_pipe_q`` not reset
+     - equivalent
+     - reset rules (three edges)
+   * - 2
+     - ``clock_gate.sv:8`` clock of the snapshot clock gate inverted
+     - not specified
+     - the snapshots take the same sums half a cycle earlier. The
+       specification does not fix the cycle in which a snapshot becomes
+       readable
+   * - 2
+     - ``grad_engine.sv:491`` ``CORR_SUM1`` match inverted for
+       ``product_q``
+     - equivalent
+     - ``product_q`` is then cleared in every state but ``CORR_SUM1`` and
+       ``CORR_MUL``, which keeps its priority. ``CORR_WAIT1`` always comes
+       before ``CORR_SUM1``, so the product still starts at 0
+   * - 2
+     - ``hist_bank.sv:187`` ``clearing`` stuck at 1 in the sweep write
+       enable
+     - equivalent
+     - outside a clear the sweep counter rests at 0x100, whose bit 8
+       blocks the write
+   * - 2
+     - ``lag_corr.sv:163`` ``snap_valid`` not reset
+     - equivalent
+     - reset rules
+   * - 3
+     - ``lag_corr.sv:87`` ``product_last``, ``raw_input.sv:34``
+       ``live_valid`` and ``capture.sv:174`` ``replay_valid`` not reset
+     - equivalent
+     - reset rules
+   * - 3
+     - ``hist_bank.sv:90`` ``~store_1`` stuck at 1 in the read enable
+     - equivalent
+     - a host write also reads its bin, and no stage uses that data
+   * - 3
+     - ``grad_engine.sv:133`` ``edge_q`` loaded in every cycle but the
+       frame start
+     - not specified
+     - E then follows ``HIST_CFG`` during a step. The specification does
+       not say which E a step uses when the field is written during it
+   * - 3
+     - ``grad_engine.sv:457`` last multiplier cycle left out of ``dir_q``
+     - equivalent
+     - A is below 2^30 (15 lags, 1,024 pairs, samples within +-128), so the
+       top bit of A is 0 and the last cycle does not change the product
+   * - 3
+     - ``hist_bank.sv:82`` grant inverted in the store enable of
+       ``u_hist_s2_l1``
+     - miss
+     - the store register reloads the held write data until the bank is
+       used again, so the written value differs only when the engine takes
+       that bank in the second cycle after the host write's grant. That
+       cycle cannot be aimed at from the ports
+
+Four-state reset simulation
+---------------------------
+
+``make sim-reset`` simulates the RTL with the kit's SRAM and standard-cell
+models in four states. Every flop, memory word and input starts unknown.
+Both resets are asserted for 100 ns with both clocks running and released,
+``pready``, ``pslverr`` and ``corr_valid`` are checked at every edge of
+their clocks from the assertion on, and over APB the testbench
+(``tb/reset_x_tb.sv``) reads every listed register and every snapshot lag
+after the automatic clear and then every bin of all six banks. A read with
+an unknown bit, a bin other than 0 or a control output that is unknown
+fails the run, and so do unknown samples while ``corr_valid`` is 1.
+
+The simulation passes. It reads 1,536 bins, all 0, and ends after
+505.5 us of simulated time in under a second. ``make sim-reset-broken``
+runs the same testbench on a copy of the RTL whose ``STATUS.CODE7`` flop has
+lost its reset and passes only when the simulation fails on ``STATUS`` for
+that reason:
+
+.. code-block:: text
+
+   RESET FAIL 351.7 ns prdata 0000000X unknown at 00c
+   RESET FAIL 5631.7 ns STATUS reads 0000000X after the clear
+
 Known misses
 ------------
 
-- In the four-state simulator every run prints ``BENCH PASS``, but two
-  immediate assertions of the RTL (in the APB bridge and the gradient
-  engine) fail at the first ``clk_adc`` edge, while both resets are
-  asserted and their inputs are still unknown. The simulator then exits
-  with an error. This is an RTL issue and stays listed until the
-  assertions are qualified by reset.
+- The bin write of one bank against an engine read of that bank in the
+  second cycle after its grant is not tested (mutant seed 3, above).
 - The B1 runs above are not built.
 - Frame starts are only bounded at the ports, as stated above. The
   opening snapshot's end is assumed, not measured.
