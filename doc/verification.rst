@@ -154,10 +154,10 @@ Runs
      - reset values or untouched registers by reset, bins 0, gains
      - requirements, DR-1
    * - ``frames``
-     - three frames of the workload stream, each fed while the step
-       before replays the other half of the capture memory, a frame of
-       end codes with bins set to 0x7FFFFFFF between the snapshots, and a
-       constant stream across a frame start
+     - three frames of the workload stream, the second and third fed
+       while the step before replays the other frame, a frame of end codes
+       with bins set to 0x7FFFFFFF between the snapshots, and a constant
+       stream across a frame start
      - every lag of C- and the direction of each step against the bench's
        own filter and correlator, imbalances saturated to 0x7FFFFFFF and
        0x80000000 and their gain step, zero snapshots of both constant
