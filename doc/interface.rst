@@ -272,7 +272,9 @@ M = (NUM_LAGS + 6) / 2 pairs of each pass (integer division) are taken
 as 0, so that no sample from before the pass enters the sum. The sums
 are 36-bit two's complement and cannot overflow. At the end of each pass
 every sum is copied into its snapshot, ``C+_k`` after the first pass and
-``C-_k`` after the second. ``CORR_DATA`` reads the latest snapshot.
+``C-_k`` after the second. ``CORR_DATA`` reads the latest snapshot. The
+cycle in which a new snapshot becomes readable is free within the
+16 cycles after the last pair of the pass.
 
 Correlation term
 ~~~~~~~~~~~~~~~~
@@ -290,9 +292,9 @@ Histogram term
 The engine reads the edge and interior bins of every bank twice: in
 the opening snapshot, which starts in the cycle after F, and in the
 closing snapshot, which starts after the second correlator snapshot.
-Both use positions taken from W. With E = ``HIST_CFG.EDGE_BINS_M1`` + 1
-and ``p_k = W_k >> (sh_k + 1)``, the snapshot value of bank (k, l) is,
-modulo 2^32::
+Both use positions taken from W, and E = ``HIST_CFG.EDGE_BINS_M1`` + 1
+as it was at the frame start. With ``p_k = W_k >> (sh_k + 1)``, the
+snapshot value of bank (k, l) is, modulo 2^32::
 
     V = sum(bins 128-p_k-E .. 128-p_k+E-1) + sum(bins 128+p_k-E .. 128+p_k+E-1)
         - sum(bins 128-E .. 128+E-1)
