@@ -120,12 +120,12 @@ ci-flow: check-keep check-floorplan check-floorplan-case
 	@if grep -Eq 'unconstrained|no clock' $(BUILD)/reports/place_check_setup.rpt; then \
 		cat $(BUILD)/reports/place_check_setup.rpt; echo "unconstrained endpoints"; exit 1; fi
 
-# model self-checks, then the bench on the RTL with its mutants
+# model self-checks, then the bench on the RTL with its coverage and mutants
 model-test:
 	python3 -m pytest -q model
 
 bench:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-ci: model-test ci-flow eqcheck early bench
+ci: model-test ci-flow eqcheck early bench sim-reset sim-reset-broken
 include flow/backend.mk

@@ -137,3 +137,15 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_adc_n", "presetn"]
 reason = "in shift mode test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
+
+# The outline is frozen with the RTL: the die that the 16-lag synthesis sized at 53% starting
+# utilization and 1.4:1.
+[[goal]]
+figure = "die_width_um"
+min = 2041.91
+max = 2041.93
+
+[[goal]]
+figure = "die_height_um"
+min = 1466.63
+max = 1466.65
