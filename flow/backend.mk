@@ -119,4 +119,4 @@ signoff-full: gds
 
 # A failing step does not stop the others, so that one run lists every miss.
 signoff:
-	$(MAKE) -k gds views backend-checks check-floorplan signoff-full
+	$(MAKE) -k gds views backend-checks check-keep check-floorplan check-floorplan-case signoff-full

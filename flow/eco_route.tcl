@@ -53,8 +53,9 @@ close $before
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold padding and setup repair on the extracted wires, then the diodes. Cells that these add,
-# resize or move take their nets along into the new route.
+# Slew and load repair, hold padding and setup repair on the extracted wires, then the diodes.
+# Cells that these add, resize or move take their nets along into the new route. The slew margin
+# keeps the nets that the routed wires slowed clear of the library's 2.507 ns limit.
 set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -62,6 +63,7 @@ foreach inst [$block getInsts] {
 set antennas_before [check_antennas -report_file $build/eco_route/antenna_before.rpt]
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.03
 repair_antennas sg13g2_antennanp -ratio_margin 20

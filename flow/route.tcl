@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $build/route/global_route_timing.rpt
 report_worst_slack -min >> $build/route/global_route_timing.rpt
 report_tns >> $build/route/global_route_timing.rpt
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -21,6 +21,8 @@ route-3  2026-12-22  before 29c69a3      routed         0.15     0.00     0.07  
 route-4  2026-12-22  29c69a3             routed         0.62     0.00     0.10     0         0      1,644,478
 route-5  2026-12-22  9829791             GDS            0.62     0.00     0.10     0         0      1,644,478
 sign-1   2026-12-22  9829791             sign-off       0.92     0.00     0.09     0         0      1,644,478
+route-6  2026-12-22  1ab982c             GDS            0.32     0.00     0.10     0         0      1,641,254
+sign-2   2026-12-22  1ab982c             sign-off       0.51     0.00     0.08     0         0      1,641,254
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -34,5 +36,6 @@ Records
 * ``route-3.rst``: buffer trees for the trunk and the kept nets, after route-2 broke the fanout
   limit.
 * ``sign-1.rst``: the first whole sign-off run on the layout.
+* ``sign-2.rst``: the second whole run, after port buffers and the crossing entries.
 * ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
   first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
