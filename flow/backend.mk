@@ -15,7 +15,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+PYTHON_KLAYOUT ?= python3
 
 .PHONY: spares stitch cts route final gds picture views scan-sim scan-sim-case check-clock \
 	check-clock-case check-spares check-spares-case backend-checks signoff-full signoff
