@@ -3,32 +3,69 @@
 Ponteland-ADCCAL is the background gain calibrator of one 275 MS/s
 pipelined ADC in the dual-channel IF receiver. It corrects every raw
 sample pair with the current stage-gain words and sends 14-bit samples
-to the down-converter, while in the background it captures frames of
-raw samples, evaluates trial gains on them through a high-pass filter
-and a lag correlator, keeps residue histograms of every stage, and steps
-the three gain words. It is built in IHP SG13G2 at 137.5 MHz, about
-32,000 cells and fourteen SRAMs, as revision A0 and as the metal-only
-revision B1.
+to the down-converter. In the background it captures frames of raw
+samples in eight SRAMs, evaluates trial gains on them through a
+high-pass filter and a 16-lag correlator, keeps residue histograms of
+every stage in six two-port SRAMs, and steps the three gain words. It is
+built in IHP SG13G2 at 137.5 MHz as one flat block, `adccal`, with
+31,544 cells and fourteen SRAMs. Revision A0 is the base; revision B1 is
+a metal-only respin with spare cells.
 
-The layout picture and the table of targets against measured results
-follow once the first layout exists.
+![Layout of A0](doc/layout.png)
+
+## Targets and results
+
+Figures of A0 from the whole sign-off run sign-2 (runs/sign-2.rst) at
+commit 1ab982c, unless the row names another run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns | +0.507 ns | sign-2 |
+| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.081 ns | sign-2 |
+| shift mode, 40 ns, setup / hold | slack >= 0 | +1.313 / +0.084 ns | sign-2 |
+| clock insertion delay, slow | <= 3.0 ns | 2.05 ns | sign-2 |
+| clock skew, slow | <= 0.6 ns | 0.16 ns | sign-2 |
+| static IR drop per rail | <= 3% | 0.13% (1.5 mV) | sign-2 |
+| raw code to corrected sample | <= 5 cycles | 5 cycles | bench run workload |
+| frame evaluation | <= 1,024 cycles | 1,024 cycles | bench run workload |
+| starting utilization, standard cells after scan plus memories | 53% | 53.0% | place-5 |
+| outline | 1.4:1 rectangle | 2041.92 x 1466.64 um die, core 1.400:1 | freeze |
+| cells | about 32,000 | 31,544 (4,761 flip-flops) | sign-2 |
+| DRC, LVS, router markers | none | none | sign-2 |
+| coverage, lines and branches | >= 90% | 100% / 100% | sign-2 |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | sign-2 |
 
 ## Status
 
-Open: the first placement, scan, clock tree, routing and sign-off.
+Closed: the specification, the RTL at full size, the reference model and
+the testbench, the flow from synthesis through placement, scan, spare
+cells, clock tree, routing and GDS, and one whole sign-off run of A0.
+The RTL and the outline are frozen (runs/freeze.rst).
+
+Open: in run sign-2 two pins miss the slow corner's slew limit by 1.4%
+(2.541 ns against 2.507 ns), so A0 is not signed off yet. Revision B1,
+its ECO script and the base-layer comparison are not built yet.
+signoff/pending lists every open sign-off item with its figure.
 
 ## Documents
 
 - doc/specification.rst: architecture, floorplan, clocking, budgets
 - doc/interface.rst: ports, registers and behaviour
 - doc/integration.rst: integration notes
+- doc/verification.rst: model, testbench runs, mutants, coverage
 - doc/design_review.rst: review findings and what covers them
-- tools/README.rst: the tools and which one runs each step
+- runs/README.rst: the table of runs and their records
+- tools/README.rst: the tools, their versions and which one runs each
+  step
 
 ## Use
 
-The project needs the installed `signoff` command, the tools listed in
-tools/README.rst and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs the installed `signoff` command, the four tools
+listed in tools/README.rst, the open tools on the machine (OpenROAD,
+KLayout, Verilator) and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-    make ci         # the test command: bench, flow to placement, checks
-    make signoff    # clean rebuild to GDS of both revisions and sign-off
+    make ci          # the test command: model checks, flow to placement,
+                     # equivalence, early sign-off, bench with coverage and
+                     # mutants, four-state reset simulation
+    make final gds   # the layout to GDS
+    make signoff     # clean rebuild to GDS and the whole sign-off run
