@@ -125,7 +125,7 @@ A raw sample holds three stage codes and the back end's code.
 
 A stage code of 7 is never sent by a working ADC. The lanes then use
 d = 0 for that stage, the sample is left out of the histograms as given
-below, and ``STATUS.CODE7`` is set.
+below, and ``STATUS.CODE7`` is set when ``raw_valid`` is 1.
 
 Correction
 ----------

@@ -158,10 +158,10 @@ lags, so no net fans out to all 2 x ``NUM_LAGS`` multipliers.
 The engine takes the histogram snapshots just after the frame start
 and after the second evaluation, at positions latched from W, compares
 the costs by cross-multiplication in a sequential multiplier, and forms
-the gain result. A step takes 2,048 cycles of evaluation and about 150
-engine and pipeline cycles. The result is loaded at the next frame
-start, which also requires a full capture frame of 1,024 consecutive
-valid pairs.
+the gain result. A step takes 2,048 cycles of evaluation and a fixed
+number of cycles for the pipeline, the closing snapshot and the cost
+comparison. The result is loaded at the next frame start, which also
+requires a full capture frame of 1,024 consecutive valid pairs.
 
 Memories
 --------
