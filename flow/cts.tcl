@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
         $histogram_master { lappend histogram $inst }
 }
 set capture_right [tcl::mathfunc::max {*}[lmap inst $capture { [$inst getBBox] xMax }]]
-set capture_bottom [tcl::mathfunc::min {*}[lmap inst $capture { [$inst getBBox] yMin }]]
 set histogram_left [tcl::mathfunc::min {*}[lmap inst $histogram { [$inst getBBox] xMin }]]
 set histogram_bottom [tcl::mathfunc::min {*}[lmap inst $histogram { [$inst getBBox] yMin }]]
 set band_y [expr {([$core yMin] + $histogram_bottom) / 2}]

@@ -86,6 +86,15 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $build/eco_route/drc.rpt -droute_end_iter 64 -verbose 1
 set antennas_after [check_antennas -report_file $build/eco_route/antenna.rpt]
+
+# Rerouted long nets can break antenna rules again, so diodes and routing repeat, up to three times.
+for {set round 0} {$round < 3 && $antennas_after > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_placement
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $build/eco_route/drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas_after [check_antennas -report_file $build/eco_route/antenna.rpt]
+}
 puts "eco: antenna violations $antennas_before before, $antennas_after after"
 
 # Plain fill only, since IHP's decap cells break rule M1.b.
