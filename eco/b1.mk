@@ -1,0 +1,50 @@
+# revision B1: the patched RTL, its synthesis, bench and equivalence
+
+B1 := build/b1
+B1_THREADS := 4
+NETLIST ?=
+
+.PHONY: b1-rtl b1-synth b1-bench b1-eqcheck
+
+# patched copy of the frozen RTL
+
+$(B1)/stamps/rtl: FORCE
+	@mkdir -p $(B1)/stamps
+	@$(STAMP) $@ $(RTL) eco/b1.patch
+
+# The patch must apply exactly, with no offset or fuzz, or it may have landed on changed code.
+$(B1)/rtl/files.txt: $(B1)/stamps/rtl
+	rm -rf $(B1)/rtl
+	cp -r rtl $(B1)/rtl
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(B1) < eco/b1.patch > $(B1)/patch.log 2>&1 \
+		|| { cat $(B1)/patch.log; rm -rf $(B1)/rtl; exit 1; }
+	@if grep -Ei 'offset|fuzz|reject|reversed|ignored' $(B1)/patch.log; then \
+		echo "the B1 patch does not apply cleanly"; rm -rf $(B1)/rtl; exit 1; fi
+	printf '%s\n' $(patsubst rtl/%,$(B1)/rtl/%,$(RTL)) > $@
+
+b1-rtl: $(B1)/rtl/files.txt
+
+# synthesis of the patched RTL, the reference for equivalence and the gate count
+
+$(B1)/synth/$(TOP).v: $(B1)/rtl/files.txt constraints/func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(B1)/synth
+	$(SYNTH_RUN) $(TOP) $(B1)/rtl/files.txt constraints/func.sdc $(B1)/synth $(B1_THREADS) \
+		> $(B1)/synth/synth.log 2>&1 || { tail -20 $(B1)/synth/synth.log; rm -f $@; exit 1; }
+	@if grep -E '$(SYNTH_FAILURES)' $(B1)/synth/synth.log; then \
+		echo "synthesis skipped a constraint"; rm -f $@; exit 1; fi
+	@if grep -E '$(SYNTH_LOST_NETS)' $(B1)/synth/synth.log; then \
+		echo "kept nets lost their names in synthesis"; rm -f $@; exit 1; fi
+
+b1-synth: $(B1)/synth/$(TOP).v
+
+# the bench with the B1 runs, as CI runs it for A0
+
+b1-bench: $(B1)/rtl/files.txt
+	$(SIGNOFF) run signoff/adccal_b1.toml --only lock,design,bench --out build/signoff-b1-bench
+
+# equivalence of a B1 netlist, such as the netlist after the layout ECO, with the patched RTL
+
+b1-eqcheck: $(B1)/synth/$(TOP).v
+	@test -n "$(NETLIST)" || { echo "name the B1 netlist: make b1-eqcheck NETLIST=FILE"; exit 1; }
+	@test -f "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }
+	$(EQUIV_RUN) $(TOP) $(B1)/rtl/files.txt $(NETLIST) $(B1)/synth/stages $(B1)/eqcheck $(B1_THREADS)
