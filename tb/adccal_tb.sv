@@ -42,6 +42,7 @@ module adccal_tb;
   logic pclk = 1'b0;
   int seed = 1;
   string test_name = "workload";
+  bit rev_b1 = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", adc_period_ns));
@@ -140,6 +141,16 @@ module adccal_tb;
     if (y > 8191) y = 8191;
     if (y < -8192) y = -8192;
     return y[13:0];
+  endfunction
+
+  function automatic bit clips(input logic [15:0] raw, input logic [15:0] g1, input logic [15:0] g2,
+                               input logic [15:0] g3);
+    longint total;
+    longint y;
+    total = longint'(g1) * digit(raw[15:13]) + longint'(g2) * digit(raw[12:10])
+          + longint'(g3) * digit(raw[9:7]) + 16 * (longint'(raw[6:0]) - 64);
+    y = (total + 4) >>> 3;
+    return y > 8191 || y < -8192;
   endfunction
 
   function automatic int bin_index(input logic [15:0] raw, input logic [15:0] g2,
@@ -1042,7 +1053,7 @@ module adccal_tb;
     hist_read(2, 7, value);
     if (value !== 32'h1234_5678) fail($sformatf("bin written during a clear reads %h", value));
 
-    // counts wrap in A0
+    // counts wrap in A0 and saturate in B1
     hist_write(0, target, 32'hFFFF_FFFF);
     stream_mode = DIRECT;
     drive_pair({code, code}, 1'b1);
@@ -1051,9 +1062,10 @@ module adccal_tb;
     stream_mode = IDLE;
     wait_adc(8);
     hist_read(0, target, value);
-    if (value !== 32'h1) fail($sformatf("bin at 0xFFFFFFFF plus two updates reads %h", value));
+    if (value !== (rev_b1 ? 32'hFFFF_FFFF : 32'h1))
+      fail($sformatf("bin at 0xFFFFFFFF plus two updates reads %h", value));
     read_reg(STATUS, status);
-    if (status[3]) fail("STATUS.HIST_SAT set in A0");
+    if (status[3] !== rev_b1) fail($sformatf("STATUS.HIST_SAT %b after a bin passed full scale", status[3]));
 
     // code 7 on either lane stops its own stage and every earlier one
     write_reg(COMMAND, 32'h1);
@@ -1686,6 +1698,25 @@ module adccal_tb;
     return sat16(up ? longint'(w) + size : longint'(w) - size);
   endfunction
 
+  // 1 when the first evaluation of a frame clips, 2 for the second, 3 for both
+  function automatic int replay_clips(input logic [31:0] words [1024], input logic [15:0] gains [3],
+                                      input logic [15:0] lfsr, input logic [7:0] trial_d);
+    logic [15:0] plus [3];
+    logic [15:0] minus [3];
+    int found;
+    for (int k = 0; k < 3; k++) begin
+      plus[k] = trial_gain(gains[k], trial_d, k + 1, lfsr[k]);
+      minus[k] = trial_gain(gains[k], trial_d, k + 1, !lfsr[k]);
+    end
+    found = 0;
+    for (int i = 0; i < 1024; i++)
+      for (int lane = 0; lane < 2; lane++) begin
+        if (clips(words[i][16 * lane +: 16], plus[0], plus[1], plus[2])) found |= 1;
+        if (clips(words[i][16 * lane +: 16], minus[0], minus[1], minus[2])) found |= 2;
+      end
+    return found;
+  endfunction
+
   // a gap, then exactly one frame of valid pairs, then idle codes
   task automatic feed_frame(input logic [31:0] words [1024], output longint last_pair);
     stream_mode = DIRECT;
@@ -1817,6 +1848,9 @@ module adccal_tb;
     next = gain_now;
     next[0] = sat16(longint'(gain_now[0]) + (longint'(8'h02) << 4));
     next[1] = sat16(longint'(gain_now[1]) - (longint'(8'h02) << 2));
+
+    // in B1 the end codes clip under the trial gains, so the result is not loaded
+    if (rev_b1 && replay_clips(ends, gain_now, lfsr, trial_d) != 0) next = gain_now;
     feed_frame(ends, last_pair);
     wait_adc(12);
     resolve_gains(next[0], next[1], next[2], last_pair - 4, last_pair + 16, "gain load after saturation");
@@ -1856,6 +1890,247 @@ module adccal_tb;
     write_reg(CTRL, 32'h0);
   endtask
 
+  // revision B1, clip blocking
+
+  // An end-code sample that clips under the trial gains of one evaluation only, searched over the
+  // back-end code. second selects T- over T+.
+  function automatic logic [15:0] one_sided_clip(input logic [15:0] gains [3], input logic [15:0] lfsr,
+                                                 input logic [7:0] trial_d, input bit second, output bit found);
+    logic [15:0] plus [3];
+    logic [15:0] minus [3];
+    for (int k = 0; k < 3; k++) begin
+      plus[k] = trial_gain(gains[k], trial_d, k + 1, lfsr[k]);
+      minus[k] = trial_gain(gains[k], trial_d, k + 1, !lfsr[k]);
+    end
+    found = 1'b1;
+    for (int top = 0; top < 2; top++)
+      for (int back = 0; back < 128; back++) begin
+        logic [15:0] raw;
+        bit in_plus;
+        bit in_minus;
+        raw = top ? {3'd6, 3'd6, 3'd6, 7'(back)} : {3'd0, 3'd0, 3'd0, 7'(back)};
+        in_plus = clips(raw, plus[0], plus[1], plus[2]);
+        in_minus = clips(raw, minus[0], minus[1], minus[2]);
+        if (second ? in_minus && !in_plus : in_plus && !in_minus) return raw;
+      end
+    found = 1'b0;
+    return '0;
+  endfunction
+
+  // Step n replays frame n and its result loads at frame start n + 1 unless the frame clipped.
+  // A clip can fall in one evaluation only when the stage-1 sign favours it, which fixes the order.
+  // The clip of step 2 is in the first pair of the first pass, the last cycle that the hold-off
+  // after a frame start must not hide. Word 255 is the word that replay leaves on the calibration
+  // lanes after the second pass, so the clip of step 5 must block step 5 and not step 6.
+  task automatic test_b1_clip();
+    logic [31:0] workload [16384];
+    logic [31:0] frame [1024];
+    logic [31:0] value;
+    logic [15:0] lfsr;
+    logic [15:0] expected [3];
+    logic [7:0] trial_d;
+    logic [7:0] corr_step;
+    longint last_pair;
+    bit found;
+    int kind [7] = '{0, 1, 0, 2, 2, 0, 0};
+    int word [7] = '{0, 0, 0, 600, 255, 0, 0};
+    int lane [7] = '{0, 1, 0, 0, 1, 0, 0};
+    int blocked;
+    int loaded;
+
+    $readmemh("tests/cases/workload_pairs.hex", workload);
+    power_on();
+    read_id();
+    wait_clear_done();
+    write_reg(CTRL, 32'h0);
+    trial_d = 8'h04;
+    corr_step = 8'h04;
+    write_reg(TRIAL, 32'(trial_d));
+    write_reg(STEP, {24'd0, corr_step});
+    write_reg(CTRL, 32'h3);
+    lfsr = 16'hACE1;
+    expected = gain_now;
+    blocked = 0;
+    loaded = 0;
+
+    for (int step = 1; step <= 7; step++) begin
+      logic [15:0] prior [3];
+      logic [15:0] next_lfsr;
+      int clipped;
+      int dir;
+
+      // the frame for W as the previous step leaves it
+      next_lfsr = lfsr_next(lfsr);
+      for (int i = 0; i < 1024; i++) frame[i] = workload[1024 * (step % 4) + i];
+      if (kind[step - 1] != 0) begin
+        logic [15:0] sample;
+        sample = one_sided_clip(expected, next_lfsr, trial_d, kind[step - 1] == 2, found);
+        if (!found) fail($sformatf("step %0d: no end code clips in evaluation %0d alone", step, kind[step - 1]));
+        frame[word[step - 1]][16 * lane[step - 1] +: 16] = sample;
+      end
+      clipped = replay_clips(frame, expected, next_lfsr, trial_d);
+      if (clipped != kind[step - 1])
+        fail($sformatf("step %0d: frame clips in evaluations %0d, not %0d", step, clipped, kind[step - 1]));
+
+      // the full frame starts the step at once and loads the result of the step before
+      prior = gain_now;
+      frame_seen_lo = edge_index;
+      feed_frame(frame, last_pair);
+      wait_frame_count(step, 4000, found);
+      if (!found) begin
+        fail($sformatf("no frame start for step %0d", step));
+        return;
+      end
+      lfsr = next_lfsr;
+      wait_adc(12);
+      resolve_gains(expected[0], expected[1], expected[2], last_pair - 4, last_pair + 16,
+                    $sformatf("frame start %0d", step));
+      for (int k = 0; k < 3; k++)
+        expect_reg(GAIN1 + 12'(4 * k), 32'(expected[k]), '1, $sformatf("step %0d W", step));
+      if (step > 1) begin
+        if (expected[0] == prior[0] && expected[1] == prior[1] && expected[2] == prior[2]) blocked++;
+        else loaded++;
+      end
+      if (step == 7) break;
+
+      // the step runs on W from the gain registers, blocked or not
+      wait_step_done($sformatf("step %0d", step));
+      frame_words = frame;
+      check_replay(lfsr, trial_d, $sformatf("step %0d", step));
+      read_reg(LAST_DIR, value);
+      dir = value[1:0] == 2'b01 ? 1 : value[1:0] == 2'b11 ? -1 : 0;
+      if (dir == 0) fail($sformatf("step %0d: equal costs, so a load could not be told from a block", step));
+      for (int k = 0; k < 3; k++) begin
+        logic [15:0] stepped;
+        stepped = sat16(longint'(gain_now[k]) + dir * (lfsr[k] ? 1 : -1) * (longint'(corr_step) << (2 * (2 - k))));
+        expected[k] = clipped != 0 ? gain_now[k] : stepped;
+      end
+    end
+    write_reg(CTRL, 32'h0);
+    $display("note: %0d loads blocked, %0d loads taken", blocked, loaded);
+    if (blocked != 3 || loaded != 3) fail($sformatf("%0d loads blocked and %0d taken, expected 3 and 3", blocked, loaded));
+  endtask
+
+  // revision B1, saturating counts
+
+  task automatic test_b1_sat();
+    logic [31:0] quiet [1024];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] code;
+    logic [15:0] lfsr;
+    longint last_pair;
+    bit found;
+    int target;
+    int low_edge;
+
+    power_on();
+    read_id();
+    write_reg(CTRL, 32'h0);
+    wait_clear_done();
+    code = {3'd3, 3'd1, 3'd3, 7'd64};
+    target = bin_index(code, gain_now[1], gain_now[2], 1);
+
+    // a bin one below full scale stops there, and the carry sets HIST_SAT
+    hist_write(0, target, 32'hFFFF_FFFE);
+    read_reg(STATUS, status);
+    if (status[3]) fail("HIST_SAT set by a bin write");
+    stream_mode = DIRECT;
+    repeat (4) drive_pair({code, code}, 1'b1);
+    drive_idle();
+    stream_mode = IDLE;
+    wait_adc(8);
+    hist_read(0, target, value);
+    if (value !== 32'hFFFF_FFFF) fail($sformatf("bin at 0xFFFFFFFE plus four updates reads %h", value));
+    hist_read(1, target, value);
+    if (value !== 32'd4) fail($sformatf("bin of the other lane counts %0d after four updates", value));
+    read_reg(STATUS, status);
+    if (!status[3]) fail("HIST_SAT not set by a saturated update");
+
+    // the clear empties a full bin and the status bit
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    hist_read(0, target, value);
+    if (value !== 0) fail($sformatf("saturated bin reads %h after a clear", value));
+    read_reg(STATUS, status);
+    if (status[3]) fail("HIST_SAT still set after a clear");
+
+    // host reads and writes of a full bin set nothing and are not blocked
+    hist_write(0, target, 32'hFFFF_FFFF);
+    hist_read(0, target, value);
+    if (value !== 32'hFFFF_FFFF) fail($sformatf("bin written with all ones reads %h", value));
+    read_reg(STATUS, status);
+    if (status[3]) fail("HIST_SAT set by a host read of a full bin");
+    hist_write(0, target, 32'h0000_1234);
+    hist_read(0, target, value);
+    if (value !== 32'h0000_1234) fail($sformatf("write over a full bin reads back %h", value));
+
+    // every bank saturates and reaches HIST_SAT on its own
+    for (int bank = 0; bank < 6; bank++) begin
+      int index;
+      write_reg(COMMAND, 32'h1);
+      wait_clear_done();
+      index = bin_index(code, gain_now[1], gain_now[2], bank / 2 + 1);
+      hist_write(bank, index, 32'hFFFF_FFFF);
+      stream_mode = DIRECT;
+      drive_pair({code, code}, 1'b1);
+      drive_idle();
+      stream_mode = IDLE;
+      wait_adc(8);
+      read_reg(STATUS, status);
+      if (!status[3]) fail($sformatf("HIST_SAT not set by bank %0d", bank));
+      for (int other = 0; other < 6; other++) begin
+        hist_read(other, bin_index(code, gain_now[1], gain_now[2], other / 2 + 1), value);
+        if (value !== (other == bank ? 32'hFFFF_FFFF : 32'd1))
+          fail($sformatf("bank %0d saturated: bank %0d reads %h", bank, other, value));
+      end
+    end
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    read_reg(STATUS, status);
+    if (status[3]) fail("HIST_SAT still set after the last clear");
+
+    // An edge bin one below full scale saturates during a step. Its difference is then wrong, so
+    // the histogram term is dropped and the gains stay. The frame holds end codes that neither
+    // count nor clip.
+    for (int i = 0; i < 1024; i++)
+      quiet[i] = {3'd0, 3'd0, 3'd0, 7'(64 - i % 16), 3'd6, 3'd6, 3'd6, 7'(64 + i % 16)};
+    lfsr = 16'hACE1;
+    if (replay_clips(quiet, gain_now, lfsr_next(lfsr), 8'h04) != 0) fail("the end-code frame clips");
+    low_edge = 128 - int'(gain_now[0] >> 8) - 4;
+    if (target < low_edge || target > low_edge + 7) fail($sformatf("bin %0d is not a lower edge bin of stage 1", target));
+    write_reg(STEP, 32'h1000);
+    hist_write(0, target, 32'hFFFF_FFFE);
+    feed_frame(quiet, last_pair);
+    frame_seen_lo = last_pair;
+    write_reg(CTRL, 32'h5);
+    wait_frame_count(1, 4000, found);
+    if (!found) begin
+      fail("no frame start for the saturation step");
+      return;
+    end
+    lfsr = lfsr_next(lfsr);
+    while (edge_index < frame_seen_hi + 400) @(posedge clk_adc);
+    stream_mode = DIRECT;
+    repeat (3) drive_pair({code, code}, 1'b1);
+    drive_idle();
+    stream_mode = IDLE;
+    wait_step_done("saturation step");
+    expect_reg(STATUS, 32'h18, 32'h18, "saturation step");
+    expect_reg(LAST_DIR, {25'd0, lfsr[2:0], 4'd0}, 32'h170, "saturation step");
+    for (int k = 0; k < 3; k++) expect_reg(LAST_IMB1 + 12'(4 * k), 32'h0, '1, "saturation step imbalance");
+    if (replay_clips(quiet, gain_now, lfsr_next(lfsr), 8'h04) != 0) fail("the end-code frame clips");
+    feed_frame(quiet, last_pair);
+    frame_seen_lo = last_pair;
+    wait_frame_count(2, 4000, found);
+    if (!found) fail("no frame start after the saturation step");
+    write_reg(CTRL, 32'h0);
+    wait_adc(12);
+    resolve_gains(gain_now[0], gain_now[1], gain_now[2], last_pair - 4, last_pair + 16, "after the saturation step");
+    for (int k = 0; k < 3; k++)
+      expect_reg(GAIN1 + 12'(4 * k), 32'(gain_now[k]), '1, "gains after the saturation step");
+  endtask
+
   // run selection
 
   initial begin
@@ -1866,6 +2141,7 @@ module adccal_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    rev_b1 = $test$plusargs("rev=b1");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     case (test_name)
@@ -1879,6 +2155,8 @@ module adccal_tb;
       "reset_both": test_reset_both();
       "reset_random": test_reset_random();
       "frames": test_frames();
+      "b1_clip": test_b1_clip();
+      "b1_sat": test_b1_sat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_settled("end of run");
