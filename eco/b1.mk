@@ -4,7 +4,7 @@ B1 := build/b1
 B1_THREADS := 4
 NETLIST ?=
 
-.PHONY: b1-rtl b1-synth b1-bench b1-eqcheck
+.PHONY: b1-rtl b1-synth b1-gates b1-bench b1-eqcheck
 
 # patched copy of the frozen RTL
 
@@ -36,6 +36,14 @@ $(B1)/synth/$(TOP).v: $(B1)/rtl/files.txt constraints/func.sdc $(SYNTH_SCRIPT)
 		echo "kept nets lost their names in synthesis"; rm -f $@; exit 1; fi
 
 b1-synth: $(B1)/synth/$(TOP).v
+
+# the A0 netlist with the gate list of eco/README.rst, proved by b1-eqcheck before the layout ECO
+
+$(B1)/eco_netlist/$(TOP).v: $(BUILD)/synth/$(TOP).v eco/b1_netlist.py
+	mkdir -p $(B1)/eco_netlist
+	python3 eco/b1_netlist.py $< $@
+
+b1-gates: $(B1)/eco_netlist/$(TOP).v
 
 # the bench with the B1 runs, as CI runs it for A0
 
