@@ -25,6 +25,8 @@ route-6  2026-12-22  1ab982c             GDS            0.32     0.00     0.10  
 sign-2   2026-12-22  1ab982c             sign-off       0.51     0.00     0.08     0         0      1,641,254
 route-7  2026-12-22  a7cd7f1             GDS            0.31     0.00     0.10     0         5      1,641,475
 sign-3   2026-12-22  a7cd7f1             sign-off       0.52     0.00     0.09     0         5      1,641,475
+route-8  2026-12-22  90b1b62             GDS            0.31     0.00     0.10     0         0      1,641,475
+sign-4   2026-12-22  90b1b62             sign-off       0.52     0.00     0.09     0         0      1,641,475
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -41,5 +43,6 @@ Records
 * ``sign-2.rst``: the second whole run, after port buffers and the crossing entries.
 * ``sign-3.rst``: ``make signoff`` from a clean checkout, and the repeated repairs of the route
   ECO that followed.
+* ``sign-4.rst``: ``make signoff`` after the repeated route ECO, with every check met.
 * ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
   first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
