@@ -12,6 +12,9 @@ EQUIV_RUN = sh tools/equivalence.sh
 
 SIGNOFF = signoff
 
+# gate-level simulation of the scan chains; {files} and {top} are filled in by the script
+GATE_SIM = poppy sim -f {files} --top {top} -nospecify
+
 # log lines that fail synthesis: an SDC command that did not run
 SYNTH_FAILURES = SDC-002\].*\.sdc
 # log lines of a kept net that lost its name, which fail check-keep
