@@ -54,7 +54,10 @@ The block's supply pins are TopMetal1 straps across the whole core,
 chip's grid joins them from TopMetal2, which the block leaves free. The
 block's own static drop is at most 3% of the supply on each rail, and
 the chip's grid down to the straps must hold its share of the total
-budget.
+budget. The block's drop figures take the chip's TopMetal2 straps as
+crossing the block about every 355 um, with a feed point on each
+TopMetal1 strap under every crossing. A sparser chip grid raises the
+block's drop and must be checked at the top.
 
 Hand-off views
 --------------
