@@ -130,3 +130,4 @@ bench:
 ci: model-test ci-flow eqcheck early bench sim-reset sim-reset-broken
 include flow/backend.mk
 include eco/b1.mk
+include eco/b1_layout.mk
