@@ -41,7 +41,8 @@ First review
      - Each step evaluates one frame twice between one frame start and
        the next, the gains load at that next frame start, and the sticky
        bit is set by the calibration lanes.
-     - B1 bench run ``b1_clip`` with the B1 patch, not yet built
+     - B1 bench run ``b1_clip`` (a clip in either evaluation blocks its
+       own step's load, and the next clean step loads)
    * - DR-3
      - Bins indexed through fixed weights: the edge-bin difference did
        not depend on the gain word and pushed W2 to the end of its word.
@@ -57,14 +58,16 @@ First review
      - The histogram term is dropped for a step that a clear overlapped
        or in which a snapshot read all ones.
      - bench run ``engine`` (a clear mid-step and a bin preset to all
-       ones give ``HIST_DROPPED``); B1 run ``b1_sat``, not yet built
+       ones give ``HIST_DROPPED``); B1 run ``b1_sat`` (an edge bin one
+       below full scale leaves the gains)
    * - DR-5
      - B1 carry gate on a shared write enable blocks the clear of a full
        bin, and a stale read register keeps setting the saturation bit.
      - high
      - The sweep's enable is ORed in after the update's own enable, and
        the carry sets the status bit only with a valid update.
-     - B1 bench run ``b1_sat`` with the B1 patch, not yet built
+     - B1 bench run ``b1_sat`` (a full bin cleared to 0, ``HIST_SAT``
+       cleared and set by no host access)
    * - DR-6
      - Gains loaded between the two trials of a pair, which then
        compared W_old + dS with W_new - dS.

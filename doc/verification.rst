@@ -219,13 +219,78 @@ Decisions where the specification is open
 Revision B1
 -----------
 
-The B1 runs need the B1 patch and are not built yet:
+The B1 configuration (``adccal_b1``) runs the same testbench on the
+patched RTL, with ``+rev=b1`` on every run. That plusarg makes ``hist``
+expect a bin at 0xFFFFFFFF to stay there and set ``STATUS.HIST_SAT``, and
+makes ``frames`` expect no gain load after its step of end codes, which
+clip under the trial gains. The B1 entry runs ``workload``, ``hist``,
+``live``, the four reset runs, ``frames``, ``b1_clip`` and ``b1_sat``.
+``engine`` and ``converge`` are left out, because their expectations come
+from the A0 model and their frames clip, so B1 blocks their loads as
+specified. Every engine frame ends in end codes that clip under one
+trial, and ``converge`` starts 10% above the true words, where 54 of its
+4,096 samples clip.
 
-- ``b1_clip``: a clip forced in the second evaluation of a frame blocks that
-  step's gain load and no other (DR-2).
-- ``b1_sat``: a bin preset to one below full scale stops at 0xFFFFFFFF, sets
-  ``HIST_SAT`` and leaves the gains where they were; a saturated bin is
-  cleared to 0 by a clear and the status bit falls (DR-4, DR-5).
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 38 14
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``b1_clip``
+     - seven frames of the workload stream, three of them with one end
+       code that clips under one trial gain only: in the first pair of the
+       first pass (step 2), in word 600 of the second pass (step 4) and in
+       word 255 of the second pass (step 5)
+     - the gains at every frame start in the registers and on the live
+       lanes, C- and the direction of every step against the bench's own
+       filter and correlator on the gains actually held, three loads
+       blocked (after steps 2, 4 and 5) and three taken
+     - DR-2
+   * - ``b1_sat``
+     - a bin at 0xFFFFFFFE and four updates, host reads and writes of a
+       full bin, a full bin in each bank, and a step whose lower edge bin
+       of stage 1 starts one below full scale
+     - the bin stops at 0xFFFFFFFF, ``HIST_SAT`` is set by a saturating
+       update of each bank and by no host access, a clear reads 0 from the
+       bin and from ``HIST_SAT``, a write over a full bin lands,
+       ``HIST_DROPPED`` with zero imbalances, and the gains unchanged at
+       the next frame start
+     - DR-4, DR-5
+
+Step 2 of ``b1_clip`` places its clip in the first cycle after the
+hold-off that follows a frame start, and step 5 places it in the word
+that replay leaves on the calibration lanes, which must block step 5 and
+not step 6. A clip can fall in one evaluation alone only when the
+stage-1 sign of the step favours it, which sets the order of the steps.
+
+All eleven B1 runs pass under ``make b1-bench`` (``--only
+lock,design,bench``, with ``bench_latency_cycles`` = 5 and
+``bench_frame_cycles`` = 1024). ``b1_clip`` takes 201 us and ``b1_sat``
+71 us of simulated time, and the other runs take the times of the table
+below. The A0 entry passes all its eleven runs on the A0 RTL with the
+same testbench.
+
+The B1 runs were seen to fail on three wrong designs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - First failure
+   * - A0
+     - ``b1_clip``: the load after step 2 is taken (``frame start 3``).
+       ``b1_sat``: ``bin at 0xFFFFFFFE plus four updates reads 00000002``
+   * - B1 without the hold-off
+     - ``b1_clip``: the load after step 1 is blocked by the replay
+       registers' contents from before the first frame
+       (``step 2 W: register 010 reads 00004000, expected 00004040``)
+   * - B1 with a hold-off of seven cycles
+     - ``b1_clip``: the clip in the first pair of step 2 is missed and its
+       load taken
 
 Results
 -------
@@ -458,6 +523,7 @@ Known misses
 
 - The bin write of one bank against an engine read of that bank in the
   second cycle after its grant is not tested (mutant seed 3, above).
-- The B1 runs above are not built.
+- Under B1, ``engine`` and ``converge`` are not run, as stated in
+  Revision B1 above.
 - Frame starts are only bounded at the ports, as stated above. The
   opening snapshot's end is assumed, not measured.
