@@ -27,6 +27,7 @@ route-7  2026-12-22  a7cd7f1             GDS            0.31     0.00     0.10  
 sign-3   2026-12-22  a7cd7f1             sign-off       0.52     0.00     0.09     0         5      1,641,475
 route-8  2026-12-22  90b1b62             GDS            0.31     0.00     0.10     0         0      1,641,475
 sign-4   2026-12-22  90b1b62             sign-off       0.52     0.00     0.09     0         0      1,641,475
+sign-5   2026-12-23  de53082             sign-off       0.52     0.00     0.09     0         0      1,641,475
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -44,5 +45,6 @@ Records
 * ``sign-3.rst``: ``make signoff`` from a clean checkout, and the repeated repairs of the route
   ECO that followed.
 * ``sign-4.rst``: ``make signoff`` after the repeated route ECO, with every check met.
+* ``sign-5.rst``: A0 signed off, SIGNOFF PASS.
 * ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
   first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
