@@ -585,3 +585,9 @@ Saturating counts
   count stops at 0xFFFFFFFF. Such a carry on a valid update sets
   ``STATUS.HIST_SAT``, which the next clear clears. Host writes and the
   clear are not blocked.
+
+Note that under B1 a step is blocked whenever a calibration lane clips,
+also when the clip comes from the gain error itself or from the trial
+step on a near-full-scale frame. Calibration then holds its gains until
+the input or an APB gain write (with ``CTRL.CAL_EN`` at 0) changes the
+case.
