@@ -15,37 +15,41 @@ a metal-only respin with spare cells.
 
 ## Targets and results
 
-Figures of A0 from the whole sign-off run sign-2 (runs/sign-2.rst) at
-commit 1ab982c, unless the row names another run.
+Figures of A0 from the whole sign-off run sign-5 (runs/sign-5.rst) at
+commit de53082, which ended SIGNOFF PASS, unless the row names another
+run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns | +0.507 ns | sign-2 |
-| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.081 ns | sign-2 |
-| shift mode, 40 ns, setup / hold | slack >= 0 | +1.313 / +0.084 ns | sign-2 |
-| clock insertion delay, slow | <= 3.0 ns | 2.05 ns | sign-2 |
-| clock skew, slow | <= 0.6 ns | 0.16 ns | sign-2 |
-| static IR drop per rail | <= 3% | 0.13% (1.5 mV) | sign-2 |
+| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns | +0.521 ns | sign-5 |
+| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.087 ns | sign-5 |
+| shift mode, 40 ns, setup (slow) / hold (fast) | slack >= 0 | +1.429 / +0.087 ns | sign-5 |
+| clock insertion delay, slow | <= 3.0 ns | 2.04 ns | sign-5 |
+| clock skew, slow | <= 0.6 ns | 0.18 ns | sign-5 |
+| static IR drop per rail | <= 3% | 0.13% (1.5 mV) | sign-5 |
 | raw code to corrected sample | <= 5 cycles | 5 cycles | bench run workload |
 | frame evaluation | <= 1,024 cycles | 1,024 cycles | bench run workload |
 | starting utilization, standard cells after scan plus memories | 53% | 53.0% | place-5 |
 | outline | 1.4:1 rectangle | 2041.92 x 1466.64 um die, core 1.400:1 | freeze |
-| cells | about 32,000 | 31,544 (4,761 flip-flops) | sign-2 |
-| DRC, LVS, router markers | none | none | sign-2 |
-| coverage, lines and branches | >= 90% | 100% / 100% | sign-2 |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | sign-2 |
+| cells | about 32,000 | 31,544 (4,761 flip-flops) | sign-5 |
+| spare groups | about 2% of cell area, every cell within 150 um | 62 groups, 2.56%, farthest cell 138 um | sign-4 |
+| DRC, LVS, router markers | none | none | sign-5 |
+| coverage, lines and branches | >= 90% | 100% / 100% | sign-5 |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | sign-5 |
 
 ## Status
 
 Closed: the specification, the RTL at full size, the reference model and
 the testbench, the flow from synthesis through placement, scan, spare
-cells, clock tree, routing and GDS, and one whole sign-off run of A0.
-The RTL and the outline are frozen (runs/freeze.rst).
+cells, clock tree, routing and GDS, and A0's sign-off (SIGNOFF PASS in
+run sign-5). The RTL and the outline are frozen (runs/freeze.rst).
 
-Open: in run sign-2 two pins miss the slow corner's slew limit by 1.4%
-(2.541 ns against 2.507 ns), so A0 is not signed off yet. Revision B1,
-its ECO script and the base-layer comparison are not built yet.
-signoff/pending lists every open sign-off item with its figure.
+Open: revision B1. Its RTL patch, bench runs, spare-cell ECO and
+base-layer comparison exist (eco/README.rst), and the comparison of the
+active, poly, implant and contact layers is empty. B1 is not signed off
+yet: signoff/pending lists its open items with their figures. The
+hand-off views are built by `make views` but have not been read back by
+another tool.
 
 ## Documents
 
@@ -54,6 +58,7 @@ signoff/pending lists every open sign-off item with its figure.
 - doc/integration.rst: integration notes
 - doc/verification.rst: model, testbench runs, mutants, coverage
 - doc/design_review.rst: review findings and what covers them
+- eco/README.rst: revision B1, its gates and the ECO
 - runs/README.rst: the table of runs and their records
 - tools/README.rst: the tools, their versions and which one runs each
   step
