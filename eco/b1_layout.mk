@@ -45,5 +45,5 @@ b1-xor-case: $(BUILD)/final/$(TOP).gds
 
 # one whole run; the B1 netlist and GDS come first
 b1-signoff: b1-gds
-	taskset -c $(B1_CPUS) $(SIGNOFF) run signoff/adccal_b1.toml --out build/signoff-b1-full -j 4 \
+	taskset -c $(B1_CPUS) $(SIGNOFF) run signoff/adccal_b1.toml --out build/signoff-b1-full -j 4 $(B1_SIGNOFF_FLAGS) \
 		> build/signoff-b1-full.log 2>&1; status=$$?; tail -40 build/signoff-b1-full.log; exit $$status
