@@ -30,8 +30,8 @@ sign-4   2026-12-22  90b1b62             sign-off       0.52     0.00     0.09  
 sign-5   2026-12-23  de53082             sign-off       0.52     0.00     0.09     0         0      1,641,475
 b1-1     2026-12-23  before a13377e      routed         -1.78    -18.95   0.10     not read  0      1,641,475
 b1-2     2026-12-23  a13377e             GDS            -1.71    -17.04   0.10     not read  0      1,641,475
-b1-sign1 2026-12-23  d34a89c             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
-b1-sign2 2026-12-23  2b325aa             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
+b1-s1    2026-12-23  d34a89c             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
+b1-s2    2026-12-23  2b325aa             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -52,5 +52,5 @@ Records
 * ``sign-5.rst``: A0 signed off, SIGNOFF PASS.
 * ``synth-lags.rst``: cell counts at 12, 14 and 16 lags, and the choice of 16. Run place-5 is the
   first placement at 16 lags, on the outline sized from that synthesis (core 2011.20 x 1436.40 um).
-* ``b1-eco.rst``: the metal-only B1 change with spare cells (runs b1-1 to b1-sign2), its base-layer
+* ``b1-eco.rst``: the metal-only B1 change with spare cells (runs b1-1 to b1-s2), its base-layer
   comparison and the setup miss of the saturating counts.
