@@ -117,6 +117,9 @@ signoff-full: gds
 	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff-full -j 6 > build/signoff-full.log 2>&1; \
 		status=$$?; tail -40 build/signoff-full.log; exit $$status
 
-# A failing step does not stop the others, so that one run lists every miss.
+# A failing step does not stop the others, so that one run lists every miss. Make runs the steps
+# one after another, so the two whole sign-off runs never overlap. B1 follows A0, since its ECO
+# starts from A0's routed database.
 signoff:
-	$(MAKE) -k gds views backend-checks check-keep check-floorplan check-floorplan-case signoff-full
+	$(MAKE) -k gds views backend-checks check-keep check-floorplan check-floorplan-case signoff-full \
+		b1-xor b1-xor-case b1-signoff b1-eqcheck NETLIST=build/b1/final/$(TOP).v
