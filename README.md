@@ -44,10 +44,15 @@ the testbench, the flow from synthesis through placement, scan, spare
 cells, clock tree, routing and GDS, and A0's sign-off (SIGNOFF PASS in
 run sign-5). The RTL and the outline are frozen (runs/freeze.rst).
 
-Open: revision B1. Its RTL patch, bench runs, spare-cell ECO and
-base-layer comparison exist (eco/README.rst), and the comparison of the
-active, poly, implant and contact layers is empty. B1 is not signed off
-yet: signoff/pending lists its open items with their figures. The
+Open: revision B1 is not signed off. Its RTL patch, bench runs and
+spare-cell ECO exist (eco/README.rst, runs/b1-eco.rst), its bench passes,
+and the comparison of the active, poly, implant and contact layers with
+A0, fill included, is empty. Its whole sign-off run ended SIGNOFF OPEN on
+one item: setup at the slow corner misses by 1.97 ns on the saturating
+counts, whose carry now gates the memories' write enables and reaches
+the status flops over spare cells up to 1.6 mm away. The equivalence run
+of the B1 netlist against the patched RTL (`make b1-eqcheck`) has not
+finished yet. signoff/pending lists the open item with its figure. The
 hand-off views are built by `make views` but have not been read back by
 another tool.
 
