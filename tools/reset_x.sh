@@ -1,20 +1,28 @@
 #!/bin/sh
-# usage: reset_x.sh WORKDIR SOURCES [broken]
+# usage: reset_x.sh WORKDIR SOURCES REVISION [CASE]
 # SOURCES is an RTL folder, which must hold every file of design.json, or a file that lists the
-# RTL files one a line (build/b1/rtl/files.txt). Exit 0 when the four-state reset simulation
-# passes, 1 when it reports a fault, 2 when it cannot run or ends without a verdict.
+# RTL files one a line (build/b1/rtl/files.txt). REVISION is a0 or b1. CASE names a folder of
+# tests/cases/reset_x whose sed scripts change a copy of the RTL, each the file of its own name.
+# Exit 0 when the four-state reset simulation passes, 1 when it reports a fault, 2 when it cannot
+# run or ends without a verdict.
 set -u
-if [ $# -lt 2 ] || [ $# -gt 3 ]; then
-    echo "usage: reset_x.sh WORKDIR SOURCES [broken]"
+if [ $# -lt 3 ] || [ $# -gt 4 ]; then
+    echo "usage: reset_x.sh WORKDIR SOURCES REVISION [CASE]"
     exit 2
 fi
 work=$1
 sources=$2
-variant=${3:-rtl}
+revision=$3
+case_name=${4:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
-if [ "$variant" != rtl ] && [ "$variant" != broken ]; then
-    echo "unknown variant $variant"
+case "$revision" in
+    a0) plusargs="" ;;
+    b1) plusargs="+rev=b1" ;;
+    *) echo "unknown revision $revision"; exit 2 ;;
+esac
+if [ -n "$case_name" ] && [ ! -d "tests/cases/reset_x/$case_name" ]; then
+    echo "no case tests/cases/reset_x/$case_name"
     exit 2
 fi
 mkdir -p "$work" || exit 2
@@ -34,26 +42,30 @@ fi
 for file in $(cat "$work/rtl.txt"); do
     [ -f "$file" ] || { echo "missing RTL file $file"; exit 2; }
 done
-if [ "$(grep -c '/reg_file\.sv$' "$work/rtl.txt")" != 1 ]; then
-    echo "$sources does not name exactly one reg_file.sv"
-    exit 2
-fi
 
-# The broken variant is a copy of the given RTL whose STATUS.CODE7 flop has lost its reset,
-# which the simulation must report as an unknown status bit.
-if [ "$variant" = broken ]; then
+# broken copy
+# Every sed script must change its file, so that a case whose pattern no longer matches the RTL
+# cannot pass as a design the simulation accepts.
+if [ -n "$case_name" ]; then
     rm -rf "$work/rtl"
     mkdir -p "$work/rtl" || exit 2
     for file in $(cat "$work/rtl.txt"); do
         cp "$file" "$work/rtl/" || exit 2
         echo "$work/rtl/$(basename "$file")"
-    done > "$work/rtl_broken.txt"
-    mv "$work/rtl_broken.txt" "$work/rtl.txt"
-    sed -i '/if (!rst_n) begin/,/end else begin/{/code7_q <= 1.b0;/d}' "$work/rtl/reg_file.sv"
-    if [ "$(grep -c 'code7_q <= 1.b0;' "$work/rtl/reg_file.sv")" != 1 ]; then
-        echo "the reset of code7_q was not removed from the copy"
-        exit 2
-    fi
+    done > "$work/rtl_case.txt"
+    mv "$work/rtl_case.txt" "$work/rtl.txt"
+    for script in tests/cases/reset_x/"$case_name"/*.sed; do
+        target=$work/rtl/$(basename "$script" .sed).sv
+        [ -f "$target" ] || { echo "$script changes no file of $sources"; exit 2; }
+        cp "$target" "$target.orig"
+        sed -i -f "$script" "$target" || exit 2
+        if cmp -s "$target" "$target.orig"; then
+            echo "$script did not change $(basename "$target")"
+            exit 2
+        fi
+        diff "$target.orig" "$target" | grep '^[<>]'
+        rm -f "$target.orig"
+    done
 fi
 
 {
@@ -68,10 +80,10 @@ fi
 } > "$work/files.f"
 
 timeout 600 poppy sim -f "$work/files.f" --top reset_x_tb --seed 1 --threads 1 \
-    --timescale 1ns/1ps -DFUNCTIONAL -nospecify > "$work/sim.log" 2>&1
+    --timescale 1ns/1ps -DFUNCTIONAL -nospecify $plusargs > "$work/sim.log" 2>&1
 status=$?
 
-grep -E '^RESET (PASS|FAIL)' "$work/sim.log"
+grep -E '^(note|RESET (PASS|FAIL))' "$work/sim.log"
 if grep -q '^RESET FAIL' "$work/sim.log"; then
     exit 1
 fi
