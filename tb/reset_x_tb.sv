@@ -233,6 +233,16 @@ module reset_x_tb;
     presetn = 1'b0;
     #1.0 watching = 1'b1;
     #100.0;
+
+    // B1's clip flag and saturation status bits
+    // The first frame start and the automatic clear rewrite these flops before any register or
+    // gain can show them, so their reset values are checked inside the design at the end of reset.
+`ifdef REV_B1
+    if ($isunknown(dut.u_gains.clip_seen_q)) fail("clip flag u_gains.clip_seen_q unknown at the end of reset");
+    foreach (dut.bank_sat[bank])
+      if ($isunknown(dut.bank_sat[bank])) fail($sformatf("saturation status of bank %0d unknown at the end of reset", bank));
+`endif
+
     rst_adc_n = 1'b1;
     #4.1 presetn = 1'b1;
 
