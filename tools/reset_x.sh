@@ -18,7 +18,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 case "$revision" in
     a0) plusargs="" ;;
-    b1) plusargs="+rev=b1" ;;
+    b1) plusargs="+rev=b1 -DREV_B1" ;;
     *) echo "unknown revision $revision"; exit 2 ;;
 esac
 if [ -n "$case_name" ] && [ ! -d "tests/cases/reset_x/$case_name" ]; then
