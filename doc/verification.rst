@@ -578,27 +578,69 @@ Four-state reset simulation
 ---------------------------
 
 ``make sim-reset`` simulates the A0 RTL with the kit's SRAM and standard-cell
-models in four states. Every flop, memory word and input starts unknown.
-Both resets are asserted for 100 ns with both clocks running and released,
-``pready``, ``pslverr`` and ``corr_valid`` are checked at every edge of
-their clocks from the assertion on, and over APB the testbench
-(``tb/reset_x_tb.sv``) reads every listed register and every snapshot lag
-after the automatic clear and then every bin of all six banks. A read with
-an unknown bit, a bin other than 0 or a control output that is unknown
-fails the run, and so do unknown samples while ``corr_valid`` is 1.
+models in four states. Every flop and memory word starts unknown, and the
+testbench (``tb/reset_x_tb.sv``) drives every input to a known value from the
+start. Both resets are asserted for 100 ns with both clocks running and
+released. ``pready``, ``pslverr`` and ``corr_valid`` are checked at every edge
+of their clocks from the assertion on, and the corrected samples whenever
+``corr_valid`` is 1. A read with an unknown bit or a control output that is
+unknown fails the run.
+
+The testbench then drives these steps in order:
+
+1. After the automatic clear, every listed register, every snapshot lag and
+   every bin of the six banks is read. ``STATUS`` and every bin must read 0.
+2. A constant stream starts on both lanes, with stage codes 3, 5 and 3 and a
+   back-end code of 48. Its stage-1 residue falls in bin 190, an upper edge
+   bin at nominal gains, and its stage-2 and stage-3 residues fall in bins
+   120 and 96, outside every range that the engine reads. At the first
+   frame start no result is pending, and the gains must stay nominal.
+3. As soon as the first frame start is seen, 64 pairs of full scale (every
+   stage code 6, back-end code 127) go into the frame that step 2 replays.
+   They clip under the trial gain that raises the sum. The testbench checks
+   that they end within 1,000 cycles of the frame start, so that they fall
+   inside that frame.
+4. Step 1 replays a constant frame, so both costs are 0 and dir is 0, and
+   only the stage-1 imbalance is positive. At the second frame start both
+   revisions must load ``GAIN1`` = 16416 with ``GAIN2`` and ``GAIN3``
+   unchanged, ``LAST_DIR`` must show dir 0 and ``LAST_IMB1`` a positive value.
+5. At the third frame start B1 must keep the gains, because step 2 clipped,
+   and A0 must load ``GAIN1`` 16, 32 or 48 above its value (the histogram
+   term of 32 and a correlation term of at most 16 either way).
+6. ``CTRL.CAL_EN`` is cleared and the step is let finish. Then, bank by bank,
+   the bin that the stream updates (190, 120 or 96) is written to 0xFFFFFFFF
+   and ``STATUS`` and the bin are read 200 ns later, followed by a write of
+   ``COMMAND.HIST_CLEAR``. B1 must hold the bin and set ``STATUS.HIST_SAT``,
+   and A0 must wrap the count with ``HIST_SAT`` at 0. After each clear
+   ``STATUS`` must read 0.
+7. The listed registers are read again after each frame start checked and at
+   the end.
+
+In B1 the clip flag (``u_gains.clip_seen_q``) is therefore cleared at three
+frame starts, set by the clip, and read by a load that is taken and by one
+that is blocked, and each bank's ``sat_status`` is set by a saturating update
+and cleared by a clear, with its value read in ``STATUS``. The run on B1
+expectations (``+rev=b1``) of the A0 RTL fails at the third frame start and
+in every bank, so the checks of steps 5 and 6 are seen to bite.
 
 ``make b1-sim-reset`` runs the same testbench on the patched B1 RTL, which
-``make b1-rtl`` writes and lists in ``build/b1/rtl/files.txt``. C0 has the
-same RTL, so ``make c0-sim-reset`` runs this target. The testbench needs no
-change for B1, because the patch adds no port and no register address, and
-the added status bit (``STATUS.HIST_SAT``) must read 0 after the clear as
-before.
+``make b1-rtl`` writes and lists in ``build/b1/rtl/files.txt``, with
+``+rev=b1``. C0 has the same RTL, so ``make c0-sim-reset`` runs this target.
 
-Each target has a broken case (``sim-reset-broken`` and
-``b1-sim-reset-broken``). It runs the testbench on a copy of the same
-revision's RTL whose ``STATUS.CODE7`` flop has lost its reset and passes
-only when the simulation fails with exit code 1 on ``STATUS`` for that
-reason. Exit code 2, for a run without a verdict, fails the case as well.
+Under ``+rev=b1`` the testbench also checks, at the end of the reset pulse,
+that the clip flag (``u_gains.clip_seen_q``) and the ``sat_status`` flop of
+every bank are known. This is the one place where it reads inside the design.
+The reason is given below.
+
+Each target has broken cases (``sim-reset-broken`` and
+``b1-sim-reset-broken``). Each runs the testbench on a copy of the same
+revision's RTL in which the sed script of a case folder in
+``tests/cases/reset_x`` has removed one reset. The ``code7`` case, run on both
+revisions, removes the reset of the ``STATUS.CODE7`` flop. The ``clip_seen``
+and ``sat_status`` cases, run on B1, remove the reset of the clip flag and of
+``sat_status`` in all six banks. A case passes only when the simulation fails
+with exit code 1 for its own reason. Exit code 2, for a run without a verdict
+or a script that changes nothing, fails the case as well.
 
 .. list-table::
    :header-rows: 1
@@ -609,27 +651,120 @@ reason. Exit code 2, for a run without a verdict, fails the case as well.
      - Simulated time (us)
    * - ``sim-reset``
      - A0
-     - ``RESET PASS``, 1,536 bins read, all 0
-     - 505.5
+     - ``RESET PASS``, 1,536 bins read, all 0, ``GAIN1`` 16416 after the
+       second frame start and 16448 after the third, ``HIST_SAT`` 0 in every
+       bank
+     - 586.6
    * - ``sim-reset-broken``
      - A0 without the ``CODE7`` reset
-     - 15 errors, first and last below
-     - 505.5
+     - 20 errors, the run stops at the error limit, first and last below
+     - 546.2
    * - ``b1-sim-reset``
      - B1 (C0)
-     - ``RESET PASS``, 1,536 bins read, all 0
-     - 505.5
+     - ``RESET PASS``, 1,536 bins read, all 0, ``GAIN1`` 16416 after the
+       second and the third frame start, ``HIST_SAT`` set by each of the six
+       banks and cleared
+     - 586.6
    * - ``b1-sim-reset-broken``
      - B1 without the ``CODE7`` reset
-     - 15 errors, first and last below
-     - 505.5
+     - 20 errors, the run stops at the error limit, first and last below
+     - 546.2
+   * - ``b1-sim-reset-broken``
+     - B1 without the clip flag reset
+     - 1 error, ``clip flag u_gains.clip_seen_q unknown at the end of reset``
+       at 106.0 ns
+     - 586.6
+   * - ``b1-sim-reset-broken``
+     - B1 without the ``sat_status`` reset
+     - 6 errors, ``saturation status of bank N unknown at the end of reset``
+       for banks 0 to 5 at 106.0 ns
+     - 586.6
 
-Each run takes about a second. Both broken copies fail the same way:
+Each run takes under a second, compilation included. Both copies without the
+``CODE7`` reset fail the same way:
 
 .. code-block:: text
 
    RESET FAIL 351.7 ns prdata 0000000X unknown at 00c
-   RESET FAIL 5631.7 ns STATUS reads 0000000X after the clear
+   RESET FAIL 546231.7 ns prdata 0000000X unknown at 00c
+   RESET FAIL too many errors
+
+Why B1's flops are checked inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lost reset of the clip flag or of ``sat_status`` cannot be seen at a port
+or register in a four-state run. In both flops the first write after reset
+is a clear, which comes before any use. Without the check at the end of
+reset, the ``clip_seen`` and ``sat_status`` copies pass the simulation with
+the same figures as ``b1-sim-reset``.
+
+The clip flag is read only in the gain load enable,
+``load_en & ~(frame_start & clip_seen_q)``. After ``rst_adc_n`` no result is
+pending, because reset discards it and only a finished step makes one, and a
+gain write never meets a frame start, because writes are refused while
+``CTRL.CAL_EN`` is 1. ``load_en`` is therefore 0 at the first frame start, so
+the enable is 0 whatever the flag holds, and the frame start clears the flag.
+The gate list of B1 gives the same, since C16 ands C15 with
+``load_request``. In the broken copy the flag stayed unknown from power-up to
+the first frame start and was then known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_adc`` cycle
+     - Time (ns)
+     - Event
+     - ``clip_seen_q``
+   * - 1 to 70,520
+     - 10.9 to 512,825.1
+     - reset, clear, register and bin reads, capture of the first frame
+     - unknown
+   * - 70,520
+     - 512,825.1
+     - first frame start, ``load_en`` 0, enable 0
+     - unknown, cleared at this edge
+   * - 72,733
+     - 528,918.0
+     - second frame start, load taken
+     - 0
+   * - 72,765
+     - 529,150.7
+     - clip of the full-scale pairs in step 2
+     - 1 from this edge
+   * - 74,946
+     - 545,011.0
+     - third frame start, load blocked
+     - 1, cleared at this edge
+
+The ``clearing`` flop of every bank resets to 1, so the clear that reset
+starts runs in the first cycle after the release and writes ``sat_status``
+to 0. The ``pclk`` side answers every access with ``pslverr`` until it has
+seen the domain's release through its own two-stage synchronizer, and the
+request then crosses two more stages into ``clk_adc``, so no access reaches
+the register file before the clear has written the flop. In this run the
+first access reached it 21 cycles after that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+     - ``sat_status``
+   * - 0 to 106.0
+     - power-up and reset, ``rst_adc_n`` released at 106.0
+     - unknown
+   * - 120.0
+     - second ``clk_adc`` edge after the release, the domain leaves reset
+     - unknown
+   * - 127.3
+     - first edge out of reset, ``clearing`` 1
+     - 0 from this edge
+   * - 280.0
+     - first register access in the ``clk_adc`` domain (``STATUS``)
+     - 0
+
+At the ports such a lost reset is therefore equivalent under the reset
+rules, and only the check at the end of the reset pulse finds it.
 
 Known misses
 ------------
@@ -646,8 +781,13 @@ Known misses
   that change only in one random round.
 - Frame starts are only bounded at the ports, as stated above. The
   opening snapshot's end is assumed, not measured.
-- The four-state reset simulation ends before the first frame start, and
-  the automatic clear rewrites every ``HIST_SAT`` flop. It therefore cannot
-  see a lost reset of the B1 flops ``u_gains.clip_seen_q`` or the banks'
-  ``sat_status``. With either reset removed from the B1 RTL the simulation
-  still passes.
+- A lost reset of the B1 clip flag or of a bank's ``sat_status`` cannot be
+  seen at the ports or registers, because the first frame start and the
+  clear that reset starts write them before their first use. The four-state
+  simulation finds it only by reading the two flops inside the design at
+  the end of the reset pulse.
+- The four-state simulation runs the RTL, where an unknown ``if`` condition
+  takes the ``else`` branch, so an unknown that reaches only a condition is
+  not passed on. No netlist is simulated in four states. Inputs are known
+  from the start, so the run does not show how the design takes unknown
+  inputs before reset.
