@@ -195,3 +195,4 @@ include eco/b1.mk
 include eco/b1_layout.mk
 include doc/doc.mk
 include flow/handoff.mk
+include flow/survey.mk

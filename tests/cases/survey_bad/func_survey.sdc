@@ -1,0 +1,4 @@
+create_clock -name clk_adc -period 6.6667 [get_ports clk_adc]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.15 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
