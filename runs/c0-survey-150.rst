@@ -43,8 +43,9 @@ fast    hold   +0.090             +0.090      0.000       0
 The setup slack of every path from ``clk_adc`` to ``clk_adc`` falls by exactly the 0.606 ns
 difference in period (10,021 setup, 1,155 recovery and 36 output endpoints at the slow corner).
 The ``pclk`` paths and the paths under the SDC's fixed path delays keep their slack (181 setup,
-42 recovery and 35 output endpoints). At 95 endpoints the worst path was a fixed path delay before and a ``clk_adc`` check after,
-so their slack falls by 0.148 to 0.605 ns. Hold checks compare edges of one clock and do not move.
+42 recovery and 35 output endpoints). At 95 endpoints the worst path was a fixed path delay before
+and a ``clk_adc`` check after, so their slack falls by 0.148 to 0.605 ns. Hold checks compare
+edges of one clock and do not move.
 
 Setup at the slow corner, by the unit of the endpoint:
 
