@@ -50,6 +50,7 @@ c0-s2    2026-12-23  1975c93             sign-off       0.65     0.00     0.09  
 sign-9   2026-12-23  46df89d             sign-off       0.32     0.00     0.11     0         0      1,645,961
 b1-s5    2026-12-23  46df89d             sign-off       0.32     0.00     0.11     0         0      1,645,961
 c0-s3    2026-12-23  46df89d             sign-off       0.65     0.00     0.09     0         0      1,642,704
+c0-150   2026-12-23  35c06c1             timing only    0.04     0.00     0.09     not run   n/a    1,642,704
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -85,3 +86,5 @@ Records
   no global-route overflow; kept.
 * ``release-1.1.rst``: release 1.1, A0, B1 and C0 from a clean checkout with the release bars
   (runs sign-9, b1-s5 and c0-s3), the layout content stamps and the hand-off views.
+* ``c0-survey-150.rst``: run c0-150, C0's routed database of release 1.1 timed with ``clk_adc`` at
+  6.6667 ns (150 MHz). It meets by 42 ps at the slow corner with no failing endpoint.
