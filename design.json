@@ -64,7 +64,8 @@
       "+test=reset_both",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=frames"
+      "+test=frames",
+      "+test=meet"
     ]
   },
   "spec": "doc/specification.rst",

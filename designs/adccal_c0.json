@@ -64,7 +64,8 @@
       "+test=reset_random +seed=2 +rev=b1",
       "+test=frames +rev=b1",
       "+test=b1_clip +rev=b1",
-      "+test=b1_sat +rev=b1"
+      "+test=b1_sat +rev=b1",
+      "+test=meet +rev=b1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2131,6 +2131,196 @@ module adccal_tb;
       expect_reg(GAIN1 + 12'(4 * k), 32'(gain_now[k]), '1, "gains after the saturation step");
   endtask
 
+  // requests that meet inside a step
+
+  // Step n replays a workload frame and its result is due at frame start n + 1. Steps 2 and 3
+  // carry a discard that starts and ends while they run (CAL_EN at 0, then CAL_EN at 0 with a
+  // GAIN2 write), so their results must not load. Steps 1 and 4 have none and must load.
+  task automatic discard_in_step();
+    logic [31:0] workload [16384];
+    logic [31:0] frame [1024];
+    logic [31:0] value;
+    logic [15:0] lfsr;
+    logic [15:0] expected [3];
+    logic [15:0] taken [3];
+    logic [7:0] trial_d;
+    logic [7:0] corr_step;
+    longint last_pair;
+    bit found;
+    int discard [5] = '{0, 1, 2, 0, 0};
+    int held;
+    int loaded;
+
+    $readmemh("tests/cases/workload_pairs.hex", workload);
+    write_reg(CTRL, 32'h0);
+    trial_d = 8'h04;
+    corr_step = 8'h04;
+    write_reg(TRIAL, 32'(trial_d));
+    write_reg(STEP, {24'd0, corr_step});
+    write_reg(CTRL, 32'h3);
+    lfsr = 16'hACE1;
+    expected = gain_now;
+    held = 0;
+    loaded = 0;
+
+    for (int step = 1; step <= 5; step++) begin
+      logic [15:0] prior [3];
+      logic [15:0] next_lfsr;
+      int dir;
+
+      next_lfsr = lfsr_next(lfsr);
+      for (int i = 0; i < 1024; i++) frame[i] = workload[1024 * (step % 4) + i];
+      if (replay_clips(frame, expected, next_lfsr, trial_d) != 0)
+        fail($sformatf("step %0d: the workload frame clips, so B1 would block the load", step));
+
+      prior = gain_now;
+      frame_seen_lo = edge_index;
+      feed_frame(frame, last_pair);
+      wait_frame_count(step, 4000, found);
+      if (!found) begin
+        fail($sformatf("no frame start for discard step %0d", step));
+        return;
+      end
+      lfsr = next_lfsr;
+      wait_adc(12);
+      resolve_gains(expected[0], expected[1], expected[2], last_pair - 4, last_pair + 16,
+                    $sformatf("frame start %0d after %s", step, step > 1 && discard[step - 2] != 0 ?
+                              "a discard inside the step" : "a step without discard"));
+      for (int k = 0; k < 3; k++)
+        expect_reg(GAIN1 + 12'(4 * k), 32'(expected[k]), '1, $sformatf("discard step %0d W", step));
+      if (step > 1) begin
+        if (expected[0] == prior[0] && expected[1] == prior[1] && expected[2] == prior[2]) held++;
+        else loaded++;
+      end
+      if (step == 5) begin
+        wait_step_done("last discard step");
+        break;
+      end
+      taken = gain_now;
+
+      // the discard ends long before the step does
+      if (discard[step - 1] != 0) begin
+        write_reg(CTRL, 32'h2);
+        if (discard[step - 1] == 2) write_gain(2, gain_now[1] + 16'd48);
+        write_reg(CTRL, 32'h3);
+        read_reg(STATUS, value);
+        if (!value[1]) fail($sformatf("step %0d: the step ended before the discard did", step));
+      end
+
+      // the result exists and differs from W, so a load would be seen
+      wait_step_done($sformatf("discard step %0d", step));
+      read_reg(LAST_DIR, value);
+      dir = value[1:0] == 2'b01 ? 1 : value[1:0] == 2'b11 ? -1 : 0;
+      if (dir == 0) fail($sformatf("discard step %0d: equal costs, so a load could not be told from a hold", step));
+      for (int k = 0; k < 3; k++) begin
+        logic [15:0] stepped;
+        stepped = sat16(longint'(taken[k]) + dir * (lfsr[k] ? 1 : -1) * (longint'(corr_step) << (2 * (2 - k))));
+        expected[k] = discard[step - 1] != 0 ? gain_now[k] : stepped;
+      end
+    end
+    write_reg(CTRL, 32'h0);
+    $display("note: %0d results held after a discard inside the step, %0d loaded", held, loaded);
+    if (held != 2 || loaded != 2) fail($sformatf("%0d results held and %0d loaded, expected 2 and 2", held, loaded));
+  endtask
+
+  // A bin write of bank 3 is swept over the clk_adc cycles around the engine's reads of the
+  // bank, one write in each histogram snapshot of every step. Four pclk periods are eleven
+  // clk_adc periods, so every step starts on a pclk edge of one phase, and the frame is fed 0 to
+  // 10 clk_adc cycles later while the writes move by four pclk periods every eleven steps. The
+  // phase is chosen so that each write's request, two pclk edges after its start, leaves early in
+  // a clk_adc cycle. The pclk edges drift by 8 ps every four periods against the simulated
+  // clk_adc period, which moves the request by less than a third of a cycle over one step.
+  // SWEEP_OPEN and SWEEP_CLOSE must stay multiples of 4 for the same reason.
+  localparam int SWEEP_STEPS = 66;
+  localparam int SWEEP_BANK = 3;
+  localparam int SWEEP_OPEN = 368;
+  localparam int SWEEP_CLOSE = 1116;
+
+  task automatic bin_write_sweep();
+    logic [31:0] quiet [1024];
+    logic [31:0] value;
+    logic [31:0] count;
+    longint last_pair;
+
+    if (adc_period_ns < 7.26 || adc_period_ns > 7.29) begin
+      fail($sformatf("the bin write sweep needs eleven clk_adc periods to four pclk periods, not %.4f ns", adc_period_ns));
+      return;
+    end
+    for (int i = 0; i < 1024; i++)
+      quiet[i] = {3'd0, 3'd0, 3'd0, 7'(64 - i % 16), 3'd6, 3'd6, 3'd6, 7'(64 + i % 16)};
+    write_reg(CTRL, 32'h0);
+    write_reg(HIST_CFG, 32'h0);
+    write_reg(COMMAND, 32'h1);
+    wait_clear_done();
+    write_reg(CTRL, 32'h1);
+    read_reg(FRAME_COUNT, count);
+
+    for (int sweep = 0; sweep < SWEEP_STEPS; sweep++) begin
+      realtime aligned;
+      logic [31:0] data [2];
+      int bin [2];
+      int shift;
+      int delay;
+
+      shift = sweep % 11;
+      delay = 4 * (sweep / 11);
+      bin[0] = sweep;
+      bin[1] = 128 + sweep;
+      data[0] = 32'hA500_0000 | 32'(sweep);
+      data[1] = 32'h5A00_0000 | 32'(sweep);
+      write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | bin[0]));
+
+      // a pclk edge at the chosen phase
+      forever begin
+        realtime pclk_edge;
+        realtime adc_edge;
+        realtime phase;
+        @(posedge pclk);
+        pclk_edge = $realtime;
+        @(posedge clk_adc);
+        adc_edge = $realtime;
+        @(posedge clk_adc);
+        phase = ($realtime - adc_edge) - (adc_edge - pclk_edge);
+        aligned = pclk_edge;
+        if (phase > 0.55 * adc_period_ns && phase < 0.8 * adc_period_ns) break;
+      end
+
+      // the frame and both writes
+      fork
+        begin
+          wait_adc(shift);
+          feed_frame(quiet, last_pair);
+        end
+        begin
+          while ($realtime < aligned + 20.0 * (SWEEP_OPEN + delay) - 1.0) @(posedge pclk);
+          write_reg(HIST_DATA, data[0]);
+          write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | bin[1]));
+          while ($realtime < aligned + 20.0 * (SWEEP_CLOSE + delay) - 1.0) @(posedge pclk);
+          write_reg(HIST_DATA, data[1]);
+        end
+      join
+
+      // both writes land, whatever the engine read
+      wait_step_done($sformatf("sweep step %0d", sweep));
+      expect_reg(FRAME_COUNT, count + 32'(sweep + 1), 32'hFFFF, $sformatf("sweep step %0d", sweep));
+      for (int snapshot = 0; snapshot < 2; snapshot++) begin
+        hist_read(SWEEP_BANK, bin[snapshot], value);
+        if (value !== data[snapshot])
+          fail($sformatf("sweep step %0d, %s snapshot: bank %0d bin %0d reads %h after a write of %h",
+                         sweep, snapshot ? "closing" : "opening", SWEEP_BANK, bin[snapshot], value, data[snapshot]));
+      end
+    end
+    write_reg(CTRL, 32'h0);
+  endtask
+
+  task automatic test_meet();
+    power_on();
+    read_id();
+    wait_clear_done();
+    discard_in_step();
+    bin_write_sweep();
+  endtask
+
   // run selection
 
   initial begin
@@ -2157,6 +2347,7 @@ module adccal_tb;
       "frames": test_frames();
       "b1_clip": test_b1_clip();
       "b1_sat": test_b1_sat();
+      "meet": test_meet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_settled("end of run");
