@@ -327,9 +327,20 @@ With ``Q_k = 2*(3-k)``::
             + HIST_EN * sign(I_k) * (HIST_STEP << Q_k)
     Wnew_k  = sat16(W_k + delta_k)
 
-Wnew is the pending gain result. It is loaded at the next frame start,
-unless an APB write to a gain register, or ``CTRL.CAL_EN`` at 0, has
-discarded it in between.
+Wnew is the pending gain result. It is loaded at the next frame start
+unless a discard falls between the frame start F of its step and that
+next frame start. A discard is an APB write to a gain register or any
+cycle with ``CTRL.CAL_EN`` at 0.
+
+A discard acts also while the step is still running, before Wnew
+exists. A discard that starts and ends inside the step therefore removes
+the step's result, and the next frame start leaves the gains as they
+are. This keeps a result that was computed from an older W from
+overwriting gains that the host wrote during the step. The step runs to
+its end as usual, and ``LAST_DIR``, ``LAST_IMB1`` to ``LAST_IMB3``,
+``STATUS.HIST_DROPPED`` and the snapshots show its outcome. A discard
+cannot fall in the cycle of F itself, because a frame start needs
+``CTRL.CAL_EN`` at 1 and gain writes are refused then.
 
 Gain words
 ----------
