@@ -4,6 +4,13 @@ HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = taskset -c $(BACKEND_CPUS)
 STA_RUN = $(HANDOFF_RUN) sta -no_splash -threads $(HANDOFF_THREADS) -exit
+# The hand-off SDC is read back where sign-off's procedure file, which the project's SDC sources,
+# cannot be read: a mount namespace of the session's own lays an empty, read-only folder over its
+# folder.
+SIGNOFF_PROCS := $(shell sed -n 's/^source //p' constraints/func.sdc)
+HIDE_SIGNOFF_PROCS = unshare --user --map-root-user --mount \
+	sh -c 'mount -t tmpfs -o ro hidden $(dir $(SIGNOFF_PROCS)) && exec "$$@"' hidden
+STA_HIDDEN_RUN = $(HANDOFF_RUN) $(HIDE_SIGNOFF_PROCS) sta -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
@@ -30,17 +37,42 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 HANDOFF_CAP_slow := 1.12
 HANDOFF_CAP_fast := 0.88
 
-.PHONY: handoff handoff-a0 handoff-b1 handoff-c0 handoff-cases views
+.PHONY: handoff handoff-a0 handoff-b1 handoff-c0 handoff-cases handoff-sdc-case views
 
-# static timing of the netlist with its SPEF and a mode's SDC at one corner: revision, mode, corner
+# A mode's SDC at one corner that stands alone: the project's constraints read with the routed
+# netlist and its parasitics at that corner, and each port budget's reference register replaced by
+# its clock arrival there. Arguments: revision, mode, corner.
+define handoff_sdc
+$(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(2).sdc \
+		scripts/write_handoff_sdc.tcl
+	mkdir -p $(HANDOFF)/$(1)/work
+	SDC_CORNER=$(3) SDC_LIBS="$(HANDOFF_LIBS_$(3))" SDC_NETLIST=$(HANDOFF)/$(1)/$(TOP).v SDC_TOP=$(TOP) \
+		SDC_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_CONSTRAINTS=constraints/$(2).sdc SDC_OUT=$$@ \
+		SDC_TABLE=$(HANDOFF)/$(1)/work/references_$(2)_$(3).tsv \
+		$(STA_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log; rm -f $$@ $$@.raw; exit 1; }
+	@if grep -E '$(NOT_FOUND)' $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log; then \
+		echo "a constraint matched nothing in the $(2) SDC at the $(3) corner"; rm -f $$@; exit 1; fi
+
+$(HANDOFF)/$(1)/checks/sdc_$(2)_$(3).txt: $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv scripts/check_handoff_sdc.py
+	mkdir -p $(HANDOFF)/$(1)/checks
+	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/$(1)/$(2)_$(3).sdc \
+		--read $(HANDOFF)/$(1)/work/read_$(2)_$(3).sdc --table $$< > $$@.new; \
+		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+
+# Static timing of the netlist with its SPEF and a mode's hand-off SDC at one corner, in a session
+# that cannot read sign-off's procedure file, which also writes back the constraints that it holds.
+# Arguments: revision, mode, corner.
 define handoff_timing
 $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef \
-		$(HANDOFF)/$(1)/$(2).sdc scripts/handoff_sta.tcl
+		$(HANDOFF)/$(1)/$(2)_$(3).sdc scripts/handoff_sta.tcl
 	mkdir -p $(HANDOFF)/$(1)/reports
 	STA_LIBS="$(HANDOFF_LIBS_$(3))" STA_NETLIST=$(HANDOFF)/$(1)/$(TOP).v STA_TOP=$(TOP) \
-		STA_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef STA_SDC=$(HANDOFF)/$(1)/$(2).sdc STA_TABLE=$$@ \
-		STA_REPORTS=$(HANDOFF)/$(1)/reports/views_$(2)_$(3) \
-		$(STA_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/$(1)/work/sta_$(2)_$(3).log 2>&1 \
+		STA_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef STA_SDC=$(HANDOFF)/$(1)/$(2)_$(3).sdc STA_TABLE=$$@ \
+		STA_REPORTS=$(HANDOFF)/$(1)/reports/views_$(2)_$(3) STA_HIDDEN=$(SIGNOFF_PROCS) \
+		STA_SDC_READ=$(HANDOFF)/$(1)/work/read_$(2)_$(3).sdc \
+		$$(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/$(1)/work/sta_$(2)_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/work/sta_$(2)_$(3).log; rm -f $$@; exit 1; }
 
 $(HANDOFF)/$(1)/checks/sta_$(2)_$(3).txt: $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv scripts/check_sta.py
@@ -86,10 +118,6 @@ $(HANDOFF)/$(1)/$(TOP).v: $$($(1)_FINAL)/$(TOP).v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/%.sdc: constraints/%.sdc
-	mkdir -p $$(@D)
-	cp $$< $$@
-
 $(HANDOFF)/$(1)/work/views.sdc: constraints/func.sdc
 	mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
@@ -128,13 +156,15 @@ $(HANDOFF)/$(1)/reports/index.txt: $$($(1)_SIGNOFF)/report.json $$($(1)_FINAL)/$
 			--views-timing $(mode) $(SIGNOFF_CORNER_$(corner)) $(HANDOFF)/$(1)/work/sta_$(mode)_$(corner).tsv)) \
 		--views $$($(1)_INTERFACES) --out $$(@D)
 
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner)))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(mode),$(corner)))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(1),$(corner))))
 
-$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/,$(TOP).gds $(TOP).lef $(TOP).v $(addsuffix .sdc,$(HANDOFF_MODES)) \
+$(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/,$(TOP).gds $(TOP).lef $(TOP).v \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
 $(1)_CHECKS := $(addprefix $(HANDOFF)/$(1)/checks/,lef.txt $(addprefix liberty_,$(addsuffix .txt,$(HANDOFF_CORNERS))) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sta_$(mode)_$(corner).txt)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sta_$(mode)_$(corner).txt sdc_$(mode)_$(corner).txt)))
 endef
 
 # A0's build folder is named as it stands, since BUILD follows the revision of the make call.
@@ -150,7 +180,21 @@ handoff-b1: $(b1_VIEWS) $(b1_CHECKS) $(HANDOFF)/b1/reports/index.txt
 
 handoff-c0: $(c0_VIEWS) $(c0_CHECKS) $(HANDOFF)/c0/reports/index.txt
 
-handoff: handoff-a0 handoff-b1 handoff-c0
+handoff: handoff-a0 handoff-b1 handoff-c0 handoff-sdc-case
+
+# The project's own SDC must fail to read where sign-off's procedure file is hidden, on the line
+# that sources it, with A0's hand-off netlist and parasitics.
+handoff-sdc-case: $(HANDOFF)/a0/$(TOP).v $(HANDOFF)/a0/$(TOP)_slow.spef
+	mkdir -p $(HANDOFF)/cases
+	@log=$(HANDOFF)/cases/project_sdc.log; \
+	STA_LIBS="$(HANDOFF_LIBS_slow)" STA_NETLIST=$(HANDOFF)/a0/$(TOP).v STA_TOP=$(TOP) \
+		STA_SPEF=$(HANDOFF)/a0/$(TOP)_slow.spef STA_SDC=constraints/func.sdc STA_HIDDEN=$(SIGNOFF_PROCS) \
+		STA_TABLE=$(HANDOFF)/cases/project_sdc.tsv $(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(Error|$(SIGNOFF_PROCS) )' $$log; \
+	if [ $$status -ne 1 ] || ! grep -q '^hidden' $(HANDOFF)/cases/project_sdc.tsv \
+		|| ! grep -qF 'Error: couldn'"'"'t read file "$(SIGNOFF_PROCS)"' $$log; then \
+		echo "the project's SDC did not fail on the hidden procedure file (exit $$status)"; exit 1; fi; \
+	echo "the project's SDC fails to read without sign-off's procedure file, as it must"
 
 # Each check must fail its bad case in tests/cases/handoff on the faults named, with exit code 1
 # and not 2 for a file that it cannot read.
@@ -188,6 +232,13 @@ handoff-cases:
 	@log=$(HANDOFF)/cases/sta.txt; check="the timing check"; count=2; faults='^FAIL (warnings|parasitics):'; \
 	python3 scripts/check_sta.py --table $(HANDOFF)/cases/sta.tsv --log $(HANDOFF)/cases/sta.log > $$log 2>&1; \
 		$(EXPECT_FAILURE)
+	STA_LIBS="$(firstword $(HANDOFF_LIBS_slow))" STA_NETLIST=$(HANDOFF_CASES)/sta_bad/tiny.v STA_TOP=tiny \
+		STA_SPEF=$(HANDOFF_CASES)/sta_bad/tiny.spef STA_SDC=$(HANDOFF_CASES)/sdc_bad/tiny.sdc \
+		STA_HIDDEN=$(SIGNOFF_PROCS) STA_SDC_READ=$(HANDOFF)/cases/sdc_read.sdc STA_TABLE=$(HANDOFF)/cases/sdc.tsv \
+		$(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/cases/sdc.log 2>&1 || true
+	@log=$(HANDOFF)/cases/sdc.txt; check="the hand-off SDC check"; count=2; faults='^FAIL (resolved|budgets):'; \
+	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF_CASES)/sdc_bad/tiny.sdc --read $(HANDOFF)/cases/sdc_read.sdc \
+		--table $(HANDOFF)/cases/sdc.tsv > $$log 2>&1; $(EXPECT_FAILURE)
 	@log=$(HANDOFF)/cases/reports.txt; check="the report collection"; count=3; \
 	faults='^MISSING .*(another version of .*tiny.def|no hold report for func|no static IR report for VSS)'; \
 	python3 scripts/collect_reports.py --run $(HANDOFF_CASES)/signoff_partial --def $(HANDOFF_CASES)/lef_bad/tiny.def \

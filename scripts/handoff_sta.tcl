@@ -26,12 +26,26 @@ if {[catch {
     link_design $::env(STA_TOP)
     read_spef $::env(STA_SPEF)
 
+    # A hand-off SDC is read where sign-off's procedure file, which the project's SDC sources,
+    # cannot be reached.
+    if {[info exists ::env(STA_HIDDEN)]} {
+        set hidden $::env(STA_HIDDEN)
+        if {[file exists $hidden] || [file readable $hidden]} { error "$hidden can be read in this session" }
+        puts "$hidden cannot be read in this session"
+        row hidden $hidden
+    }
+
     set ::clock_tree_built 1
     read_sdc $::env(STA_SDC)
     set_propagated_clock [all_clocks]
-    # The SDC asks for clock arrivals while it is read, and the timer then keeps the nets' reduced
-    # models from before its loads. Reading the parasitics again brings them up to date.
+    # The project's SDC asks for clock arrivals while it is read, and the timer then keeps the nets'
+    # reduced models from before its loads. Reading the parasitics again brings them up to date.
     read_spef $::env(STA_SPEF)
+
+    # the constraints as the timer holds them
+    if {[info exists ::env(STA_SDC_READ)]} {
+        write_sdc -no_timestamp -digits 6 $::env(STA_SDC_READ)
+    }
 
     # annotation, where a driver without loads has no wire to annotate
     sta::redirect_string_begin
