@@ -192,7 +192,7 @@ handoff-sdc-case: $(HANDOFF)/a0/$(TOP).v $(HANDOFF)/a0/$(TOP)_slow.spef
 		STA_TABLE=$(HANDOFF)/cases/project_sdc.tsv $(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $$log 2>&1; \
 	status=$$?; grep -E '^(Error|$(SIGNOFF_PROCS) )' $$log; \
 	if [ $$status -ne 1 ] || ! grep -q '^hidden' $(HANDOFF)/cases/project_sdc.tsv \
-		|| ! grep -qF 'Error: couldn'"'"'t read file "$(SIGNOFF_PROCS)"' $$log; then \
+		|| ! grep '^Error' $$log | grep -qF 'couldn'"'"'t read file "$(SIGNOFF_PROCS)"'; then \
 		echo "the project's SDC did not fail on the hidden procedure file (exit $$status)"; exit 1; fi; \
 	echo "the project's SDC fails to read without sign-off's procedure file, as it must"
 

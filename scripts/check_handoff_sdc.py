@@ -25,6 +25,10 @@ SDC_COMMANDS = {
     "set_wire_load_model", "set_wire_load_selection_group",
 }
 
+# The timer keeps a delay in single precision, which is about 1e-6 ns at 20 ns, and writes six
+# decimals, so a delay read back may differ from the file in its last digit.
+ROUNDING_NS = 1e-5
+
 DELAY = re.compile(
     r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^}]+)\}\]"
     r"((?: -rise| -fall| -min| -max| -add_delay| -reference_pin \[get_pins \{[^}]+\}\])*)"
@@ -138,7 +142,7 @@ def main():
 
     changed = [key for key in set(written) | set(delays)
                if key not in written or key not in delays
-               or written[key][0] != delays[key][0] or abs(written[key][1] - delays[key][1]) > 1e-6]
+               or written[key][0] != delays[key][0] or abs(written[key][1] - delays[key][1]) > ROUNDING_NS]
     rule("as written", not changed,
          f"the timer holds each of the {len({key[:3] for key in delays})} port delays as written" if not changed else
          f"{len(changed)} port delays differ from the file, such as "
