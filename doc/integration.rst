@@ -791,8 +791,11 @@ alone). Each revision has:
      - the routed netlist
    * - ``adccal_slow.spef``, ``adccal_fast.spef``
      - the routed parasitics at both corners
-   * - ``func.sdc``, ``shift.sdc``
-     - the constraints of each mode
+   * - ``func_slow.sdc``, ``func_fast.sdc``
+     - the functional mode's constraints at the slow and fast corners,
+       readable without sign-off (Hand-off SDC below)
+   * - ``shift_slow.sdc``, ``shift_fast.sdc``
+     - the same for shift mode
 
 Timing views are written one corner per session, from an SDC without
 driving cells, so that the chip supplies them. Setup and hold values in
@@ -800,14 +803,15 @@ the Liberty include the block's 5% derate, while clock-to-output arcs are
 nominal and expect the chip's own derate. ``rst_adc_n`` and ``presetn`` are
 bounded by ``set_max_delay`` in the SDC, not by checks, so the chip must
 carry those exceptions. ``paddr[1:0]``, ``scan_en`` and ``test_mode`` have
-no arcs. The SDCs use sign-off's ``at_mean_arrival`` helper for the port
-budgets.
+no arcs. The Liberty views are written from the project's functional SDC
+without its driving cells, in a router session that reads sign-off's
+procedure file.
 
 Each view is read back by a tool other than the router that wrote it. The
 LEF's pins and outline are compared with the DEF and the GDS, the Liberty
 with static timing of the netlist and SPEF at every port within 10 ps
 (a fifth of the 50 ps hold uncertainty), and the netlist with the SPEF and
-each mode's SDC is timed at both corners with no unannotated driver. The
+each hand-off SDC is timed at its corner with no unannotated driver. The
 router's extraction gives about 6.5% more capacitance than sign-off's, so
 setup in the views reads about 0.09 ns worse than sign-off at the slow
 corner (release 1.0).
@@ -816,3 +820,96 @@ The LEF declares ``SYMMETRY X Y``, so the chip may mirror the block about
 either axis or turn it by 180 degrees. A quarter turn is not allowed,
 because it would set the Metal2 and Metal3 pins and the TopMetal1 straps
 against their layers' directions.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The project's constraints source sign-off's procedure file by its
+installation path and take the clock reference of every port budget from
+its ``at_mean_arrival`` procedure. Once the clock tree is built, the
+procedure picks the register whose clock arrival is nearest the mean over
+the clock's registers, and every port delay of that clock counts from the
+arrival at that register's clock pin (``-reference_pin``). A timer without
+sign-off's file cannot read these constraints, and a timer that sees the
+block through its Liberty view has no such pin.
+
+Each hand-off SDC gives the same budgets against the clock edge at the
+clock's port. OpenSTA reads the routed netlist, the hand-off SPEF of one
+corner and the cell and memory Liberty of that corner, then the project's
+SDC after the tree as sign-off does, and writes the constraints with
+``write_sdc``. The Liberty files are those of the timing views (the flow
+platform's cell Liberty, not the kit's newer release), because sign-off
+times with them. The SPEF is read because the arrival is the delay of the
+tree with its wires. In the written file each reference pin is replaced by
+the clock arrival at that register on the delay's own side, which is how
+the timer applies a reference pin. The late arrival is used for ``-max``
+and the early one for ``-min``, added to input delays and taken from output
+delays. For example, A0's raw codes at the slow corner get an input delay
+of 2.6 + 2.118525 = 4.718525 ns for ``-max`` and 1.916761 ns for ``-min``.
+The first lines of each file name the reference registers and their
+arrivals. Both modes resolve to the same registers and arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``clk_adc`` early, late (ns)
+     - ``pclk`` early, late (ns)
+   * - A0
+     - slow
+     - 1.916761, 2.118525
+     - 0.330075, 0.364820
+   * - A0
+     - fast
+     - 0.834825, 0.922701
+     - 0.140048, 0.154789
+   * - B1
+     - slow
+     - 1.919589, 2.121650
+     - 0.330146, 0.364898
+   * - B1
+     - fast
+     - 0.836250, 0.924277
+     - 0.140106, 0.154853
+   * - C0
+     - slow
+     - 1.740477, 1.923685
+     - 0.282676, 0.312431
+   * - C0
+     - fast
+     - 0.757855, 0.837629
+     - 0.123336, 0.136318
+
+A file holds for its own corner only. The ``clk_adc`` arrival at the slow
+corner is about 1.1 ns later than at the fast corner, so ``func_slow.sdc``
+timed at the fast corner would delay every ``clk_adc`` input by that much
+and hide hold violations at the inputs.
+
+The arrivals come from the router's extraction in the hand-off SPEF, which
+the chip times with. Sign-off extracts its own parasitics with less
+capacitance. With sign-off's slow-corner SPEF of A0, the same session
+gives ``clk_adc`` arrivals of 1.872259 and 2.069339 ns at another register,
+about 0.05 ns earlier, and ``pclk`` arrivals 2 ps earlier. At the fast
+corner the two extractions are within 1 ps. ``write_sdc`` drops the
+comments, so the reasons for the exceptions are those given under Port
+budgets and Resets above.
+
+Each hand-off SDC is read back by OpenSTA in a mount namespace of its own
+session, in which an empty, read-only file system is laid over sign-off's
+installation folder. The session first confirms that the procedure file
+cannot be read. It then reads the hand-off netlist, SPEF and corner Liberty
+with the SDC, writes the timing tables of the views and writes back the
+constraints that it holds. ``scripts/check_handoff_sdc.py`` then requires
+that every command is an SDC command and that no port delay names a
+reference pin. Every port other than the clocks and the constants
+``test_mode`` and ``scan_en`` must have ``-min`` and ``-max`` delays (161
+ports in each mode), and the timer must hold each of the 322 delays as
+written. The project's own ``constraints/func.sdc`` must fail in the same
+kind of session on the line that sources the procedure file (``make
+handoff-sdc-case``).
+
+In all three revisions the timing tables of the views, read with the
+hand-off SDC, equal those of release 1.1, read with the project's SDC,
+within 0.004 ps on every port and worst-slack figure. The Liberty views and
+their check are unchanged.
