@@ -181,8 +181,20 @@ ci-flow: check-floorplan check-floorplan-case $(REVISION_CHECKS)
 		cat $(BUILD)/reports/place_check_setup.rpt; echo "unconstrained endpoints"; exit 1; fi
 
 # model self-checks, then the bench on the RTL with its coverage and mutants
-model-test:
+model-test: model-test-broken
 	python3 -m pytest -q model
+
+# The clip case of B1 must fail with the model's revision option forced to A0, on the load that
+# A0 takes after a clipped frame (exit code 1, not an error of the run).
+.PHONY: model-test-broken
+model-test-broken:
+	@mkdir -p build
+	@python3 -m pytest -q model/test_model.py::test_b1_clip_blocks_the_next_load --b1-off \
+		> build/model_test_broken.log 2>&1; \
+	status=$$?; grep -E '^E +AssertionError|passed|failed' build/model_test_broken.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'B1 load taken after a clipped frame' build/model_test_broken.log; then \
+		echo "the model with B1 off did not fail the clip case on the blocked load (exit $$status)"; exit 1; fi
+	@echo "the model with B1 off fails the clip case, as it must"
 
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench

@@ -12,6 +12,7 @@ HPF_TAPS = (1, -6, 15, -20, 15, -6, 1)
 LATENCY_CYCLES = 5
 CLEAR_CYCLES = 256
 MASK32 = 0xFFFFFFFF
+REVISIONS = ("a0", "b1")
 
 
 def sat16(value):
@@ -94,15 +95,30 @@ def bank_number(stage, lane):
     return 2 * (stage - 1) + lane
 
 
-class Histograms:
-    """Six banks of 256 bins, one slot a cycle each."""
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    return revision
 
-    def __init__(self):
+
+class Histograms:
+    """Six banks of 256 bins, one slot a cycle each. B1 counts saturate and set HIST_SAT."""
+
+    def __init__(self, revision="a0"):
+        self.revision = check_revision(revision)
         self.banks = [[0] * BANK_BINS for _ in range(6)]
+        self.saturated = False
 
     def clear(self):
         for bank in self.banks:
             bank[:] = [0] * BANK_BINS
+        self.saturated = False
+
+    def count(self, bank, index):
+        if self.banks[bank][index] == MASK32 and self.revision == "b1":
+            self.saturated = True
+            return
+        self.banks[bank][index] = (self.banks[bank][index] + 1) & MASK32
 
     def update_pair(self, raw0, raw1, gains, valid=True, taken=()):
         """One cycle of live updates. Banks in taken had their slot used by a host operation."""
@@ -113,8 +129,7 @@ class Histograms:
                 bank = bank_number(stage, lane)
                 if bank in taken or not updates_bank(raw, stage):
                     continue
-                index = bin_index(raw, gains, stage)
-                self.banks[bank][index] = (self.banks[bank][index] + 1) & MASK32
+                self.count(bank, bin_index(raw, gains, stage))
 
     def update_stream(self, pairs, gains):
         for raw0, raw1 in pairs:
@@ -223,6 +238,11 @@ def correlate(h, num_lags):
 
 def evaluate(frame, gains, num_lags):
     return correlate(high_pass(samples_of(frame, gains)), num_lags)
+
+
+def frame_clips(frame, gains):
+    """True when a calibration lane clips on some sample of the frame."""
+    return any(correct(raw, gains)[1] for pair in frame for raw in pair)
 
 
 def corr_words(value):
@@ -350,12 +370,16 @@ class RegisterFile:
     """Register access rules; fields that the datapath owns are set directly by the caller."""
 
     num_lags: int = 12
+    revision: str = "a0"
     values: dict = field(default_factory=dict)
-    histograms: Histograms = field(default_factory=Histograms)
+    histograms: Histograms = None
     snapshot: list = field(default_factory=list)
     clear_requests: int = 0
 
     def __post_init__(self):
+        check_revision(self.revision)
+        if self.histograms is None:
+            self.histograms = Histograms(self.revision)
         for register in REGISTERS.values():
             self.values[register.name] = reset_value(register.name, self.num_lags)
         self.snapshot = [0] * self.num_lags
@@ -368,6 +392,8 @@ class RegisterFile:
         name = register.name
         if name == "COMMAND":
             return 0, False
+        if name == "STATUS":
+            return (self.values[name] & ~0x8) | (int(self.histograms.saturated) << 3), False
         if name == "HIST_DATA":
             bank, index = self._hist_target()
             if bank > 5:
@@ -443,6 +469,7 @@ class StepResult:
     imbalance: tuple
     dropped: bool
     gains_new: tuple
+    clipped: bool
 
     def last_dir(self, settings):
         return last_dir_word(self.dir, self.lfsr, settings.hist_en and not self.dropped)
@@ -459,6 +486,7 @@ def run_step(replay_frame, window_pairs, gains, lfsr_state, settings, num_lags, 
     corr_plus = evaluate(replay_frame, plus, num_lags)
     corr_minus = evaluate(replay_frame, minus, num_lags)
     dir_value = direction(corr_plus, corr_minus)
+    clipped = frame_clips(replay_frame, plus) or frame_clips(replay_frame, minus)
 
     open_banks = [list(bank) for bank in histograms.banks]
     histograms.update_stream(window_pairs, gains)
@@ -473,4 +501,40 @@ def run_step(replay_frame, window_pairs, gains, lfsr_state, settings, num_lags, 
     new = gain_result(gains, dir_value, signs, imb, settings.corr_en, settings.hist_en,
                       settings.corr_step, settings.hist_step)
     return StepResult(lfsr_state, signs, tuple(gains), plus, minus, corr_plus, corr_minus,
-                      dir_value, imb, dropped, new)
+                      dir_value, imb, dropped, new, clipped)
+
+
+# gain registers and the pending result
+
+class GainRegisters:
+    """The gain words, the pending result and B1's clip flag across frame starts."""
+
+    def __init__(self, revision="a0", gains=NOMINAL_GAINS):
+        self.revision = check_revision(revision)
+        self.gains = tuple(gains)
+        self.pending = None
+        self.clip_seen = False
+
+    def frame_start(self):
+        """Load a pending result unless B1's clip flag blocks it. Return the gains W of the step."""
+        blocked = self.revision == "b1" and self.clip_seen
+        if self.pending is not None and not blocked:
+            self.gains = self.pending
+        self.pending = None
+        self.clip_seen = False
+        return self.gains
+
+    def step_done(self, result, discarded=False):
+        self.clip_seen |= result.clipped
+        self.pending = None if discarded else result.gains_new
+
+    def blocks_next_load(self):
+        return self.revision == "b1" and self.clip_seen and self.pending is not None
+
+    def discard(self):
+        self.pending = None
+
+    def write(self, gains):
+        """APB writes of all three words while CAL_EN is 0, which also discard the pending result."""
+        self.gains = tuple(gains)
+        self.pending = None

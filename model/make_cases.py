@@ -7,14 +7,19 @@ from pathlib import Path
 
 from adc import PipelinedAdc, pairs_of, tone_inputs, uniform_inputs
 from adccal_model import (
-    LFSR_SEED, NOMINAL_GAINS, RESIDUE_SHIFT, StepSettings, Histograms, correct, corr_words,
-    pack, run_step, sat32, to14)
+    LFSR_SEED, NOMINAL_GAINS, RESIDUE_SHIFT, GainRegisters, StepSettings, Histograms, correct,
+    corr_words, pack, run_step, sat32, to14)
 
 LAG_COUNTS = range(8, 17)
 ENGINE_ERRORS = (0.02, -0.03, 0.03)
 CONVERGE_ERRORS = (0.03, -0.02, 0.04)
 CONVERGE_START = (1.10, 0.90, 1.10)
 CONVERGE_HIST_STEP = 8
+CONVERGE_SETTLE = 10
+CONVERGE_HOLD = 6
+CONVERGE_CALM = 0.8
+CONVERGE_CLIPPING = 0.9
+CLIP_FRAMES = 5
 SCRIPT_WORDS = 16
 EXPECT_WORDS = 80
 
@@ -98,23 +103,26 @@ def engine_streams(generator):
     return initial, windows, completions
 
 
-def engine_expect(num_lags, initial, windows, completions):
-    histograms = Histograms()
-    gains = ENGINE_SCRIPT[0].reload or NOMINAL_GAINS
+def engine_expect(num_lags, initial, windows, completions, revision="a0"):
+    histograms = Histograms(revision)
+    registers = GainRegisters(revision)
     lfsr = LFSR_SEED
-    histograms.update_stream(initial, gains)
+    histograms.update_stream(initial, registers.gains)
     replay = initial
     words = []
     for index, step in enumerate(ENGINE_SCRIPT):
+        gains = registers.frame_start()
         if step.poke is not None:
             histograms.write(step.poke >> 8, step.poke & 0xFF, 0xFFFFFFFF)
         result = run_step(replay, windows[index], gains, lfsr, step.settings(), num_lags, histograms)
         if step.clear_mid:
             histograms.clear()
         lfsr = result.lfsr
+        registers.step_done(result)
         record = [*result.gains, result.lfsr, result.last_dir(step.settings()),
                   *[sat32(value) for value in result.imbalance], int(result.dropped),
-                  *result.gains_new, result.dir & 3]
+                  *result.gains_new, result.dir & 3, int(registers.blocks_next_load()),
+                  int(histograms.saturated)]
         record += [0] * (16 - len(record))
         for snapshot in (result.corr_plus, result.corr_minus):
             for lag in range(16):
@@ -122,14 +130,52 @@ def engine_expect(num_lags, initial, windows, completions):
         assert len(record) == EXPECT_WORDS
         words += record
 
+        # a reload clears CAL_EN, which discards the pending result, and writes the gains
         if index + 1 < len(ENGINE_SCRIPT):
             following = ENGINE_SCRIPT[index + 1]
-            live = following.reload or gains
-            histograms.update_stream(completions[index], live)
+            if following.reload:
+                registers.write(following.reload)
+            histograms.update_stream(completions[index], registers.gains)
             replay = completions[index][step.lead:]
             assert len(replay) == 1024
-            gains = following.reload or result.gains_new
     return words
+
+
+# convergence under B1
+
+def converge_records(frames, start, revision):
+    """Frame 0 opens the run. Frame n is fed during step n, as its histogram window, and is
+    replayed by step n + 1."""
+    settings = StepSettings(corr_en=0, hist_step=CONVERGE_HIST_STEP)
+    histograms = Histograms(revision)
+    registers = GainRegisters(revision, start)
+    lfsr = LFSR_SEED
+    histograms.update_stream(frames[0], registers.gains)
+    words = []
+    for n in range(1, len(frames)):
+        gains = registers.frame_start()
+        result = run_step(frames[n - 1], frames[n], gains, lfsr, settings, 8, histograms)
+        lfsr = result.lfsr
+        registers.step_done(result)
+        # the correlation term is off, so the direction depends on NUM_LAGS and is left out
+        record = [*result.gains, result.lfsr, result.last_dir(settings) & ~3,
+                  *[sat32(value) for value in result.imbalance], int(result.dropped),
+                  *result.gains_new, int(registers.blocks_next_load()), int(histograms.saturated)]
+        words += record + [0] * (16 - len(record))
+    words += [*registers.frame_start()] + [0] * 13
+    return words
+
+
+def converge_case(adc, start, frames, settle):
+    true = adc.true_gains()
+    tolerance = [3 << (shift + 1) for shift in RESIDUE_SHIFT]
+    header = [*start, *(round(g) for g in true), *tolerance, CONVERGE_HIST_STEP, len(frames) - 1, settle]
+    header += [0] * (16 - len(header))
+    return header + converge_records(frames, start, "b1") + [pair_word(p) for frame in frames for p in frame]
+
+
+def frames_of(pairs):
+    return [pairs[i:i + 1024] for i in range(0, len(pairs), 1024)]
 
 
 # live path
@@ -226,6 +272,21 @@ def main():
     adc = PipelinedAdc(ENGINE_ERRORS)
     inputs = [v + generator.gauss(0, 0.005) for v in tone_inputs(8192, 0.85, cycles=97.0, length=8192)]
     write_words(out / "workload_pairs.hex", [pair_word(p) for p in adc_pairs(adc, inputs)])
+
+    # revision B1
+    for num_lags in LAG_COUNTS:
+        write_words(out / f"engine_expect_b1_{num_lags}.hex",
+                    engine_expect(num_lags, initial, windows, completions, "b1"))
+
+    # The calm set stays clear of full scale under the trial gains from the starting error on,
+    # so every load is taken. The clipping set is the stream of the A0 run, whose frames clip
+    # there, followed by calm frames.
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    calm = frames_of(adc_pairs(adc, uniform_inputs(2048 * (CONVERGE_SETTLE + CONVERGE_HOLD), CONVERGE_CALM)))
+    write_words(out / "converge_b1.hex", converge_case(adc, start, calm, CONVERGE_SETTLE))
+    clipping = frames_of(adc_pairs(adc, uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CLIPPING)))
+    later = frames_of(adc_pairs(adc, uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CALM, start=0.5)))
+    write_words(out / "converge_b1_clip.hex", converge_case(adc, start, clipping + later, 0))
 
 
 if __name__ == "__main__":

@@ -4,10 +4,10 @@ import pytest
 
 from adc import PipelinedAdc, pairs_of, uniform_inputs
 from adccal_model import (
-    MASK32, NOMINAL_GAINS, RESIDUE_SHIFT, Capture, Histograms, RegisterFile, StepSettings,
-    bin_index, correct, correlate, direction, evaluate, gain_result, high_pass, imbalance,
-    lfsr_next, mask_pairs, pack, read_all_ones, reset_value, run_step, signed32, signs_of,
-    snapshot_value, trial_gains, updates_bank)
+    MASK32, NOMINAL_GAINS, RESIDUE_SHIFT, Capture, GainRegisters, Histograms, RegisterFile,
+    StepSettings, bin_index, correct, correlate, direction, evaluate, frame_clips, gain_result,
+    high_pass, imbalance, lfsr_next, mask_pairs, pack, read_all_ones, reset_value, run_step,
+    signed32, signs_of, snapshot_value, trial_gains, updates_bank)
 
 CONVERGE_ERRORS = (0.03, -0.02, 0.04)
 
@@ -274,3 +274,174 @@ def test_random_raw_codes_stay_in_range():
         for stage in (1, 2, 3):
             assert 0 <= bin_index(raw, gains, stage) <= 255
     assert signs_of(0b101) == (1, -1, 1)
+
+
+# revision B1
+
+def one_sided_frame(gains, lfsr_state, trial_d, minus):
+    """A calm frame with one end code that clips under T+ alone, or under T- alone."""
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    frame = pairs_of([adc.convert(v) for v in uniform_inputs(2048, 0.5)])
+    plus_gains, minus_gains = trial_gains(gains, signs_of(lfsr_next(lfsr_state)), trial_d)
+    for top in ((6, 6, 6), (0, 0, 0)):
+        for backend in range(128):
+            raw = pack(top, backend)
+            in_plus = correct(raw, plus_gains)[1]
+            in_minus = correct(raw, minus_gains)[1]
+            if (in_minus and not in_plus) if minus else (in_plus and not in_minus):
+                frame[700] = (frame[700][0], raw)
+                return frame
+    raise AssertionError("no end code clips under one trial alone")
+
+
+def state_before(stage1_sign):
+    """An LFSR state whose next state gives stage 1 the given sign."""
+    state = 0xACE1
+    while signs_of(lfsr_next(state))[0] != stage1_sign:
+        state = lfsr_next(state)
+    return state
+
+
+def run_steps(revision, frames, gains=NOMINAL_GAINS):
+    """Steps on the given frames with the correlation term only; the gains W of each step."""
+    registers = GainRegisters(revision, gains)
+    lfsr_state = 0xACE1
+    used = []
+    for frame in frames:
+        w = registers.frame_start()
+        used.append(w)
+        result = run_step(frame, [], w, lfsr_state, StepSettings(hist_en=0, corr_step=4), 8,
+                          Histograms(revision))
+        lfsr_state = result.lfsr
+        registers.step_done(result)
+    used.append(registers.frame_start())
+    return used
+
+
+def test_b1_frame_clips_under_either_trial():
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    calm = pairs_of([adc.convert(v) for v in uniform_inputs(2048, 0.5)])
+    assert not frame_clips(calm, NOMINAL_GAINS)
+    # a clip falls under one trial alone only where the stage-1 sign favours it
+    for minus in (False, True):
+        state = state_before(-1 if minus else 1)
+        frame = one_sided_frame(NOMINAL_GAINS, state, 4, minus)
+        result = run_step(frame, [], NOMINAL_GAINS, state, StepSettings(hist_en=0), 8, Histograms())
+        assert result.clipped
+        assert frame_clips(frame, result.trial_minus if minus else result.trial_plus)
+        assert not frame_clips(frame, result.trial_plus if minus else result.trial_minus)
+
+
+def test_b1_clip_blocks_the_next_load(b1):
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    calm = pairs_of([adc.convert(v) for v in uniform_inputs(2048, 0.5)])
+    clipping = one_sided_frame(NOMINAL_GAINS, 0xACE1, 4, minus=False)
+    used = run_steps(b1, [clipping, calm])
+    assert used[1] == NOMINAL_GAINS, "B1 load taken after a clipped frame"
+    assert used[2] != used[1], "B1 load blocked after a frame that did not clip"
+
+
+def test_b1_flag_is_cleared_at_frame_start(b1):
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    calm = pairs_of([adc.convert(v) for v in uniform_inputs(2048, 0.5)])
+    registers = GainRegisters(b1)
+    state = state_before(-1)
+    result = run_step(one_sided_frame(NOMINAL_GAINS, state, 4, minus=True), [], NOMINAL_GAINS,
+                      state, StepSettings(hist_en=0, corr_step=4), 8, Histograms(b1))
+    registers.step_done(result)
+    assert registers.blocks_next_load()
+    assert registers.frame_start() == NOMINAL_GAINS
+    assert not registers.clip_seen and registers.pending is None
+    result = run_step(calm, [], NOMINAL_GAINS, result.lfsr, StepSettings(hist_en=0, corr_step=4), 8,
+                      Histograms(b1))
+    registers.step_done(result)
+    assert not registers.blocks_next_load()
+    assert registers.frame_start() == result.gains_new != NOMINAL_GAINS
+
+
+def test_a0_loads_after_a_clipped_frame():
+    clipping = one_sided_frame(NOMINAL_GAINS, 0xACE1, 4, minus=False)
+    used = run_steps("a0", [clipping])
+    assert used[1] != NOMINAL_GAINS
+
+
+def test_b1_discard_and_gain_write_leave_nothing_to_block(b1):
+    registers = GainRegisters(b1)
+    clipping = one_sided_frame(NOMINAL_GAINS, 0xACE1, 4, minus=False)
+    result = run_step(clipping, [], NOMINAL_GAINS, 0xACE1, StepSettings(hist_en=0), 8, Histograms(b1))
+    registers.step_done(result)
+    registers.write((17000, 4000, 1000))
+    assert not registers.blocks_next_load()
+    assert registers.frame_start() == (17000, 4000, 1000)
+
+
+def test_b1_counts_saturate_and_set_hist_sat(b1):
+    histograms = Histograms(b1)
+    raw = pack((3, 3, 3), 64)
+    histograms.write(0, 128, MASK32 - 1)
+    assert not histograms.saturated
+    histograms.update_pair(raw, raw, NOMINAL_GAINS)
+    assert histograms.read(0, 128) == MASK32 and not histograms.saturated
+    for _ in range(3):
+        histograms.update_pair(raw, raw, NOMINAL_GAINS)
+    assert histograms.read(0, 128) == MASK32, "B1 count wrapped past full scale"
+    assert histograms.saturated and histograms.read(1, 128) == 4
+    histograms.write(1, 128, MASK32)
+    histograms.write(0, 128, 7)
+    assert histograms.read(0, 128) == 7
+    histograms.clear()
+    assert not histograms.saturated and histograms.read(1, 128) == 0
+
+
+def test_b1_host_slot_sets_no_saturation(b1):
+    histograms = Histograms(b1)
+    raw = pack((3, 3, 3), 64)
+    histograms.write(0, 128, MASK32)
+    histograms.update_pair(raw, raw, NOMINAL_GAINS, taken=(0,))
+    assert not histograms.saturated and histograms.read(0, 128) == MASK32
+
+
+def test_b1_status_shows_hist_sat(b1):
+    registers = RegisterFile(num_lags=12, revision=b1)
+    assert registers.read(0x00C) == (0, False)
+    registers.histograms.write(2, 128, MASK32)
+    registers.histograms.update_pair(pack((3, 3, 3), 64), 0, NOMINAL_GAINS)
+    assert registers.read(0x00C) == (0x8, False)
+    registers.write(0x00C, 0xFF)
+    assert registers.read(0x00C) == (0x8, False)
+    registers.histograms.clear()
+    assert registers.read(0x00C) == (0, False)
+
+
+def test_b1_saturated_bin_drops_the_histogram_term(b1):
+    adc = PipelinedAdc(CONVERGE_ERRORS)
+    frame = pairs_of([adc.convert(v) for v in uniform_inputs(2048, 0.5)])
+    histograms = Histograms(b1)
+    raw = pack((3, 1, 3), 64)
+    index = bin_index(raw, NOMINAL_GAINS, 1)
+    histograms.write(0, index, MASK32 - 1)
+    window = [(raw, pack((0, 0, 0), 0))] * 3
+    result = run_step(frame, window, NOMINAL_GAINS, 0xACE1, StepSettings(corr_en=0), 8, histograms)
+    assert histograms.saturated and result.dropped and result.imbalance == (0, 0, 0)
+
+
+def test_b1_converge_sets_as_written():
+    import make_cases
+    adc = PipelinedAdc(make_cases.CONVERGE_ERRORS)
+    true = adc.true_gains()
+    start = [round(g * f) for g, f in zip(true, make_cases.CONVERGE_START)]
+    steps = make_cases.CONVERGE_SETTLE + make_cases.CONVERGE_HOLD
+    calm = make_cases.frames_of(make_cases.adc_pairs(
+        adc, uniform_inputs(2048 * steps, make_cases.CONVERGE_CALM)))
+    words = make_cases.converge_records(calm, start, "b1")
+    records = [words[i:i + 16] for i in range(0, len(words), 16)]
+    assert not any(record[12] for record in records)
+    for record in records[make_cases.CONVERGE_SETTLE:]:
+        for k in (1, 2, 3):
+            assert abs(record[k - 1] - true[k - 1]) <= 3 * bin_width(k)
+    clipping = make_cases.frames_of(make_cases.adc_pairs(
+        adc, uniform_inputs(2048 * make_cases.CLIP_FRAMES, make_cases.CONVERGE_CLIPPING)))
+    words = make_cases.converge_records(clipping + calm[:make_cases.CLIP_FRAMES], start, "b1")
+    held = [words[i:i + 3] for i in range(0, len(words), 16)]
+    assert all(gains == start for gains in held[:make_cases.CLIP_FRAMES + 1])
+    assert all(later != earlier for earlier, later in zip(held[make_cases.CLIP_FRAMES:], held[make_cases.CLIP_FRAMES + 1:]))
