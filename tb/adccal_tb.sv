@@ -749,16 +749,20 @@ module adccal_tb;
     bit found;
     int plus_seen;
     int checked_plus;
+    int blocked;
 
     power_on();
     read_id();
     $readmemh("tests/cases/engine_script.hex", script);
     $readmemh("tests/cases/engine_pairs.hex", engine_pairs);
-    $readmemh($sformatf("tests/cases/engine_expect_%0d.hex", num_lags), expect_words);
+    if (rev_b1) $readmemh($sformatf("tests/cases/engine_expect_b1_%0d.hex", num_lags), expect_words);
+    else $readmemh($sformatf("tests/cases/engine_expect_%0d.hex", num_lags), expect_words);
     steps = script[0];
+    feed_position = 0;
     wait_clear_done();
     plus_seen = 0;
     checked_plus = 0;
+    blocked = 0;
 
     apply_settings(0);
     feed(1024, -1, last_pair);
@@ -814,6 +818,9 @@ module adccal_tb;
         if (status[1]) fail($sformatf("step %0d: STEP_BUSY never fell", step));
         if (ctrl[2] && status[4] !== expect_words[rec + 8][0])
           fail($sformatf("step %0d: HIST_DROPPED %b, expected %b", step, status[4], expect_words[rec + 8][0]));
+        if (rev_b1 && status[3] !== expect_words[rec + 14][0])
+          fail($sformatf("step %0d: HIST_SAT %b, expected %b", step, status[3], expect_words[rec + 14][0]));
+        if (rev_b1 && expect_words[rec + 13][0]) blocked++;
       end
       expect_reg(FRAME_COUNT, step + 1, 32'hFFFF, $sformatf("step %0d frame count", step));
       expect_reg(SNAP_INTERVAL, 1024, 32'hFFFF, $sformatf("step %0d", step));
@@ -844,6 +851,7 @@ module adccal_tb;
     if (checked_plus > 0 && plus_seen == 0)
       fail("no read during a second pass returned the first snapshot");
     $display("note: %0d of %0d second-pass reads returned the first snapshot", plus_seen, checked_plus);
+    if (rev_b1) $display("note: %0d steps end with the clip flag set and a result pending", blocked);
 
     // a pending result is discarded by CAL_EN = 0
     write_reg(CTRL, 32'h0);
@@ -873,6 +881,10 @@ module adccal_tb;
     int hold;
     int pairs;
 
+    if (rev_b1) begin
+      converge_model("tests/cases/converge_b1.hex");
+      return;
+    end
     $readmemh("tests/cases/converge.hex", words);
     settle = 10;
     hold = 6;
@@ -920,6 +932,127 @@ module adccal_tb;
     end
     $display("note: gains %0d %0d %0d, true %0d %0d %0d", gain_now[0], gain_now[1], gain_now[2],
              words[3], words[4], words[5]);
+  endtask
+
+  // steps against the model
+
+  localparam int MODEL_HEADER = 16;
+  localparam int MODEL_RECORD = 16;
+  logic [31:0] model_words [0:20479];
+
+  // a gap, then frame n of the model file, then idle codes
+  task automatic feed_model_frame(input int steps, input int n, output longint last_pair);
+    int base;
+    base = MODEL_HEADER + MODEL_RECORD * (steps + 1) + 1024 * n;
+    stream_mode = DIRECT;
+    drive_pair({PROBE1, PROBE0}, 1'b0);
+    for (int i = 0; i < 1024; i++) drive_pair(model_words[base + i], 1'b1);
+    drive_idle();
+    last_pair = edge_index;
+    stream_mode = IDLE;
+  endtask
+
+  // Frame 0 opens the run. Frame n is fed as the histogram window of step n and fills the capture
+  // frame, so step n + 1 starts as soon as step n ends. Gains, imbalances and loads come from the
+  // model, and the gains are also held to the tolerance from frame start settle + 1 on.
+  task automatic converge_model(input string file);
+    int steps;
+    int settle;
+    int loaded;
+    int held;
+    longint last_pair;
+    bit found;
+
+    $readmemh(file, model_words);
+    steps = model_words[10];
+    settle = model_words[11];
+    power_on();
+    read_id();
+    wait_clear_done();
+    write_reg(CTRL, 32'h0);
+    write_gains(model_words[0][15:0], model_words[1][15:0], model_words[2][15:0]);
+    write_reg(STEP, {16'd0, model_words[9][7:0], 8'd1});
+    write_reg(CTRL, 32'h5);
+    loaded = 0;
+    held = 0;
+    feed_model_frame(steps, 0, last_pair);
+    frame_seen_lo = last_pair - 4;
+
+    for (int frame = 1; frame <= steps + 1; frame++) begin
+      int rec;
+      logic [15:0] prior [3];
+      logic [31:0] status;
+      rec = MODEL_HEADER + MODEL_RECORD * (frame - 1);
+      prior = gain_now;
+
+      // frame start, with the load or the hold of the step before
+      wait_frame_count(frame, 4000, found);
+      if (!found) begin
+        fail($sformatf("%s: no frame start %0d", file, frame));
+        return;
+      end
+      wait_adc(8);
+      resolve_gains(model_words[rec][15:0], model_words[rec + 1][15:0], model_words[rec + 2][15:0],
+                    frame_seen_lo - 8, frame_seen_hi + 8, $sformatf("frame start %0d", frame));
+      for (int k = 0; k < 3; k++)
+        expect_reg(GAIN1 + 12'(4 * k), model_words[rec + k], '1, $sformatf("frame start %0d W", frame));
+      if (frame > 1) begin
+        if (gain_now[0] == prior[0] && gain_now[1] == prior[1] && gain_now[2] == prior[2]) held++;
+        else loaded++;
+      end
+      if (settle > 0 && frame > settle)
+        for (int k = 0; k < 3; k++) begin
+          longint error;
+          error = longint'(gain_now[k]) - longint'(model_words[3 + k]);
+          if (error > longint'(model_words[6 + k]) || error < -longint'(model_words[6 + k]))
+            fail($sformatf("after %0d steps stage %0d gain %0d is off the true %0d by more than %0d",
+                           frame - 1, k + 1, gain_now[k], model_words[3 + k], model_words[6 + k]));
+        end
+
+      // results of the step before, which stay until this step ends
+      if (frame > 1) begin
+        int last;
+        last = rec - MODEL_RECORD;
+        expect_reg(LAST_DIR, model_words[last + 4], 32'h170, $sformatf("step %0d", frame - 1));
+        for (int k = 0; k < 3; k++)
+          expect_reg(LAST_IMB1 + 12'(4 * k), model_words[last + 5 + k], '1, $sformatf("step %0d imbalance", frame - 1));
+        read_reg(STATUS, status);
+        if (status[4] !== model_words[last + 8][0])
+          fail($sformatf("step %0d: HIST_DROPPED %b, expected %b", frame - 1, status[4], model_words[last + 8][0]));
+        if (status[3] !== model_words[last + 13][0])
+          fail($sformatf("step %0d: HIST_SAT %b, expected %b", frame - 1, status[3], model_words[last + 13][0]));
+      end
+      if (frame == steps + 1) break;
+
+      // the window of this step, which becomes the next frame
+      while (edge_index < frame_seen_hi + 400) @(posedge clk_adc);
+      feed_model_frame(steps, frame, last_pair);
+      frame_seen_lo = edge_index;
+    end
+    write_reg(CTRL, 32'h0);
+    $display("note: %s: %0d loads taken, %0d held, gains %0d %0d %0d, true %0d %0d %0d", file, loaded, held,
+             gain_now[0], gain_now[1], gain_now[2], model_words[3], model_words[4], model_words[5]);
+  endtask
+
+  task automatic test_converge_clip();
+    converge_model("tests/cases/converge_b1_clip.hex");
+  endtask
+
+  // Under B1 the engine and both convergence cases share one run, each from its own power-on,
+  // because the bench may have at most twelve runs.
+  task automatic test_b1_steps();
+    test_name = "engine";
+    test_engine();
+    expect_settled("end of engine");
+    $display("note: engine ends at %0t", $time);
+    stream_mode = IDLE;
+    test_name = "converge";
+    test_converge();
+    expect_settled("end of converge");
+    $display("note: converge ends at %0t", $time);
+    stream_mode = IDLE;
+    test_name = "converge_clip";
+    test_converge_clip();
   endtask
 
   // histogram hazards
@@ -2348,6 +2481,8 @@ module adccal_tb;
       "b1_clip": test_b1_clip();
       "b1_sat": test_b1_sat();
       "meet": test_meet();
+      "converge_clip": test_converge_clip();
+      "b1_steps": test_b1_steps();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_settled("end of run");
