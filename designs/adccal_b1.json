@@ -63,9 +63,9 @@
       "+test=reset_random +seed=1 +rev=b1",
       "+test=reset_random +seed=2 +rev=b1",
       "+test=frames +rev=b1",
-      "+test=b1_clip +rev=b1",
-      "+test=b1_sat +rev=b1",
-      "+test=meet +rev=b1"
+      "+test=b1_status +rev=b1",
+      "+test=meet +rev=b1",
+      "+test=b1_steps +rev=b1"
     ]
   },
   "spec": "doc/specification.rst",
