@@ -178,6 +178,20 @@ def frames_of(pairs):
     return [pairs[i:i + 1024] for i in range(0, len(pairs), 1024)]
 
 
+# The calm set stays clear of full scale under the trial gains from the starting error on, so
+# every load is taken. The clipping set opens with frames at the amplitude of the A0 run, which
+# clip at the starting gains, and goes on with calm frames.
+def calm_frames(adc):
+    count = CONVERGE_SETTLE + CONVERGE_HOLD
+    return frames_of(adc_pairs(adc, uniform_inputs(2048 * count, CONVERGE_CALM)))
+
+
+def clipping_frames(adc):
+    clipping = uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CLIPPING)
+    later = uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CALM, start=0.5)
+    return frames_of(adc_pairs(adc, clipping + later))
+
+
 # live path
 
 def live_vectors(generator):
@@ -278,15 +292,9 @@ def main():
         write_words(out / f"engine_expect_b1_{num_lags}.hex",
                     engine_expect(num_lags, initial, windows, completions, "b1"))
 
-    # The calm set stays clear of full scale under the trial gains from the starting error on,
-    # so every load is taken. The clipping set is the stream of the A0 run, whose frames clip
-    # there, followed by calm frames.
     adc = PipelinedAdc(CONVERGE_ERRORS)
-    calm = frames_of(adc_pairs(adc, uniform_inputs(2048 * (CONVERGE_SETTLE + CONVERGE_HOLD), CONVERGE_CALM)))
-    write_words(out / "converge_b1.hex", converge_case(adc, start, calm, CONVERGE_SETTLE))
-    clipping = frames_of(adc_pairs(adc, uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CLIPPING)))
-    later = frames_of(adc_pairs(adc, uniform_inputs(2048 * CLIP_FRAMES, CONVERGE_CALM, start=0.5)))
-    write_words(out / "converge_b1_clip.hex", converge_case(adc, start, clipping + later, 0))
+    write_words(out / "converge_b1.hex", converge_case(adc, start, calm_frames(adc), CONVERGE_SETTLE))
+    write_words(out / "converge_b1_clip.hex", converge_case(adc, start, clipping_frames(adc), 0))
 
 
 if __name__ == "__main__":

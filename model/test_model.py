@@ -430,18 +430,18 @@ def test_b1_converge_sets_as_written():
     adc = PipelinedAdc(make_cases.CONVERGE_ERRORS)
     true = adc.true_gains()
     start = [round(g * f) for g, f in zip(true, make_cases.CONVERGE_START)]
-    steps = make_cases.CONVERGE_SETTLE + make_cases.CONVERGE_HOLD
-    calm = make_cases.frames_of(make_cases.adc_pairs(
-        adc, uniform_inputs(2048 * steps, make_cases.CONVERGE_CALM)))
-    words = make_cases.converge_records(calm, start, "b1")
+
+    # calm frames: every load taken, within tolerance after the settling steps
+    words = make_cases.converge_records(make_cases.calm_frames(adc), start, "b1")
     records = [words[i:i + 16] for i in range(0, len(words), 16)]
     assert not any(record[12] for record in records)
     for record in records[make_cases.CONVERGE_SETTLE:]:
         for k in (1, 2, 3):
             assert abs(record[k - 1] - true[k - 1]) <= 3 * bin_width(k)
-    clipping = make_cases.frames_of(make_cases.adc_pairs(
-        adc, uniform_inputs(2048 * make_cases.CLIP_FRAMES, make_cases.CONVERGE_CLIPPING)))
-    words = make_cases.converge_records(clipping + calm[:make_cases.CLIP_FRAMES], start, "b1")
-    held = [words[i:i + 3] for i in range(0, len(words), 16)]
-    assert all(gains == start for gains in held[:make_cases.CLIP_FRAMES + 1])
-    assert all(later != earlier for earlier, later in zip(held[make_cases.CLIP_FRAMES:], held[make_cases.CLIP_FRAMES + 1:]))
+
+    # clipping frames: gains held until the calm frames are replayed, then loaded every step
+    words = make_cases.converge_records(make_cases.clipping_frames(adc), start, "b1")
+    gains = [words[i:i + 3] for i in range(0, len(words), 16)]
+    opening = make_cases.CLIP_FRAMES + 1
+    assert all(word == start for word in gains[:opening])
+    assert all(later != earlier for earlier, later in zip(gains[opening - 1:], gains[opening:]))
