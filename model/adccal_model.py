@@ -524,15 +524,12 @@ class GainRegisters:
         self.clip_seen = False
         return self.gains
 
-    def step_done(self, result, discarded=False):
+    def step_done(self, result):
         self.clip_seen |= result.clipped
-        self.pending = None if discarded else result.gains_new
+        self.pending = result.gains_new
 
     def blocks_next_load(self):
         return self.revision == "b1" and self.clip_seen and self.pending is not None
-
-    def discard(self):
-        self.pending = None
 
     def write(self, gains):
         """APB writes of all three words while CAL_EN is 0, which also discard the pending result."""
