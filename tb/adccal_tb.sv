@@ -110,7 +110,7 @@ module adccal_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("BENCH FAIL %0t ns [%s] %s", $time, test_name, message);
+    $display("BENCH FAIL %0.1f ns [%s] %s", $realtime, test_name, message);
     if (errors >= 20) begin
       $display("BENCH FAIL too many errors");
       $finish;
@@ -1038,18 +1038,28 @@ module adccal_tb;
     converge_model("tests/cases/converge_b1_clip.hex");
   endtask
 
+  // the clip and saturation runs from separate power-ons, one sign-off run
+  task automatic test_b1_status();
+    test_name = "b1_clip";
+    test_b1_clip();
+    expect_settled("end of b1_clip");
+    stream_mode = IDLE;
+    test_name = "b1_sat";
+    test_b1_sat();
+  endtask
+
   // Under B1 the engine and both convergence cases share one run, each from its own power-on,
   // because the bench may have at most twelve runs.
   task automatic test_b1_steps();
     test_name = "engine";
     test_engine();
     expect_settled("end of engine");
-    $display("note: engine ends at %0t", $time);
+    $display("note: engine ends at %0.1f ns", $realtime);
     stream_mode = IDLE;
     test_name = "converge";
     test_converge();
     expect_settled("end of converge");
-    $display("note: converge ends at %0t", $time);
+    $display("note: converge ends at %0.1f ns", $realtime);
     stream_mode = IDLE;
     test_name = "converge_clip";
     test_converge_clip();
@@ -2483,6 +2493,7 @@ module adccal_tb;
       "meet": test_meet();
       "converge_clip": test_converge_clip();
       "b1_steps": test_b1_steps();
+      "b1_status": test_b1_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_settled("end of run");
