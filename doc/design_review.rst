@@ -43,8 +43,10 @@ First review
      - Each step evaluates one frame twice between one frame start and
        the next, the gains load at that next frame start, and the sticky
        bit is set by the calibration lanes.
-     - B1 bench run ``b1_clip`` (a clip in either evaluation blocks its
-       own step's load, and the next clean step loads)
+     - B1 bench run ``b1_status``, part ``b1_clip`` (a clip in either
+       evaluation blocks its own step's load, and the next clean step
+       loads); B1 run ``b1_steps``, part ``converge_clip`` (gains held
+       over clipping frames, against the model)
    * - DR-3
      - Bins indexed through fixed weights: the edge-bin difference did
        not depend on the gain word and pushed W2 to the end of its word.
@@ -52,7 +54,8 @@ First review
      - The residue uses the later stages' current gains, and the
        imbalance is taken at the decision points that the stage's own
        gain word sets.
-     - bench run ``converge``; model tests of the imbalance sign
+     - bench run ``converge``, and under B1 the ``converge`` part of
+       ``b1_steps``; model tests of the imbalance sign
    * - DR-4
      - A clear between the two snapshots gave a difference read as
        4.13e9, and under B1 a saturated edge bin read 0.
@@ -60,16 +63,16 @@ First review
      - The histogram term is dropped for a step that a clear overlapped
        or in which a snapshot read all ones.
      - bench run ``engine`` (a clear mid-step and a bin preset to all
-       ones give ``HIST_DROPPED``); B1 run ``b1_sat`` (an edge bin one
-       below full scale leaves the gains)
+       ones give ``HIST_DROPPED``); B1 run ``b1_status``, part ``b1_sat``
+       (an edge bin one below full scale leaves the gains)
    * - DR-5
      - B1 carry gate on a shared write enable blocks the clear of a full
        bin, and a stale read register keeps setting the saturation bit.
      - high
      - The sweep's enable is ORed in after the update's own enable, and
        the carry sets the status bit only with a valid update.
-     - B1 bench run ``b1_sat`` (a full bin cleared to 0, ``HIST_SAT``
-       cleared and set by no host access)
+     - B1 bench run ``b1_status``, part ``b1_sat`` (a full bin cleared to
+       0, ``HIST_SAT`` cleared and set by no host access)
    * - DR-6
      - Gains loaded between the two trials of a pair, which then
        compared W_old + dS with W_new - dS.
