@@ -19,6 +19,16 @@ gain result, and the register map with its access rules. A step is evaluated
 by ``run_step`` from the replay frame, the live pairs that fall between the
 two histogram snapshots, W and the LFSR state.
 
+Revision B1 is a model option (``revision="b1"``, A0 by default).
+``GainRegisters`` holds the gain words, the pending result and the clip
+flag across frame starts. The flag is set when a step's replay frame clips
+on either lane under T+ or T-, and it is cleared at the next frame start,
+where it blocks the load of a pending result. ``Histograms`` with the
+option stop a count at 0xFFFFFFFF and set the saturation flag on such an
+update, a clear resets the flag, and ``RegisterFile`` shows it in
+``STATUS.HIST_SAT``. A0 is the same model with the option off, so the A0
+vectors do not change.
+
 ``model/adc.py`` is a behavioural pipelined ADC with three 2.5-bit stages
 and the 7-bit back end. Stage k amplifies its residue by 4(1 + e_k), so the
 gain words that linearize it are known::
@@ -36,6 +46,23 @@ gain errors either way on every stage, a zero imbalance at the right gain
 where the residue is flat, the drop rules, gain saturation and the
 convergence of the histogram term alone.
 
+It also checks B1: a frame that clips under one trial alone sets the flag,
+the load after it is blocked and the load after a calm frame is taken, the
+flag is cleared at the frame start, a gain write leaves nothing to block,
+counts stop at full scale and set ``HIST_SAT`` while host slots do not, a
+clear resets it, a bin that saturates during a step drops the histogram
+term, and the two B1 convergence sets behave as stated under Vectors. The
+B1 cases take the revision from a fixture, and ``make model-test-broken``
+runs the clip case with the option forced to A0 (``--b1-off``). It passes
+only when pytest exits with 1 on the load that A0 takes after a clipped
+frame, and ``make model-test`` runs it first:
+
+.. code-block:: text
+
+   E       AssertionError: B1 load taken after a clipped frame
+   1 failed in 0.24s
+   the model with B1 off fails the clip case, as it must
+
 Vectors
 -------
 
@@ -43,6 +70,19 @@ Vectors
 They are generated and must be regenerated, not edited, after a model change.
 The engine script and its expectations are written for every ``NUM_LAGS``
 from 8 to 16, and the bench picks the file that matches ``ID[7:0]``.
+
+The B1 files are written by the same script with the option on.
+``engine_expect_b1_N.hex`` holds the engine's expectations for every
+``NUM_LAGS`` on the A0 script and pairs. Each record also carries the clip
+flag at the end of the step and ``HIST_SAT``, which read 0 in the A0
+files. ``converge_b1.hex`` and ``converge_b1_clip.hex`` hold a header, one
+record a step and the frames. Their starting gains are those of
+``converge`` (10% from the true words on every stage). The calm set is
+drawn at an amplitude of 0.8, where no sample clips under the trial gains
+from the starting error on, and it settles within the tolerance of
+``converge`` after 10 steps. The clipping set starts with five frames at
+the amplitude of ``converge`` (0.9), which all clip at the starting gains,
+followed by calm frames.
 
 Testbench
 ---------
@@ -163,6 +203,19 @@ Runs
        0x80000000 and their gain step, zero snapshots of both constant
        frames
      - capture, replay
+   * - ``meet``
+     - five workload frames fed one at a time with the correlation term
+       only, ``CAL_EN`` at 0 for a few transfers inside step 2, and
+       ``CAL_EN`` at 0 with a ``GAIN2`` write inside step 3, then 66
+       frames of end codes with E = 1 and only ``CAL_EN`` set, each with a
+       bin write to bank 3 in each histogram snapshot, swept cycle by
+       cycle over the engine's reads
+     - the gains at every frame start in the registers and on the live
+       lanes, each discard ended while ``STEP_BUSY`` was 1, the results of
+       steps 2 and 3 held and those of steps 1 and 4 loaded as
+       ``LAST_DIR`` gives them, every swept bin reads back its written
+       value after the step, one frame start per frame
+     - Gain result, requests inside a step
 
 Figures
 -------
@@ -210,11 +263,119 @@ Decisions where the specification is open
 - The domain leaves reset at the second ``clk_adc`` edge after the release
   of ``rst_adc_n``, one for each synchronizer stage, so the first pair that
   reaches ``corr_valid`` is the one sampled at the third edge.
+- The specification does not say which outputs of the calibration lanes
+  set the B1 clip flag. The model and the bench take every sample of the
+  replay frame under T+ and under T-. The RTL also ignores the six cycles
+  after a frame start, while the lanes still hold the previous frame's last
+  word, and counts the idle cycles between steps, when the lanes hold a
+  word of the replayed frame under T-. Neither differs at the ports from
+  the model's reading.
+- A blocked B1 result is taken as dropped, so the step that starts
+  produces the next pending result.
 - The frame start is not tied to a port cycle. The bench expects the live
   gains to change within 4 pairs before and 16 pairs after the last pair of
   the frame that completes the capture, and feeds the histogram window from
   400 cycles after the frame start is seen, assuming that the opening
   snapshot is over by then.
+
+Requests inside a step
+----------------------
+
+A discard that starts and ends inside a step must remove that step's
+result (interface, Gain result). ``meet`` feeds each frame only after the
+step before has ended, so that every frame start follows the last pair of
+its frame at the pins, and takes the correlation term alone with
+``TRIAL_D`` = 4 and ``CORR_STEP`` = 4. The bench computes each result
+from ``LAST_DIR`` and the LFSR signs, and fails a step whose costs are
+equal, because its load could not be told from a hold. The discard
+starts after ``FRAME_COUNT`` shows the step, and ``STEP_BUSY`` still
+reads 1 after it has ended, so it ends well before the last two cycles
+of the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Step
+     - Inside the step
+     - At the next frame start
+   * - 1
+     - nothing
+     - result loaded
+   * - 2
+     - ``CTRL`` = 0x2, then 0x3
+     - gains unchanged
+   * - 3
+     - ``CTRL`` = 0x2, ``GAIN2`` written 48 units higher, ``CTRL`` = 0x3
+     - gains as written
+   * - 4
+     - nothing
+     - result loaded
+
+The second part of ``meet`` checks a bin write against the engine's reads
+of the same bank. The ``pclk`` edge that takes a transfer's access phase
+launches its request. The request passes the two synchronizer stages at
+the next two ``clk_adc`` edges, the register file takes it at the third,
+and the bin write asks for its bank from the fourth, where it is granted
+in that cycle unless the engine holds the bank. The engine reads each
+bank in 6E consecutive cycles of each snapshot. A write can therefore be
+granted in any cycle next to those reads, and the sweep covers every such
+cycle for bank 3.
+
+Four ``pclk`` periods are eleven ``clk_adc`` periods, so the bench
+starts each step on a ``pclk`` edge of one phase, 0.55 to 0.8 of a
+``clk_adc`` period after a ``clk_adc`` edge. The request of each write
+leaves two ``pclk`` edges after the write starts, half a period later in
+phase. The frame is fed 0 to 10 ``clk_adc`` cycles after that edge, and
+the writes move by four ``pclk`` periods every eleven steps, so that
+from one step to the next the grant moves by exactly one cycle against
+the frame start. The ``clk_adc`` period of the simulation (7.272 ns,
+after rounding to 1 ps) lets the ``pclk`` phase drift by 8 ps every four
+periods. Over the at most 1,138 ``pclk`` periods from the start of a
+step to its last write this moves a request by 2.3 ns, less than a third
+of a cycle, which the chosen phase leaves room for. The run fails when
+the ``clk_adc`` period is outside 7.26 to 7.29 ns.
+
+With E = 1 a snapshot reads 36 bins. In the RTL the frame start F falls
+3 cycles after the last pair of its frame at the pins, and bank 3 is read
+in cycles F+20 to F+25 of the opening snapshot and F+2079 to F+2084 of the
+closing one. The 66 steps give grants in every cycle from F-18 to F+47
+and from F+2039 to F+2104, except the engine's own twelve read cycles, in
+which the write waits as specified and is granted in the cycle after.
+The windows were placed from those read cycles and would have to move
+with them.
+
+Every swept write reads back its own value on the unchanged RTL. The copy
+with ``op_grant`` inverted in the load enable of ``u_hist_s2_l1.store_data``
+fails in exactly two steps, where the grant falls in the cycle before the
+engine's first read of bank 3 (F+19 and F+2078). The store register then
+keeps the data register's content from before the write, and the bin is
+written with 0. A grant two cycles before the first read leaves one
+cycle in which the changed enable reloads the write data, so that step
+passes. The same copy fails at the same two steps with each of the 23
+``pclk`` phases that ``+seed`` = 1 to 23 give, because every step is
+aligned to one phase.
+
+``meet`` was seen to fail on two faulty copies of the RTL, each made for
+A0 and for B1 from the patches in ``tests/cases/bench``, and to pass on
+the unchanged RTL of both. The A0 and B1 copies of each fail with the
+same first message, given here with its simulated time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - First failure of ``meet``
+   * - ``discard_seen_q`` without its hold path (A0, B1)
+     - at 58.3 us: ``frame start 3 after a discard inside the step: pair
+       7993 (raw 8dc0 7240) gives 0800 027f, not gains 16448 4112 1020``.
+       The run stops after 20 errors.
+   * - ``u_hist_s2_l1.store_data`` loaded on ``~op_grant & op_write``
+       (A0, B1)
+     - at 1,042.3 us: ``sweep step 37, closing snapshot: bank 3 bin 165
+       reads 00000000 after a write of 5a000025``, then step 39 in the
+       opening snapshot. The run ends with 2 errors.
 
 Revision B1
 -----------
@@ -223,13 +384,30 @@ The B1 configuration (``adccal_b1``) runs the same testbench on the
 patched RTL, with ``+rev=b1`` on every run. That plusarg makes ``hist``
 expect a bin at 0xFFFFFFFF to stay there and set ``STATUS.HIST_SAT``, and
 makes ``frames`` expect no gain load after its step of end codes, which
-clip under the trial gains. The B1 entry runs ``workload``, ``hist``,
-``live``, the four reset runs, ``frames``, ``b1_clip`` and ``b1_sat``.
-``engine`` and ``converge`` are left out, because their expectations come
-from the A0 model and their frames clip, so B1 blocks their loads as
-specified. Every engine frame ends in end codes that clip under one
-trial, and ``converge`` starts 10% above the true words, where 54 of its
-4,096 samples clip.
+clip under the trial gains. It makes ``engine`` read the B1 expectations,
+and ``converge`` run on the calm B1 set against the model instead of the
+A0 stream. In ``meet`` the bench also checks that no workload frame of the
+discard steps clips under its trial gains, so that B1 would take every
+load that no discard removes.
+
+The B1 entry runs ``workload``, ``hist``, ``live``, the four reset runs,
+``frames``, ``b1_status``, ``meet`` and ``b1_steps``. The bench may have at
+most twelve runs, so ``b1_status`` runs ``b1_clip`` and ``b1_sat``, and
+``b1_steps`` runs ``engine``, ``converge`` and ``converge_clip``, one after
+another, each from its own power-on. Each of them can also be run alone
+with ``+test=NAME +rev=b1``.
+
+Every engine frame ends in end codes that clip under one trial. Under B1
+the loads after steps 0 and 1 are therefore blocked, and steps 1 and 2 run
+on the nominal gains. The flag is also set after step 3, whose result the
+reload of step 4 discards, and the load after step 4 is taken. Step 2 keeps
+``TRIAL_D`` = 0, so its equal costs and the imbalances of every step with
+``HIST_EN`` = 1 (E = 4 in step 0) are checked against the B1 model.
+
+``converge`` under B1 feeds each frame as the histogram window of the step
+before it, so that the capture frame is full when the step ends and the
+next step starts at once. The live pairs between the snapshots and the
+replayed frame are therefore known exactly.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +417,7 @@ trial, and ``converge`` starts 10% above the true words, where 54 of its
      - Drives
      - Checks
      - Covers
-   * - ``b1_clip``
+   * - ``b1_clip`` (in ``b1_status``)
      - seven frames of the workload stream, three of them with one end
        code that clips under one trial gain only: in the first pair of the
        first pass (step 2), in word 600 of the second pass (step 4) and in
@@ -249,7 +427,7 @@ trial, and ``converge`` starts 10% above the true words, where 54 of its
        filter and correlator on the gains actually held, three loads
        blocked (after steps 2, 4 and 5) and three taken
      - DR-2
-   * - ``b1_sat``
+   * - ``b1_sat`` (in ``b1_status``)
      - a bin at 0xFFFFFFFE and four updates, host reads and writes of a
        full bin, a full bin in each bank, and a step whose lower edge bin
        of stage 1 starts one below full scale
@@ -259,6 +437,32 @@ trial, and ``converge`` starts 10% above the true words, where 54 of its
        ``HIST_DROPPED`` with zero imbalances, and the gains unchanged at
        the next frame start
      - DR-4, DR-5
+   * - ``engine`` (B1, in ``b1_steps``)
+     - the six-step script of ``engine``
+     - as ``engine``, against ``engine_expect_b1_N.hex``, and ``HIST_SAT``
+       after every step
+     - DR-2, DR-4, DR-6
+   * - ``converge`` (B1, in ``b1_steps``)
+     - the ADC model with the errors of ``converge``, gains started 10%
+       away, correlation term off, ``HIST_STEP`` = 8, 16 calm frames of
+       1,024 pairs, each the window of the step before
+     - at every frame start the gains in the registers and on the live
+       lanes, and after every step ``LAST_DIR`` (signs, histogram term
+       used), ``LAST_IMB1`` to ``LAST_IMB3``, ``HIST_DROPPED`` and
+       ``HIST_SAT``, all against the model, every gain within tolerance
+       after 10 steps and for 6 more, 15 loads taken
+     - DR-3
+   * - ``converge_clip`` (in ``b1_steps``)
+     - as ``converge`` (B1) with five clipping frames before five calm ones
+     - the same checks without the tolerance, the gains held at every
+       frame start up to the sixth and moving from the seventh on, 5 loads
+       held and 4 taken
+     - DR-2
+   * - ``meet`` (B1)
+     - as on A0, with ``+rev=b1``
+     - as on A0, and no workload frame of the discard steps clips under
+       its trial gains
+     - Gain result, requests inside a step
 
 Step 2 of ``b1_clip`` places its clip in the first cycle after the
 hold-off that follows a frame start, and step 5 places it in the word
@@ -266,14 +470,18 @@ that replay leaves on the calibration lanes, which must block step 5 and
 not step 6. A clip can fall in one evaluation alone only when the
 stage-1 sign of the step favours it, which sets the order of the steps.
 
-All eleven B1 runs pass under ``make b1-bench`` (``--only
-lock,design,bench``, with ``bench_latency_cycles`` = 5 and
-``bench_frame_cycles`` = 1024). ``b1_clip`` takes 201 us and ``b1_sat``
-71 us of simulated time, and the other runs take the times of the table
-below. The A0 entry passes all its eleven runs on the A0 RTL with the
-same testbench.
+All twelve B1 runs pass under ``make b1-bench`` (``--only
+lock,design,bench``, 16 of 16 items, with ``bench_latency_cycles`` = 5
+and ``bench_frame_cycles`` = 1024), and so do the twelve runs of the C0
+entry. ``b1_status`` takes 272 us of simulated time (``b1_clip`` 201,
+``b1_sat`` 71) and ``b1_steps`` 628 us (``engine`` 217, ``converge`` 254,
+``converge_clip`` 157). The other runs take the times of the A0 table
+below. The A0 entry passes all its twelve runs on the A0 RTL with the same
+testbench. ``converge`` under B1 ends at gains 17511, 4237 and 1083, and
+``converge_clip`` at 18407, 3885 and 1139, against true words of 17200,
+4175 and 1065.
 
-The B1 runs were seen to fail on three wrong designs. The first row was
+The B1 runs were seen to fail on five wrong designs. The first row was
 repeated on the A0 RTL with the carry of flags (35adec7), by the
 simulator directly with ``+rev=b1``, and failed the same way:
 
@@ -285,7 +493,12 @@ simulator directly with ``+rev=b1``, and failed the same way:
      - First failure
    * - A0
      - ``b1_clip``: the load after step 2 is taken (``frame start 3``).
-       ``b1_sat``: ``bin at 0xFFFFFFFE plus four updates reads 00000002``
+       ``b1_sat``: ``bin at 0xFFFFFFFE plus four updates reads 00000002``.
+       ``engine``: ``gain load at frame start 2: pair 6020 (raw 8dc0 7240)
+       gives 0806 0280, not gains 16384 4096 1024``. ``converge_clip``:
+       ``frame start 2: pair 3680 (raw 8dc0 7240) gives 092d 026b, not
+       gains 18919 3757 1171``. ``converge`` passes, because its frames
+       never clip
    * - B1 without the hold-off
      - ``b1_clip``: the load after step 1 is blocked by the replay
        registers' contents from before the first frame
@@ -293,17 +506,36 @@ simulator directly with ``+rev=b1``, and failed the same way:
    * - B1 with a hold-off of seven cycles
      - ``b1_clip``: the clip in the first pair of step 2 is missed and its
        load taken
+   * - B1 with bit 12 inverted in the value loaded into
+       ``u_engine.a_plus_q`` in ``CORR_SUM0``
+     - ``engine``: ``step 2: register 038 reads 00000173, expected
+       00000170 (mask 00000173)``, the only error of ``b1_steps``
+   * - B1 with bit 0 of ``seq_offset_q + 4'd1`` stuck at 1
+     - ``engine``: ``step 0 imbalance: register 060 reads 00000023,
+       expected 00000022``, then ``LAST_IMB2`` and ``LAST_IMB3``, until the
+       bench stops at 20 errors. Run alone, ``converge`` and
+       ``converge_clip`` fail on ``LAST_IMB1`` of step 1 (``reads ffffffc3,
+       expected ffffffa1`` and ``reads ffffffcc, expected ffffffaa``)
+
+The engine and convergence rows of A0 were run by the simulator on the A0
+RTL with ``+rev=b1``. The last two rows are hand-written copies of the
+patched B1 RTL, run by the simulator with ``+test=b1_steps +rev=b1``, while
+the unchanged B1 RTL passes the same run. The same changes in copies of
+the A0 RTL fail A0's ``engine`` with the same first messages. The change
+of ``a_plus_q`` is seen by ``engine`` alone, because both convergence
+cases run with the correlation term off.
 
 Results
 -------
 
-All eleven runs pass on the RTL with ``NUM_LAGS`` = 16 under the sign-off
+All twelve runs pass on the RTL with ``NUM_LAGS`` = 16 under the sign-off
 bench check (``--only lock,design,bench``), which reports
 ``bench_latency_cycles`` = 5 and ``bench_frame_cycles`` = 1024. The
 snapshot interval measured from the ports was 1,034 cycles, inside the
 polling resolution. The ``converge`` run ends at gains 17511, 4237 and 1083
 against true words of 17200, 4175 and 1065. Every run also passes in the
-four-state simulator with the kit's memory and cell models.
+four-state simulator with the kit's memory and cell models (``meet`` on A0
+and B1 as well).
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +573,12 @@ four-state simulator with the kit's memory and cell models.
    * - ``frames``
      - pass
      - 190
+   * - ``meet``
+     - pass
+     - 1,718
 
-The build takes about 45 s and all runs together 1 to 2 s, so the runs can
-be repeated many times for netlists and mutants.
+The build takes about 45 s and all runs together about 1.6 s (2.8 s for
+B1), so the runs can be repeated many times for netlists and mutants.
 
 The bench was seen to fail on a behavioural stand-in with single faults:
 rounding by 3 instead of 4, a dropped update when a bin repeats, the
@@ -353,9 +588,12 @@ of the next step.
 Coverage
 --------
 
-The sign-off coverage check (``--only lock,design,coverage``) over all
-eleven runs reaches 100% of lines (743 of 743) and 100% of branches (351 of
-351). No exclusion is needed. The last two branches were reached by the
+The sign-off coverage check (``--only lock,design,bench,coverage,mutants``
+on the commit that added ``meet`` and ``b1_steps``) over all twelve runs
+reaches 100% of lines (745 of 745) and 100% of branches (355 of 355) on
+A0, and 100% of lines (761 of 761) and of branches (365 of 365) on B1 and
+C0, whose last two branches, the new gain word saturating at 0 and at
+0xFFFF, only ``engine`` reaches. No exclusion is needed. The last two branches were reached by the
 ``frames`` run (the saturated imbalance) and the ``test_mode`` release in
 ``reset_adc``.
 
@@ -388,10 +626,11 @@ the first run of each draw.
      - 27 of 30
      - 28 of 30
      - 14 of 20
-     - 15 of 20
+     - 16 of 20
 
 The tests added for the survivors of earlier draws are code 7 in stage 3
-on lane 1 (``hist``), a bin write to every bank (``hist``), the snapshots
+on lane 1 (``hist``), a bin write to every bank (``hist``), the bin write
+swept over the engine's reads of bank 3 (``meet``), the snapshots
 after a reset while the other frame holds data and the release with
 ``test_mode`` = 1 (``reset_adc``), a write dropped by the master in
 ``presetn`` (``reset_apb``), and the ``frames`` run. In seed 2, three of
@@ -503,34 +742,65 @@ The seed 2 and seed 3 draws were recorded without the bank of two
      - equivalent
      - A is below 2^30 (15 lags, 1,024 pairs, samples within +-128), so the
        top bit of A is 0 and the last cycle does not change the product
-   * - 3
-     - ``op_grant`` inverted in ``op_grant & op_write``, the load enable
-       of ``u_hist_s2_l1.store_data`` (``hist_bank.sv``)
-     - miss
-     - the store register reloads the held write data until the bank is
-       used again, so the written value differs only when the engine takes
-       that bank in the second cycle after the host write's grant. That
-       cycle cannot be aimed at from the ports
+
+The seed 3 survivor ``op_grant`` inverted in ``op_grant & op_write``, the
+load enable of ``u_hist_s2_l1.store_data`` (``hist_bank.sv``), is caught
+by ``meet``. The written value differs only when the engine takes the bank
+in both cycles after the grant, that is when the grant falls in the cycle
+before the engine's first read of the bank, and the sweep of ``meet``
+reaches that cycle in both snapshots (see Requests inside a step). Release
+1.1 recorded it as a miss that the ports could not aim at, which the sweep
+showed to be wrong.
 
 B1 and C0 draw
 ~~~~~~~~~~~~~~
 
 C0 is built from the patched B1 RTL, so the sign-off mutant check draws
-the same mutants for both revisions and gives them the same verdicts.
-The records are run c0-s2, the recorded whole sign-off run of C0, and run
-b1-s4 of release 1.0. Both pass their bars with 28 of 30 mutants of all
-logic and 15 of 20 of control logic caught, and two more of control logic
-proved equivalent by the check.
+the same mutants for both revisions and gives them the same verdicts. In
+release 1.1 (runs b1-s5 and c0-s3) both caught 28 of 30 mutants of all
+logic and 15 of 20 of control logic, and three of the seven survivors were
+misses of the bench. With ``b1_steps`` and ``meet`` in the B1 entry, both
+catch 29 of 30 and 17 of 20, with two more of control logic proved
+equivalent by the check (``--only lock,design,bench,coverage,mutants``,
+default draw). The A0 default draw is unchanged.
 
-Four of the seven survivors change the same statements as survivors of
-the A0 default draw above: ``u_hpf.scaled0`` in ``saturate``,
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, release 1.1
+     - All, now
+     - Control, release 1.1
+     - Control, now
+   * - A0 default
+     - 29 of 30
+     - 29 of 30
+     - 16 of 20
+     - 16 of 20
+   * - A0 ``--seed 3``
+     - 28 of 30
+     - 28 of 30
+     - 15 of 20
+     - 16 of 20
+   * - B1 default
+     - 28 of 30
+     - 29 of 30
+     - 15 of 20
+     - 17 of 20
+   * - C0 default
+     - 28 of 30
+     - 29 of 30
+     - 15 of 20
+     - 17 of 20
+
+The four survivors left change the same statements as survivors of the
+A0 default draw above: ``u_hpf.scaled0`` in ``saturate``,
 ``u_lane_live0.product_valid``, the frame-start clear of
 ``u_engine.bin_sum`` and ``u_input.cap_valid``. The patch does not change
 ``hpf.sv``, ``corr_lane.sv``, ``grad_engine.sv`` or ``capture.sv``, and in
 ``hist_bank.sv`` it changes only the update write enable and the
 saturation status, so those verdicts and reasons hold for B1 and C0. The
-other three are misses of the bench. The A0 default draw caught the first
-two in ``engine`` and the third in one round of ``reset_random``.
+three former misses are now caught in deterministic runs:
 
 .. list-table::
    :header-rows: 1
@@ -538,41 +808,23 @@ two in ``engine`` and the third in one round of ``reset_random``.
 
    * - Change
      - Verdict
-     - Reason
+     - Caught by
    * - bit 12 inverted in the value loaded into ``u_engine.a_plus_q`` in
        ``CORR_SUM0`` (``grad_engine.sv``)
-     - miss
-     - A+ is then off by 4,096, which changes ``LAST_DIR`` only when
-       ``A+ * B-`` and ``A- * B+`` differ by less than 4,096 times the
-       magnitude of B-. Of the A0 runs only ``engine`` sees it, in its
-       ``TRIAL_D`` = 0 step, whose costs are equal, and ``engine`` is not
-       run under B1
+     - caught
+     - ``b1_steps`` (``engine``, ``LAST_DIR`` of step 2, whose costs are
+       equal with ``TRIAL_D`` = 0)
    * - bit 0 of ``seq_offset_q + 4'd1`` stuck at 1, the bin offset of the
        engine's histogram snapshots (``grad_engine.sv``)
-     - miss
-     - every range then reads its first E + 1 bins instead of 2E, which
-       changes ``LAST_IMB1`` to ``LAST_IMB3`` whenever E is above 1.
-       Under B1 the imbalances are compared with expected values only
-       after reset and in the saturated and dropped steps of ``frames``
-       and ``b1_sat``, whose preset bins are among those still read
+     - caught
+     - ``b1_steps`` (``engine``, ``LAST_IMB1`` of step 0 with E = 4)
    * - ``u_engine.discard_seen_q`` stuck at 0 in its hold path, so that
        the flop only repeats the discard of the cycle before
        (``grad_engine.sv``)
-     - miss
-     - a discard (``CTRL.CAL_EN`` at 0 or a gain write) that ends before
-       the last two cycles of a step no longer discards its result, which
-       is then loaded over the gains at the next frame start. No run
-       drives a discard that starts and ends inside one step. Under B1
-       the random streams of ``reset_random`` clip, and in the simulator
-       every pending load of that run was blocked, which hides the change
-       as well
-
-Each of the three changes was also written by hand into a copy of the B1
-RTL, and each copy passed all eleven B1 runs in the simulator. In A0
-copies, ``engine`` failed on the first change (``LAST_DIR`` of step 2)
-and on the second (``LAST_IMB1`` of step 0). The A0 copy of the third
-passed every A0 run in the simulator, so its catch in the A0 draw rests
-on the random sequence of that draw's run.
+     - caught
+     - ``meet`` on A0 and on B1, whose discards end more than 2,000 cycles
+       before their steps do (cycles F+99 to F+120 of step 2 and F+96 to
+       F+141 of step 3, against a step of 2,212 cycles)
 
 Four-state reset simulation
 ---------------------------
@@ -769,18 +1021,22 @@ rules, and only the check at the end of the reset pulse finds it.
 Known misses
 ------------
 
-- The bin write of one bank against an engine read of that bank in the
-  second cycle after its grant is not tested (mutant seed 3, above).
-- Under B1, ``engine`` and ``converge`` are not run, as stated in
-  Revision B1 above. No B1 run therefore checks a direction between equal
-  costs or an imbalance against the model, and two survivors of the B1
-  and C0 draw (``u_engine.a_plus_q`` and ``seq_offset_q``) stand on this.
-- No run drives a discard that starts and ends inside one step, so a
-  result that the discard should remove is not checked (survivor
-  ``u_engine.discard_seen_q`` of the B1 and C0 draw). The A0 draw caught
-  that change only in one random round.
 - Frame starts are only bounded at the ports, as stated above. The
   opening snapshot's end is assumed, not measured.
+- The bin write sweep of ``meet`` covers bank 3 alone and E = 1, and its
+  windows were placed from the engine's read cycles in the RTL. A change
+  that moves those cycles leaves the sweep running without reaching them,
+  which no port shows.
+- No engine step under B1 saturates a bin, because the bin that ``engine``
+  presets to all ones is an odd stage-3 bin, which no update reaches.
+  ``HIST_SAT`` is checked at 0 there, and set only by ``hist`` and the
+  ``b1_sat`` part of ``b1_status``.
+- ``b1_status`` and ``b1_steps`` each report several tests as one run, and
+  the bench stops at 20 errors, so a fault that fails the first test many
+  times can hide the later ones in that run.
+- Under B1 only ``engine`` and ``converge_clip`` tell B1 from A0 among the
+  ``b1_steps`` tests. The calm ``converge`` set never clips, so it passes
+  on A0 too.
 - A lost reset of the B1 clip flag or of a bank's ``sat_status`` cannot be
   seen at the ports or registers, because the first frame start and the
   clear that reset starts write them before their first use. The four-state
