@@ -130,7 +130,7 @@ signoff-full: gds
 # starts from A0's routed database; C0 is built on its own; the hand-off collects the reports of
 # all three runs.
 signoff:
-	$(MAKE) -k gds backend-checks check-keep check-floorplan check-floorplan-case signoff-full \
+	$(MAKE) -k model-test gds backend-checks check-keep check-floorplan check-floorplan-case signoff-full \
 		b1-xor b1-xor-case b1-signoff b1-equivalence b1-equivalence-case \
 		sim-reset sim-reset-broken b1-sim-reset b1-sim-reset-broken \
 		c0-gds c0-backend-checks c0-check-floorplan c0-signoff-full \
