@@ -589,13 +589,22 @@ Clip blocking
   A flag is cleared at every frame start and set when either
   calibration lane clips. When it is set at a frame start, the pending
   gain result is not loaded, and the step that starts uses the unchanged
-  gains.
+  gains. A result that is not loaded is dropped, and the step that starts
+  makes the next one.
+
+  The flag takes the lanes' outputs from the seventh cycle after a frame
+  start up to the next frame start. In that span the lanes carry every
+  sample of the replayed frame under T+ and under T-, and outside the two
+  evaluations they hold a sample of the frame under T-, which adds no
+  clip of its own.
 
 Saturating counts
   An update whose increment carries out of bit 31 is not written, so a
   count stops at 0xFFFFFFFF. Such a carry on a valid update sets
   ``STATUS.HIST_SAT``, which the next clear clears. Host writes and the
-  clear are not blocked.
+  clear are not blocked. ``HIST_SAT`` is read-only. While a clear runs it
+  reads 0, also when an update that was in flight as the clear started
+  saturates.
 
 Note that under B1 a step is blocked whenever a calibration lane clips,
 also when the clip comes from the gain error itself or from the trial
