@@ -342,6 +342,12 @@ its end as usual, and ``LAST_DIR``, ``LAST_IMB1`` to ``LAST_IMB3``,
 cannot fall in the cycle of F itself, because a frame start needs
 ``CTRL.CAL_EN`` at 1 and gain writes are refused then.
 
+``CTRL.CORR_EN``, ``CTRL.HIST_EN``, ``CORR_STEP`` and ``HIST_STEP`` are
+read when Wnew is formed at the end of the step, so a write of them while
+the step runs, which keeps ``CAL_EN`` at 1, applies to that step's result
+and discards nothing. For a write in the last two cycles of the step the
+order is free, and the result and ``LAST_DIR[8]`` may take either value.
+
 Gain words
 ----------
 
