@@ -51,6 +51,9 @@ sign-9   2026-12-23  46df89d             sign-off       0.32     0.00     0.11  
 b1-s5    2026-12-23  46df89d             sign-off       0.32     0.00     0.11     0         0      1,645,961
 c0-s3    2026-12-23  46df89d             sign-off       0.65     0.00     0.09     0         0      1,642,704
 c0-150   2026-12-23  35c06c1             timing only    0.04     0.00     0.09     not run   n/a    1,642,704
+sign-10  2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
+b1-s6    2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
+c0-s4    2026-12-23  eb0f3b7             sign-off       0.65     0.00     0.09     0         0      1,642,704
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -88,3 +91,6 @@ Records
   (runs sign-9, b1-s5 and c0-s3), the layout content stamps and the hand-off views.
 * ``c0-survey-150.rst``: run c0-150, C0's routed database of release 1.1 timed with ``clk_adc`` at
   6.6667 ns (150 MHz). It meets by 42 ps at the slow corner with no failing endpoint.
+* ``release-1.2.rst``: release 1.2, A0, B1 and C0 from a clean checkout with the release bars
+  (runs sign-10, b1-s6 and c0-s4), the layouts with release 1.1's content stamps, B1 and C0 at 29
+  of 30 and 17 of 20 mutants, and the stand-alone hand-off SDC read back.

@@ -18,36 +18,38 @@ in an outline 24% smaller, for a receiver die with less room.
 
 ## Targets and results
 
-Release 1.1 is commit 46df89d. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it rebuilt A0, B1 and C0, ran the three whole
-sign-off runs with the release bars (sign-9, b1-s5, c0-s3), every project
-check with its bad case, and the hand-off views of all three, and gave
-SIGNOFF PASS for `adccal`, `adccal_b1` and `adccal_c0`
-(runs/release-1.1.rst). A0's and B1's final DEF and GDS came out with the
-content stamps of release 1.0 (commit 6613db9). Project-check figures
-come from the same run. runs/README.rst lists every run.
+Release 1.2 is commit eb0f3b7. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it ran the model tests, rebuilt A0, B1 and C0,
+ran the three whole sign-off runs with the release bars (sign-10, b1-s6,
+c0-s4), every project check with its bad case, the reset simulations, the
+equivalence proofs and the hand-off views of all three with their
+read-back, and gave SIGNOFF PASS for `adccal`, `adccal_b1` and
+`adccal_c0` (runs/release-1.2.rst). The three final layouts carry the
+DEF and GDS content stamps of release 1.1 (commit 46df89d). Project-check
+figures come from the same run. Later commits change documents only.
+runs/README.rst lists every run.
 
 | Target | Limit | A0 | B1 | C0 | Source |
 |---|---|---|---|---|---|
-| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns | +0.320 ns | +0.321 ns | +0.648 ns | sign-9, b1-s5, c0-s3 |
-| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.108 ns | +0.108 ns | +0.090 ns | sign-9, b1-s5, c0-s3 |
-| shift mode, 40 ns, setup (slow) / hold (fast) | slack >= 0 | +1.305 / +0.108 ns | +1.305 / +0.108 ns | +1.127 / +0.090 ns | sign-9, b1-s5, c0-s3 |
+| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns | +0.320 ns | +0.321 ns | +0.648 ns | sign-10, b1-s6, c0-s4 |
+| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.108 ns | +0.108 ns | +0.090 ns | sign-10, b1-s6, c0-s4 |
+| shift mode, 40 ns, setup (slow) / hold (fast) | slack >= 0 | +1.305 / +0.108 ns | +1.305 / +0.108 ns | +1.127 / +0.090 ns | sign-10, b1-s6, c0-s4 |
 | clock insertion delay, slow, all clk_adc sinks | <= 3.0 ns | 2.178 ns | same tree | 1.936 ns | `make check-clock` in the release run |
 | clock skew, slow, all clk_adc sinks | <= 0.6 ns | 0.355 ns | same tree | 0.250 ns | `make check-clock` in the release run |
-| static IR drop per rail | <= 3% | 0.14% (1.7 mV) | 0.14% (1.7 mV) | 0.20% (2.4 mV) | sign-9, b1-s5, c0-s3 |
+| static IR drop per rail | <= 3% | 0.14% (1.7 mV) | 0.14% (1.7 mV) | 0.20% (2.4 mV) | sign-10, b1-s6, c0-s4 |
 | raw code to corrected sample | <= 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench run workload |
 | frame evaluation | <= 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles | bench run workload |
-| die area | A0 frozen; C0 <= 2,300,000 um2 | 2,994,762 um2 (2041.92 x 1466.64 um) | same | 2,284,413 um2 (1782.72 x 1281.42 um), 23.7% less | sign-9, c0-s3 |
+| die area | A0 frozen; C0 <= 2,300,000 um2 | 2,994,762 um2 (2041.92 x 1466.64 um) | same | 2,284,413 um2 (1782.72 x 1281.42 um), 23.7% less | sign-10, c0-s4 |
 | starting utilization, cells after scan plus memories | A0 53%, C0 70% | 53.0% (558,200 um2 after scan) | same layout | 69.9% (558,296 um2 after scan) | floorplan check in the release run |
 | outline | 1.4:1 rectangle | core 1.400:1 | same | core 1.400:1, 331 rows | floorplan check |
-| cells after synthesis | about 32,000 | 31,751 (4,761 flip-flops) | 31,752 (4,765 flip-flops) | 31,752 (4,765 flip-flops) | sign-9, b1-s5, c0-s3 |
+| cells after synthesis | about 32,000 | 31,751 (4,761 flip-flops) | 31,752 (4,765 flip-flops) | 31,752 (4,765 flip-flops) | sign-10, b1-s6, c0-s4 |
 | spare groups | about 2% of cell area, every cell within 150 um | 60 groups, 2.46%, farthest 140 um | 19 groups in use | 56 groups, 2.31%, farthest 140.8 um | `make check-spares` in the release run |
-| B1 change | metal only, each change under 30 gates | n/a | 18 spare gates and 6 rewired (saturation), 16 gates and 4 flops (clip) | n/a (all layers) | b1-5, b1-s5 frozen check |
+| B1 change | metal only, each change under 30 gates | n/a | 18 spare gates and 6 rewired (saturation), 16 gates and 4 flops (clip) | n/a (all layers) | b1-5, b1-s6 frozen check |
 | base layers against A0 | no difference | n/a | none | n/a | b1-xor in the release run |
 | netlist against RTL | equivalent | sign-off equiv and rtl | proof of the layout netlist | proof of the routed netlist against B1's RTL | release run |
-| DRC, LVS, router markers | none | none | none | none | sign-9, b1-s5, c0-s3 |
-| coverage, lines and branches | >= 90% | 100% / 100% | 100% / 99.5% | 100% / 99.5% | sign-9, b1-s5, c0-s3 |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 93.3% / 75% | 93.3% / 75% | sign-9, b1-s5, c0-s3 |
+| DRC, LVS, router markers | none | none | none | none | sign-10, b1-s6, c0-s4 |
+| coverage, lines and branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | sign-10, b1-s6, c0-s4 |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 85% (release 1.1: 93.3% / 75%) | 96.7% / 85% (release 1.1: 93.3% / 75%) | sign-10, b1-s6, c0-s4 |
 
 Sign-off's own clock figures, the mean arrival at the port registers and
 its spread, are 1.97 ns and 0.20 ns for A0 and 1.78 ns and 0.19 ns for C0.
@@ -68,13 +70,40 @@ flow/c0/config.tcl, and A0's settings are unchanged. The review findings
 DR-1 to DR-22 and the second review's six cases each have a covering run
 in doc/design_review.rst.
 
+Closed in release 1.2, with the RTL and the three layouts unchanged:
+
+- B1's function is in the reference model as a revision option, with a
+  model test that fails with the option off. Under B1 the bench runs
+  `engine` and both convergence cases (a calm frame set that converges,
+  a clipping one that holds the gains) against vectors that the model
+  writes (`b1_steps`).
+- The discard that starts and ends inside one step is specified (the
+  interface document, Gain result) and tested on A0 and B1 (`meet`),
+  which also sweeps a host bin write cycle by cycle over the engine's
+  reads of that bank. The three former B1 and C0 survivors and A0's
+  seed-3 survivor are caught in deterministic runs.
+- The four-state reset simulation runs past three frame starts, a gain
+  load, a load that B1 blocks and a clear of every bank. B1's broken
+  cases without the clip flag reset and without the saturation status
+  reset fail.
+- The hand-off SDC files (one per mode and corner) stand alone. The
+  timer wrote them with the port budgets' clock reference resolved, and
+  they read back in a session where sign-off's procedure file cannot be
+  read, while the project's SDC fails to read there.
+- Run c0-150 timed C0's routed database of release 1.1 with `clk_adc`
+  at 6.6667 ns (150 MHz). It meets by 42 ps at the slow corner with no
+  failing endpoint (run record c0-150). That is a survey, not a
+  target.
+
 Open: nothing of the targets. Known limits, stated in the integration
 notes and the records:
 
 - The hand-off SPEF comes from the router's extraction, which gives
   about 6.5% more capacitance than sign-off's, so setup in the views
   reads worse than sign-off at the slow corner (0.085 ns for A0 and B1,
-  0.140 ns for C0 in the release run).
+  0.140 ns for C0 in the release run). The hand-off SDC's resolved clock
+  arrivals come from the same extraction, about 0.05 ns later than
+  sign-off's at the slow corner.
 - The Liberty check compares the block model with the project's own
   flat timing of the hand-off netlist and SPEF, not with sign-off's.
 - No revision carries metal fill; the chip must fill.
@@ -85,13 +114,14 @@ notes and the records:
 - The floorplan check's scan-chain rule is meant for the placed layout;
   on a routed one it cannot trace chains through the added buffers, so
   the chains of the routed layouts rest on the scan shift simulation.
-- The four-state reset bench ends before the first frame start, so it
-  does not see a missing reset of B1's (and C0's) clip and saturation
-  status flops (doc/verification.rst).
-- Three mutants survive the B1 (and C0) bench runs that A0's engine run
-  catches: bit 12 of the engine's A+ sum, the snapshot offset's low bit
-  and a discard inside one step. They are listed misses in
-  doc/verification.rst.
+- A lost reset of B1's clip flag or saturation status cannot reach a
+  port or register, because a clear comes before each first use. The
+  four-state simulation finds it only by reading those flops inside the
+  design at the end of reset (Verification, Four-state reset
+  simulation).
+- The bin write sweep of `meet` covers one bank and was aimed from the
+  engine's read cycles in the RTL. Other bench limits are listed in
+  Verification, Known misses.
 
 ## Documents
 
@@ -131,8 +161,12 @@ files into `build/`.
     make handoff       # views and reports of the three revisions in build/handoff
     make b1-picture    # doc/b1_bank.png, B1 around one histogram bank
     make spare-map     # doc/spare_map.rst (c0-spare-map: doc/spare_map_c0.rst)
+    make survey-c0     # C0's routed database timed with clk_adc at 150 MHz
+                       # (run c0-150), after make c0-signoff-full
 
-Hand-off items besides the views: the B1 ECO script (flow/eco_b1.tcl, run
+The hand-off SDC files, one per mode and corner, need no sign-off
+procedure file (Integration notes, Hand-off SDC). Hand-off items besides
+the views: the B1 ECO script (flow/eco_b1.tcl, run
 by `make b1-eco`, which stops if any cell is added, moved, resized or
 removed) and the base-layer comparison of A0 and B1 (`make b1-xor`, with
 `make b1-xor-case` to see it fail a moved cell).
