@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_adc -period 7.2727 [get_ports clk_adc]
+# clk_adc's period is 7.2727 ns (137.5 MHz) for A0, B1 and C0. Revision D0 runs it at 6.25 ns
+# (160 MHz) and names its period in the variable clk_adc_period before this file is read: in its
+# flow settings, in its sign-off configuration's mode variables and in synthesis. Every bound below
+# that is one clk_adc period follows it.
+if {![info exists ::clk_adc_period]} { set ::clk_adc_period 7.2727 }
+create_clock -name clk_adc -period $::clk_adc_period [get_ports clk_adc]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -63,8 +68,8 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
 # two-flop synchronizers, and the address, data, direction and read data are held stable until the
 # synchronized strobe samples them. A bound of one clk_adc period keeps every crossing wire shorter
 # than the two synchronizer stages, so the held words have settled before they are sampled.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_adc]
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks pclk]
+set_max_delay $::clk_adc_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_adc]
+set_max_delay $::clk_adc_period -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks pclk]
 # Hold between asynchronous clocks has no meaning; the bounds above keep the setup side.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks pclk]
@@ -76,6 +81,6 @@ set_input_delay {*}$apb_edge -max 2.6 [get_ports presetn]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports presetn]
 # Both resets are asserted asynchronously and released through reset synchronizers. Bound the
 # assertion wire to the synchronizers to within one clk_adc period.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]
+set_max_delay $::clk_adc_period -ignore_clock_latency -from [get_ports {rst_adc_n presetn}]
 # The release is retimed by the synchronizers, so the raw reset has no hold requirement.
 set_false_path -hold -from [get_ports {rst_adc_n presetn}]

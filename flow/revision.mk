@@ -1,4 +1,5 @@
-# The revision that make builds: A0 (the default) or C0 (make REVISION=c0 TARGET, or make c0-TARGET).
+# The revision that make builds: A0 (the default), C0 (make REVISION=c0 TARGET, or make c0-TARGET)
+# or D0 (make d0-TARGET).
 # Each has its own settings file, which the layout scripts read through flow/settings.tcl, its own
 # build folder and sign-off configuration, and its own list of project checks. B1 is A0's
 # metal-only change and is built from A0's layout (eco/).
@@ -18,6 +19,7 @@ PICTURE := doc/layout.png
 RTL := $(FROZEN_RTL)
 RTL_READY :=
 # A0 keeps the nets and the carries of its B1 change
+CLK_ADC_PERIOD :=
 REVISION_CHECKS := check-keep check-carry check-carry-case
 ROUTED_CHECKS := check-carry-routed check-carry-case
 SPARE_BANKS := --banks u_hist_s1_l0 u_hist_s1_l1 u_hist_s2_l0 u_hist_s2_l1 u_hist_s3_l0 u_hist_s3_l1
@@ -34,6 +36,7 @@ PICTURE := doc/layout_c0.png
 # C0's RTL is B1's: the frozen RTL with eco/b1.patch applied
 RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
 RTL_READY := build/b1/rtl/files.txt
+CLK_ADC_PERIOD :=
 REVISION_CHECKS :=
 ROUTED_CHECKS :=
 SPARE_BANKS :=
@@ -41,11 +44,34 @@ SPARE_BANKS :=
 # write enable swapped, and the gate of the gain load enable turned from AND-OR-invert to OR-AND-invert
 FINAL_CASE_SWAP := u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_CELL := u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
+else ifeq ($(REVISION),d0)
+REVISION_NAME := D0
+BUILD := build/d0
+FLOW_SETTINGS := flow/d0/config.tcl
+# D0 keeps C0's outline, so it is not sized again from its own synthesis
+DIE_SETTINGS := flow/c0/die.tcl
+DIE_UTILIZATION := 0.70
+SETTINGS_FILES := flow/config.tcl flow/die.tcl flow/c0/config.tcl flow/c0/die.tcl flow/d0/config.tcl
+SIGNOFF_NAME := adccal_d0
+SIGNOFF_OUT := build/signoff-d0-full
+PICTURE := doc/layout_d0.png
+# until D0's own timing changes, D0's RTL is B1's: the frozen RTL with eco/b1.patch applied
+RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
+RTL_READY := build/b1/rtl/files.txt
+CLK_ADC_PERIOD := 6.25
+REVISION_CHECKS := check-outline
+ROUTED_CHECKS :=
+SPARE_BANKS :=
 else
-$(error REVISION is a0 or c0, not $(REVISION))
+$(error REVISION is a0, c0 or d0, not $(REVISION))
 endif
 export FLOW_SETTINGS
+# clk_adc's period for synthesis where the revision sets its own (constraints/func.sdc); empty for
+# A0's 7.2727 ns
+export CLK_ADC_PERIOD
 
-# a target of C0 from the top: make c0-place, make c0-final, ...
+# a target of C0 or D0 from the top: make c0-place, make d0-final, ...
 c0-%:
 	$(MAKE) REVISION=c0 $*
+d0-%:
+	$(MAKE) REVISION=d0 $*

@@ -16,7 +16,7 @@ SURVEY_STA = taskset -c $(SURVEY_CPUS) openroad -no_splash -no_init -threads $(S
 
 $(SURVEY)/func_survey.sdc: constraints/func.sdc
 	mkdir -p $(@D)
-	sed 's/^create_clock -name clk_adc -period [0-9.]* /create_clock -name clk_adc -period $(SURVEY_PERIOD) /' $< > $@
+	sed 's/^create_clock -name clk_adc -period [^ ]* /create_clock -name clk_adc -period $(SURVEY_PERIOD) /' $< > $@
 
 # one session of the timer: run (signed or survey), corner, SDC
 define survey_session

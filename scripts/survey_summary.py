@@ -126,6 +126,8 @@ def path_class(end):
 # The survey SDC may differ from the signed-off one in the period of clk_adc alone.
 def sdc_change(signed_path, survey_path, period):
     clock = re.compile(r"create_clock -name clk_adc -period ([0-9.]+) \[get_ports clk_adc\]")
+    # the signed-off SDC may name the period by its variable, which is 7.2727 ns unless a revision sets it
+    signed_clock = re.compile(r"create_clock -name clk_adc -period ([0-9.]+|\$::clk_adc_period) \[get_ports clk_adc\]")
     before = open(signed_path).read().splitlines()
     after = open(survey_path).read().splitlines()
     if len(before) != len(after):
@@ -135,7 +137,7 @@ def sdc_change(signed_path, survey_path, period):
         return False, f"{survey_path} changes {len(changed)} lines of {signed_path}"
     old, new = changed[0]
     found = clock.fullmatch(new)
-    if not clock.fullmatch(old) or not found or float(found.group(1)) != period:
+    if not signed_clock.fullmatch(old) or not found or float(found.group(1)) != period:
         return False, f"{survey_path} changes {old!r} to {new!r}"
     return True, f"{survey_path} changes the period of clk_adc alone"
 

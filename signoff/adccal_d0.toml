@@ -1,0 +1,137 @@
+include = "signoff/adccal_d0.limits.toml"
+name = "adccal_d0"
+design = "designs/adccal_d0.json"
+
+[files]
+synth = "build/d0/synth/adccal.v"
+def = "build/d0/final/adccal.def"
+gds = "build/d0/final/adccal.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# clk_adc at 6.25 ns: the SDC takes the period, and the bounds of one clk_adc period, from this
+# variable
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { clk_adc_period = "6.25" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan muxes, chains and port buffers come after synthesis; functional mode holds scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so scan_out is rewired and every flop's scan input added by the layout"
+
+# APB addresses are byte addresses of 32-bit registers, so the specification ignores their two
+# lowest bits.
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are 32-bit words and the interface specification ignores paddr bits 1:0"
+
+# The chip's TopMetal2 grid feeds the block's TopMetal1 straps. The feed points stand for its straps
+# crossing D0's outline, which is C0's, about every 355 um, at 107, 462, 817 and 1,172 um from the south edge.
+[power]
+sources.VDD = [
+    ["TopMetal1", 66.76, 107.0], ["TopMetal1", 66.76, 462.0], ["TopMetal1", 66.76, 817.0], ["TopMetal1", 66.76, 1172.0],
+    ["TopMetal1", 142.36, 107.0], ["TopMetal1", 142.36, 462.0], ["TopMetal1", 142.36, 817.0], ["TopMetal1", 142.36, 1172.0],
+    ["TopMetal1", 217.96, 107.0], ["TopMetal1", 217.96, 462.0], ["TopMetal1", 217.96, 817.0], ["TopMetal1", 217.96, 1172.0],
+    ["TopMetal1", 293.56, 107.0], ["TopMetal1", 293.56, 462.0], ["TopMetal1", 293.56, 817.0], ["TopMetal1", 293.56, 1172.0],
+    ["TopMetal1", 369.16, 107.0], ["TopMetal1", 369.16, 462.0], ["TopMetal1", 369.16, 817.0], ["TopMetal1", 369.16, 1172.0],
+    ["TopMetal1", 444.76, 107.0], ["TopMetal1", 444.76, 462.0], ["TopMetal1", 444.76, 817.0], ["TopMetal1", 444.76, 1172.0],
+    ["TopMetal1", 520.36, 107.0], ["TopMetal1", 520.36, 462.0], ["TopMetal1", 520.36, 817.0], ["TopMetal1", 520.36, 1172.0],
+    ["TopMetal1", 595.96, 107.0], ["TopMetal1", 595.96, 462.0], ["TopMetal1", 595.96, 817.0], ["TopMetal1", 595.96, 1172.0],
+    ["TopMetal1", 671.56, 107.0], ["TopMetal1", 671.56, 462.0], ["TopMetal1", 671.56, 817.0], ["TopMetal1", 671.56, 1172.0],
+    ["TopMetal1", 747.16, 107.0], ["TopMetal1", 747.16, 462.0], ["TopMetal1", 747.16, 817.0], ["TopMetal1", 747.16, 1172.0],
+    ["TopMetal1", 822.76, 107.0], ["TopMetal1", 822.76, 462.0], ["TopMetal1", 822.76, 817.0], ["TopMetal1", 822.76, 1172.0],
+    ["TopMetal1", 898.36, 107.0], ["TopMetal1", 898.36, 462.0], ["TopMetal1", 898.36, 817.0], ["TopMetal1", 898.36, 1172.0],
+    ["TopMetal1", 973.96, 107.0], ["TopMetal1", 973.96, 462.0], ["TopMetal1", 973.96, 817.0], ["TopMetal1", 973.96, 1172.0],
+    ["TopMetal1", 1049.56, 107.0], ["TopMetal1", 1049.56, 462.0], ["TopMetal1", 1049.56, 817.0], ["TopMetal1", 1049.56, 1172.0],
+    ["TopMetal1", 1125.16, 107.0], ["TopMetal1", 1125.16, 462.0], ["TopMetal1", 1125.16, 817.0], ["TopMetal1", 1125.16, 1172.0],
+    ["TopMetal1", 1200.76, 107.0], ["TopMetal1", 1200.76, 462.0], ["TopMetal1", 1200.76, 817.0], ["TopMetal1", 1200.76, 1172.0],
+    ["TopMetal1", 1276.36, 107.0], ["TopMetal1", 1276.36, 462.0], ["TopMetal1", 1276.36, 817.0], ["TopMetal1", 1276.36, 1172.0],
+    ["TopMetal1", 1351.96, 107.0], ["TopMetal1", 1351.96, 462.0], ["TopMetal1", 1351.96, 817.0], ["TopMetal1", 1351.96, 1172.0],
+    ["TopMetal1", 1427.56, 107.0], ["TopMetal1", 1427.56, 462.0], ["TopMetal1", 1427.56, 817.0], ["TopMetal1", 1427.56, 1172.0],
+    ["TopMetal1", 1503.16, 107.0], ["TopMetal1", 1503.16, 462.0], ["TopMetal1", 1503.16, 817.0], ["TopMetal1", 1503.16, 1172.0],
+    ["TopMetal1", 1578.76, 107.0], ["TopMetal1", 1578.76, 462.0], ["TopMetal1", 1578.76, 817.0], ["TopMetal1", 1578.76, 1172.0],
+    ["TopMetal1", 1654.36, 107.0], ["TopMetal1", 1654.36, 462.0], ["TopMetal1", 1654.36, 817.0], ["TopMetal1", 1654.36, 1172.0],
+    ["TopMetal1", 1729.96, 107.0], ["TopMetal1", 1729.96, 462.0], ["TopMetal1", 1729.96, 817.0], ["TopMetal1", 1729.96, 1172.0],
+]
+sources.VSS = [
+    ["TopMetal1", 28.96, 107.0], ["TopMetal1", 28.96, 462.0], ["TopMetal1", 28.96, 817.0], ["TopMetal1", 28.96, 1172.0],
+    ["TopMetal1", 104.56, 107.0], ["TopMetal1", 104.56, 462.0], ["TopMetal1", 104.56, 817.0], ["TopMetal1", 104.56, 1172.0],
+    ["TopMetal1", 180.16, 107.0], ["TopMetal1", 180.16, 462.0], ["TopMetal1", 180.16, 817.0], ["TopMetal1", 180.16, 1172.0],
+    ["TopMetal1", 255.76, 107.0], ["TopMetal1", 255.76, 462.0], ["TopMetal1", 255.76, 817.0], ["TopMetal1", 255.76, 1172.0],
+    ["TopMetal1", 331.36, 107.0], ["TopMetal1", 331.36, 462.0], ["TopMetal1", 331.36, 817.0], ["TopMetal1", 331.36, 1172.0],
+    ["TopMetal1", 406.96, 107.0], ["TopMetal1", 406.96, 462.0], ["TopMetal1", 406.96, 817.0], ["TopMetal1", 406.96, 1172.0],
+    ["TopMetal1", 482.56, 107.0], ["TopMetal1", 482.56, 462.0], ["TopMetal1", 482.56, 817.0], ["TopMetal1", 482.56, 1172.0],
+    ["TopMetal1", 558.16, 107.0], ["TopMetal1", 558.16, 462.0], ["TopMetal1", 558.16, 817.0], ["TopMetal1", 558.16, 1172.0],
+    ["TopMetal1", 633.76, 107.0], ["TopMetal1", 633.76, 462.0], ["TopMetal1", 633.76, 817.0], ["TopMetal1", 633.76, 1172.0],
+    ["TopMetal1", 709.36, 107.0], ["TopMetal1", 709.36, 462.0], ["TopMetal1", 709.36, 817.0], ["TopMetal1", 709.36, 1172.0],
+    ["TopMetal1", 784.96, 107.0], ["TopMetal1", 784.96, 462.0], ["TopMetal1", 784.96, 817.0], ["TopMetal1", 784.96, 1172.0],
+    ["TopMetal1", 860.56, 107.0], ["TopMetal1", 860.56, 462.0], ["TopMetal1", 860.56, 817.0], ["TopMetal1", 860.56, 1172.0],
+    ["TopMetal1", 936.16, 107.0], ["TopMetal1", 936.16, 462.0], ["TopMetal1", 936.16, 817.0], ["TopMetal1", 936.16, 1172.0],
+    ["TopMetal1", 1011.76, 107.0], ["TopMetal1", 1011.76, 462.0], ["TopMetal1", 1011.76, 817.0], ["TopMetal1", 1011.76, 1172.0],
+    ["TopMetal1", 1087.36, 107.0], ["TopMetal1", 1087.36, 462.0], ["TopMetal1", 1087.36, 817.0], ["TopMetal1", 1087.36, 1172.0],
+    ["TopMetal1", 1162.96, 107.0], ["TopMetal1", 1162.96, 462.0], ["TopMetal1", 1162.96, 817.0], ["TopMetal1", 1162.96, 1172.0],
+    ["TopMetal1", 1238.56, 107.0], ["TopMetal1", 1238.56, 462.0], ["TopMetal1", 1238.56, 817.0], ["TopMetal1", 1238.56, 1172.0],
+    ["TopMetal1", 1314.16, 107.0], ["TopMetal1", 1314.16, 462.0], ["TopMetal1", 1314.16, 817.0], ["TopMetal1", 1314.16, 1172.0],
+    ["TopMetal1", 1389.76, 107.0], ["TopMetal1", 1389.76, 462.0], ["TopMetal1", 1389.76, 817.0], ["TopMetal1", 1389.76, 1172.0],
+    ["TopMetal1", 1465.36, 107.0], ["TopMetal1", 1465.36, 462.0], ["TopMetal1", 1465.36, 817.0], ["TopMetal1", 1465.36, 1172.0],
+    ["TopMetal1", 1540.96, 107.0], ["TopMetal1", 1540.96, 462.0], ["TopMetal1", 1540.96, 817.0], ["TopMetal1", 1540.96, 1172.0],
+    ["TopMetal1", 1616.56, 107.0], ["TopMetal1", 1616.56, 462.0], ["TopMetal1", 1616.56, 817.0], ["TopMetal1", 1616.56, 1172.0],
+    ["TopMetal1", 1692.16, 107.0], ["TopMetal1", 1692.16, 462.0], ["TopMetal1", 1692.16, 817.0], ["TopMetal1", 1692.16, 1172.0],
+]
+
+# Clock-domain crossings. The two clocks meet only in the APB bridge, and each reset reaches the
+# other domain only through a synchronizer.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_apb.ack_q"]
+reason = "four-phase request and acknowledge of the APB handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+reason = "address, direction and write data are held on the pclk side from the request to the acknowledge and are sampled in clk_adc only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.data_q", "u_regs.err_q"]
+reason = "read data and error are held on the clk_adc side while the acknowledge is high and are sampled in pclk only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_adc_n"]
+to = ["u_rst_adc_sync.stage1_q", "u_rst_adc_sync.stage2_q"]
+reason = "rst_adc_n is asserted asynchronously and released through the two-stage reset synchronizer of clk_adc"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst_p_sync.stage1_q", "u_rst_p_sync.stage2_q", "u_apb.u_presetn_sync.stage1_q"]
+reason = "presetn is asserted asynchronously and released through the reset synchronizer of pclk, and reaches the clk_adc half of the bridge only through a two-flop synchronizer used as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_adc_sync.stage2_q"]
+reason = "the clk_adc domain's reset reaches the pclk half of the bridge only through a two-flop synchronizer used as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_adc_n", "presetn"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
