@@ -30,6 +30,12 @@ set_register_policy keep
 set_keep_registers
 
 link_design
+# a revision with its own clk_adc period names it in CLK_ADC_PERIOD (flow/revision.mk); the SDC
+# reads it as clk_adc_period
+if {[info exists ::env(CLK_ADC_PERIOD)] && $::env(CLK_ADC_PERIOD) ne ""} {
+    set clk_adc_period $::env(CLK_ADC_PERIOD)
+    puts "clk_adc period: $clk_adc_period ns"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Nets that the RTL marks (* keep *) for the B1 change are also held by dont_touch. A kept net
