@@ -17,7 +17,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PYTHON_KLAYOUT ?= python3
 
-.PHONY: spares stitch cts route final gds picture views scan-sim scan-sim-case check-clock \
+.PHONY: spares stitch cts route groute final gds picture views scan-sim scan-sim-case check-clock \
 	check-clock-case check-spares check-spares-case check-carry-routed backend-checks signoff-full signoff
 
 # script, folder, database it reads, other inputs
@@ -34,8 +34,9 @@ endef
 
 $(eval $(call backend_stage,spares,spares,$(BUILD)/6_place.odb,constraints/func.sdc))
 $(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints/func.sdc $(BUILD)/synth/keep_nets.txt))
-$(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc flow/balance.tcl))
-$(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc flow/balance.tcl flow/read_clock.tcl))
+$(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc flow/global_route.tcl))
+$(eval $(call backend_stage,groute,groute,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc flow/global_route.tcl))
 $(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc))
 $(eval $(call backend_stage,finish,final,$(BUILD)/eco_route/$(TOP).odb,constraints/func.sdc))
 
@@ -43,6 +44,8 @@ spares: $(BUILD)/spares/$(TOP).odb
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+# a trial layout's last stage: global routing and its repairs, without detailed routing
+groute: $(BUILD)/groute/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 
 # GDS with the drawn cells and memories, and the layout picture

@@ -355,6 +355,14 @@ foreach {cell unit label} {
     detailed_placement
 }
 
+# An SRAM's read path, from its clock pin through the macro to the scan flop that takes the word,
+# leaves too little of a short period when the pin is balanced with its read registers. Where a
+# revision sets a lead window, each read clock pin moves up the tree to arrive early.
+if {[info exists sram_read_lead]} {
+    source flow/read_clock.tcl
+    lead_read_clocks {*}$sram_read_lead
+}
+
 # Repairs would split the trunk nets with small buffers, so the trunk, feeds, taps and delay
 # cells are held from here on.
 foreach inst [$block getInsts] {
@@ -372,7 +380,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 global_route
 estimate_parasitics -global_routing
+if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin 0.05
+if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

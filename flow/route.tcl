@@ -14,30 +14,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 file mkdir $build/route
 
-# global route
-# Metal2 and Metal3 keep some room for pin access. Larger adjustments only moved the global
-# route's overflow onto tracks that the detailed router found free, and made it drop the trunk's
-# non-default rule.
-set_routing_layers -signal $signal_layers -clock Metal3-Metal4
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.1
-global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
-
-# timing on global routes
-estimate_parasitics -global_routing
-report_worst_slack -max > $build/route/global_route_timing.rpt
-report_worst_slack -min >> $build/route/global_route_timing.rpt
-report_tns >> $build/route/global_route_timing.rpt
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max >> $build/route/global_route_timing.rpt
-report_worst_slack -min >> $build/route/global_route_timing.rpt
-report_tns >> $build/route/global_route_timing.rpt
+# global route and the repairs on its estimates
+set route_reports $build/route
+source flow/global_route.tcl
 
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30

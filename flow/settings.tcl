@@ -6,13 +6,15 @@
 #   carry        each histogram carry is timed with its B1 load and placed beside its enable gate
 #   bank_spares  a spare group beside each histogram bank's write-enable gate
 # A0's settings predate the list, so it is empty unless the revision's settings fill it. Settings
-# that C0 added (channel faces on rows, even APB pins, spares by region) are off unless set.
+# that C0 added (channel faces on rows, even APB pins, spares by region) and D0 added (setup
+# repaired with the test controls held low, early SRAM read clocks) are off unless set.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
     source flow/config.tcl
 }
 foreach {name value} {
+    setup_in_func_mode 0
     skip_steps {}
     channel_faces_on_rows 0
     apb_pins_even 0

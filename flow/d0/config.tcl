@@ -7,3 +7,14 @@ set build build/d0
 # clk_adc at 6.25 ns; constraints/func.sdc reads the period and the bounds of one clk_adc period
 # from this variable
 set ::clk_adc_period 6.25
+
+# clock tree: each SRAM's read clock (A_CLK) arrives 0.15 to 0.20 ns ahead of its read registers,
+# since a balanced pin leaves the read path 0.11 ns for wire and skew at 6.25 ns; the 2P macros'
+# write clocks stay on their read registers' leaves, balanced with the update loop
+set sram_read_lead {0.15 0.20}
+
+# The layout times the test controls free, so that hold repair sees the shift paths. At 6.25 ns
+# the test-mode reset bypass then puts rst_adc_n straight onto every flop's reset within one
+# clk_adc period, a path that exists only in shift mode at 40 ns. Its false miss of about 1.8 ns
+# stops setup repair short, so setup is repaired with test_mode and scan_en held low.
+set setup_in_func_mode 1

@@ -1,0 +1,26 @@
+# global route
+# Metal2 and Metal3 keep some room for pin access. Larger adjustments only moved the global
+# route's overflow onto tracks that the detailed router found free, and made it drop the trunk's
+# non-default rule.
+set_routing_layers -signal $signal_layers -clock Metal3-Metal4
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
+global_route -congestion_iterations 50 -congestion_report_file $route_reports/congestion.rpt -verbose
+
+# timing on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max > $route_reports/global_route_timing.rpt
+report_worst_slack -min >> $route_reports/global_route_timing.rpt
+report_tns >> $route_reports/global_route_timing.rpt
+repair_design -slew_margin 10 -cap_margin 10
+if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
+repair_timing -setup -setup_margin 0.02
+if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max >> $route_reports/global_route_timing.rpt
+report_worst_slack -min >> $route_reports/global_route_timing.rpt
+report_tns >> $route_reports/global_route_timing.rpt
