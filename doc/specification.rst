@@ -191,16 +191,19 @@ Read-path budget
 ~~~~~~~~~~~~~~~~
 
 At the slow corner the clock-to-read-data delay is 5.3 ns, or 5.6 ns
-with the 5% derate. With the macro's clock balanced to its pin
-registers, the read path has::
+with the 5% derate. The read registers are scan flops, with 0.30 to
+0.35 ns of setup at these slews. With the macro's clock balanced to its
+pin registers, the read path at 7.2727 ns has::
 
-    7.273 - 0.22 (uncertainty) - 5.60 (read) - 0.10 (setup)
-          - 0.30 (wire) - 0.02 (skew) = +1.03 ns
+    7.273 - 0.22 (uncertainty) - 5.60 (read) - 0.35 (setup)
+          - 0.30 (wire) - 0.02 (skew) = +0.78 ns
 
-Clocking the SRAM early would buy nothing here and cost skew, so every
-SRAM clock pin is balanced with its registers. Data and address pins
-need about 1.15 ns of hold at the slow corner at realistic slews, which
-hold repair must provide.
+At this period clocking the SRAM early would buy nothing and cost skew,
+so in A0, B1 and C0 every SRAM clock pin is balanced with its registers.
+D0's shorter period leaves too little for that, and its read clocks
+arrive early (section Revision D0). Data and address pins need about
+1.15 ns of hold at the slow corner at realistic slews, which hold repair
+must provide.
 
 Floorplan
 ---------
@@ -698,6 +701,334 @@ adds.
      - even, about 2.2 um
      - 2.10 to 2.52 um
      - c0-2
+
+Revision D0
+-----------
+
+D0 is the faster speed grade of C0, for a receiver that samples the ADC
+at 320 MS/s. Each ``clk_adc`` cycle carries two samples, so ``clk_adc``
+runs at 6.25 ns (160 MHz). D0 has the function of B1 and the outline and
+pins of C0, so the receiver takes it in place of C0 without a change to
+its floorplan. It signs off under the configuration ``adccal_d0``,
+builds into ``build/d0`` and is reached by make as ``d0-TARGET``, in the
+same way as C0.
+
+Like C0, D0 starts from the RTL of B1, the frozen RTL with the B1 patch
+applied. It changes that RTL only in the calibration path, the histogram
+banks and the register read path, and only where the trial of the
+unchanged RTL at 6.25 ns shows the need. The live lanes keep their five
+register stages.
+
+Clock and targets
+~~~~~~~~~~~~~~~~~
+
+The period of ``clk_adc`` and the bounds of one ``clk_adc`` period are
+the only targets that differ from A0. The port budgets are times at the
+boundary, set by the ADC and the down-converter, so they stay in ns and
+do not scale with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - D0
+     - A0, B1 and C0
+   * - ``clk_adc``
+     - 6.25 ns (160 MHz)
+     - 7.2727 ns (137.5 MHz)
+   * - bounds between the clocks and from the resets
+     - 6.25 ns
+     - 7.2727 ns
+   * - setup and hold uncertainty
+     - 0.22 and 0.05 ns, with 5% OCV
+     - the same
+   * - raw codes in, corrected samples out
+     - 2.6 ns and 3.3 ns at the boundary
+     - the same
+   * - ``pclk``, APB in and out
+     - 20 ns, 11 ns
+     - the same
+   * - scan shift
+     - 40 ns on both clock ports
+     - the same
+   * - raw code to corrected sample
+     - at most 5 cycles
+     - the same
+   * - frame evaluation
+     - 1,024 cycles
+     - the same
+   * - ``clk_adc`` insertion delay and skew
+     - at most 3.0 ns and 0.6 ns
+     - the same
+   * - static IR drop
+     - at most 3% on each rail
+     - the same
+   * - spare cells
+     - about 2% of cell area, every cell within 150 um of a group
+     - the same
+   * - signal layers
+     - Metal1 to Metal5
+     - the same
+
+The functional constraints take the period of ``clk_adc``, and every
+bound of one ``clk_adc`` period, from one variable. The flow settings,
+the synthesis and the sign-off configuration of D0 set it to 6.25 ns.
+Where it is not set, the period is 7.2727 ns, and A0, B1 and C0 are
+constrained as released.
+
+What stays as released
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document (Interface and behaviour) holds for D0 as
+written, its cycle windows included. Every window there is counted in
+``clk_adc`` cycles, and the changes below keep within them.
+
+A0's RTL, the B1 patch and the settings of A0, B1 and C0 are not edited,
+so the three released layouts rebuild to their content stamps. The
+values of D0 stand in settings files that only the D0 build reads.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner a path between two ``clk_adc`` registers has 6.25 -
+0.22 = 6.03 ns, less the setup of the capturing scan flop and the skew.
+
+Run c0-150 timed the routed C0 layout at 6.6667 ns and gives the
+shortest period of each path class, at which the worst path of the class
+would reach zero slack. The slack of these paths moves one for one with
+the period, so the slack of the C0 layout at 6.25 ns is the difference.
+The class that the run lists as other is the register read mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Class
+     - Shortest period in c0-150
+     - Slack at 6.25 ns
+     - Worst path in c0-150
+   * - filter
+     - 6.625 ns
+     - -0.375 ns
+     - ``u_hpf.past`` to ``u_hpf.scaled1``
+   * - gradient engine
+     - 6.619 ns
+     - -0.369 ns
+     - ``u_engine.lag_q`` to ``u_engine.a_plus_q``
+   * - correlator
+     - 6.577 ns
+     - -0.327 ns
+     - ``u_corr.load_sums`` to ``u_corr.snapshot``
+   * - SRAM read
+     - 6.538 ns
+     - -0.288 ns
+     - capture SRAM to ``u_capture.pin_data``
+   * - register read mux
+     - 6.480 ns
+     - -0.230 ns
+     - ``sat_status`` of a bank to ``u_regs.data_q``
+   * - histogram update loop
+     - 6.452 ns
+     - -0.202 ns
+     - ``recent_wen`` to the write data of the SRAM
+   * - correction lanes
+     - 6.330 ns
+     - -0.080 ns
+     - ``u_lane_cal1.term`` to ``sum_clip``
+   * - capture read mux
+     - 5.963 ns
+     - +0.287 ns
+     - ``pin_bank`` to ``replay_code0``
+   * - port paths
+     - 5.386 ns
+     - +0.864 ns
+     - ``index_1`` of a bank to ``scan_out``
+   * - clock gating
+     - 4.934 ns
+     - +1.316 ns
+     - ``u_apb.acc_req_q`` to the gain clock gate
+   * - reset release
+     - 2.358 ns
+     - +3.892 ns
+     - ``rst_adc_n`` to its synchronizer
+
+The capture read mux, the ports, the clock gates and the reset release
+meet at 6.25 ns and keep their RTL. Each class that misses has one
+planned change:
+
+Filter
+  The three pair sums and the centre tap are registered, and the
+  weighted total is formed in the next cycle. The tag pipeline carries
+  the extra cycle, and the snapshot becomes readable one cycle later,
+  still within the 16 cycles after the last pair that the interface
+  document allows.
+
+Gradient engine
+  The magnitude of the selected snapshot is registered one cycle ahead
+  of the add into ``a_sum_q``, with the lag count one step earlier. The
+  cost sum takes one more of the fixed cycles of a step, and the frame
+  time does not change.
+
+Correlator
+  Each 36-bit accumulate is split into two 18-bit halves with a
+  registered carry, and the snapshot of the upper half is taken one
+  cycle later. The load select, of which C0 has one copy for each group
+  of four lags, is copied for each lag and each half.
+
+SRAM read
+  No RTL change. The read clocks arrive early, as given in the next
+  section.
+
+Register read mux
+  A read stage is placed between the bank and status sources and
+  ``u_regs.data_q``. The cycle that it adds falls within the wait of the
+  handshake, since ``pready`` has no wait-state limit.
+
+Histogram update loop
+  The forwarding selects, each an address match qualified by its write
+  enable, are registered one cycle ahead, and the all-ones flags of the
+  two forwarded counts are formed in the cycle that writes them. The
+  update cycle then holds a three-way select, the 32-bit increment with
+  the all-ones detect of the read word beside it, and the enable gate of
+  B1, and the update still takes one cycle. The flag of the read word
+  cannot be formed earlier, because the registered read data first
+  exists at the edge that starts the update cycle.
+
+Correction lanes
+  Sizing and rebalancing within the five stages. The latency stays at
+  5 cycles.
+
+SRAM reads
+~~~~~~~~~~
+
+At the slow corner, with the load of one register and a clock slew under
+0.2 ns, the clock-to-read-data delay of the 2P macro is 5.25 to 5.30 ns,
+or 5.51 to 5.57 ns with the 5% derate. The 1P macro is about 0.13 ns
+faster. The read registers are scan flops, whose setup at these slews is
+0.30 to 0.35 ns. The read path of a 2P macro at 6.25 ns then leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Balanced clocks
+     - Read clock early
+   * - period less setup uncertainty
+     - 6.03 ns
+     - 6.03 ns
+   * - clock to read data, derated
+     - -5.57 ns
+     - -5.57 ns
+   * - setup of the read register
+     - -0.35 ns
+     - -0.35 ns
+   * - lead of the read clock
+     - 0 ns
+     - +0.15 to +0.20 ns
+   * - left for the read-data wire and skew
+     - 0.11 ns
+     - 0.26 to 0.31 ns
+
+Balanced clocks cannot hold 0.11 ns. Within the fanout limit a macro
+clock pin shares a leaf with at most 7 of its 32 read registers, and in
+the C0 layout the macro clock pin arrived 0.254 ns after its read
+register (run c0-150). The read clock of each macro (``A_CLK``) is
+therefore built to arrive 0.15 to 0.20 ns ahead of its read registers.
+For D0 this replaces the balanced SRAM clocks of A0, B1 and C0 (section
+Read-path budget). Each read register still sits within a few tracks of
+its pin, with no cell in between.
+
+The address and enable pins of port A, and the write data of the 1P
+macro, take the early clock as well. Their setup is at most 0.97 ns, on
+the falling edge of ``A_MEN`` and ``A_WEN``, and with hold buffers for
+about 1.15 ns they keep more than 3 ns::
+
+    6.03 - 0.20 (lead) - 1.15 (hold buffers) - 0.97 (setup) = 3.71 ns
+
+before the pin register's clock-to-output and the wire. The write clock
+of the 2P macro (``B_CLK``) stays balanced with the registers of the
+update loop, because the loop ends at port B.
+
+Insertion delay and skew are taken over every ``clk_adc`` sink, the
+macro clock pins included, so the lead counts in the skew. On the C0
+tree (0.250 ns) it would give at most about 0.45 ns, within the limit of
+0.6 ns. The clock check reports the offset of each macro clock pin
+against its read registers, and of each ``B_CLK`` against the update
+loop's registers.
+
+No pipeline stage shortens this path, so it sets the grade. With nothing
+left for wire and skew, the shortest period is::
+
+    early read clock:  0.22 + 5.57 + 0.35 - 0.20 = 5.94 ns (168 MHz)
+    balanced clocks:   0.22 + 5.57 + 0.35        = 6.14 ns (163 MHz)
+
+Clock crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds between the clocks and from the reset ports to their
+synchronizers are one ``clk_adc`` period and follow it to 6.25 ns. Their
+slack does not depend on the clock period, only on the bound. Run c0-150
+gives +1.127 ns for the worst crossing (``pclk`` to ``clk_adc``) and
++1.862 ns for the reset wire under the bound of 7.2727 ns. At 6.25 ns::
+
+    crossing:  1.127 - (7.2727 - 6.25) = +0.10 ns
+    reset:     1.862 - (7.2727 - 6.25) = +0.84 ns
+
+The crossing leaves little, so the crossing registers of the bridge sit
+together at the top of the corridor, as in C0.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is that of C0, 1,782.72 x 1,281.42 um, with a core of 331 rows
+by 3,650 sites (1,752.00 x 1,251.18 um, 2.192 mm2). Every pin keeps the
+edge, layer and position that it has in C0, so the hand-off LEF of D0
+equals that of C0 in size and in each pin shape. A check compares the
+die and pins of D0 with those of C0.
+
+The starting utilization follows from the outline and is not a target.
+The added stages take about 400 to 600 flops (about 120 in the filter,
+40 in the engine, 19 for each lag in the correlator with the delayed
+half snapshots, and a few in each bank). With sizing for the shorter
+period they add 0.03 to 0.06 mm2 to the 0.558 mm2 of C0 after scan,
+about 0.60 mm2 in all, or about 33,000 cells::
+
+    starting utilization = (0.60 + 0.974) / 2.192 = 72%
+
+Inside the outline the floorplan is free. The channels, band and regions
+of C0 are the start, and the D0 settings change them where the trial
+shows the need. The channels carry the read registers and the hold
+buffers of about 96 SRAM pins each, as in C0.
+
+Clock, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the trunk of C0 and the plan of 2.5 ns of insertion delay
+and 0.4 ns of skew, with the SRAM clock pins as given above. The dynamic
+current rises with the clock by 160 / 137.5 = 1.16, so the static drop
+of 0.20% in C0 becomes about 0.23%, against 3% on each rail. Spare
+groups follow the plan of C0 by region, with their flops on clock leaves
+and in scan chains.
+
+Order of work
+~~~~~~~~~~~~~
+
+B1's RTL is first synthesized unchanged at 6.25 ns and laid out in the
+D0 outline through placement, scan, spares, the clock tree with the
+early read clocks, hold repair and global routing (run d0-t1). Its
+netlist is proved equivalent to B1's RTL. A class that this trial still
+misses at the slow corner gets its change from the list above, and a
+class that it meets with margin keeps its RTL. The changes are made
+before the first D0 placement.
+
+The D0 floorplan is judged as the C0 floorplan was, after the clock tree
+and hold repair, by the density of each region and the global-route
+overflow. Placed timing at the slow corner, with scan, clock gates, OCV
+and uncertainty, must come within 5% of the period (0.31 ns) before the
+first detailed routing. D0 signs off as ``adccal_d0``, with its netlists
+proved equivalent to D0's RTL. If three well-founded attempts miss
+160 MHz, the best routed database is kept on the pending list with its
+slack, its limiting class and the shortest period that it meets.
 
 Sizing
 ------
