@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the plan and recomputing its budgets.
 A second review read the plan again later, and the plans for the B1
-readiness of A0 and for revision C0 were reviewed in the same way. Every
+readiness of A0 and for revisions C0 and D0 were reviewed in the same
+way. Every
 finding below was shown with a failing case and changed the plan. The
 last column names the bench run, the flow run or the script that covers
 it.
@@ -328,3 +329,93 @@ requirements.
      - C0's sizing record ``flow/c0/die.tcl`` (558,411 um2 after scan,
        under 570,000) and the floorplan check's pin rules (APB gaps 2.10
        to 2.52 um)
+
+Review of revision D0
+---------------------
+
+One reviewer read the plan's section on revision D0 against the
+requirements, with D0's limits and the record of run c0-150. Runs that
+need D0's RTL changes or its sign-off are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Sign-off runs the bench at the configuration's ``clk_adc``
+       period. At 6.25 ns ``meet`` stops at its first line, because its
+       bin write sweep needs eleven ``clk_adc`` periods to four ``pclk``
+       periods, and the bench, gate-level and mutant checks fail with
+       it. Its write times, counted in ``pclk`` periods for 7.2727 ns,
+       would also land about 150 cycles after the opening snapshot.
+     - high
+     - The sweep follows the clock ratio of the run (at 6.25 ns, five
+       ``pclk`` periods are sixteen ``clk_adc`` periods) and finds the
+       snapshot cycles from the run, and at 7.2727 ns it reaches the
+       cycles that it reached before. The whole bench under ``+rev=b1``
+       runs at 6.25 ns on B1's RTL before the testbench is locked for
+       D0, and any other run tied to the period is fixed in the same
+       way.
+     - ``meet`` under ``+rev=b1`` on B1's RTL at 7.2727 ns and at
+       6.25 ns, and the two faulty copies of ``tests/cases/bench``
+       failing it at both periods. Sign-off's bench, coverage and
+       mutants checks of ``adccal``, ``adccal_b1`` and ``adccal_c0``
+       with the figures of release 1.2. Sign-off's bench check of
+       ``adccal_d0`` (every run at 6.25 ns), which CI runs on every
+       landing.
+   * - DR-24
+     - The SRAM read budget at 6.25 ns took a plain flop's setup. With
+       the scan flop's 0.30 to 0.35 ns, 6.03 - 5.57 - 0.35 = 0.11 ns is
+       left for wire and skew, not 0.27 ns. A macro clock pin shares a
+       leaf with at most 7 of its 32 read registers, and in C0 it
+       arrived 0.254 ns after its read register, which would fail by
+       about 0.15 ns.
+     - medium
+     - Each macro's read clock (``A_CLK``) arrives 0.15 to 0.20 ns
+       ahead of its read registers, which leaves 0.26 to 0.31 ns. The
+       2P write clock (``B_CLK``) stays balanced with the update loop's
+       registers. The address and enable pins (setup up to 0.97 ns)
+       take the early clock and keep more than 3 ns. For D0 this
+       replaces the balanced clocks of DR-11.
+     - the clock check on D0's trial after the clock tree (each macro
+       clock pin's offset against its read registers, ``B_CLK`` against
+       the update loop's registers), and the SRAM read class in run
+       d0-t1. Open: the class in D0's sign-off.
+   * - DR-25
+     - The plan formed the read word's all-ones flag a cycle ahead. The
+       registered read data of an update first exists at the edge that
+       starts its update cycle, so an earlier flag would need a 32-input
+       AND on the macro's outputs, against the rule that read data goes
+       straight into its register.
+     - low
+     - Only the two forwarded counts get early flags, formed in the
+       cycle that writes them. The read word's detect runs in the update
+       cycle beside the increment.
+     - the histogram update loop class in run d0-t1, which decides
+       whether the change is made. Open: B1's saturation runs
+       (``b1_status``) on D0's RTL, and the class in D0's sign-off.
+   * - DR-26
+     - The plan copied the correlator's load select once per group of
+       four lags. C0 already has one copy per group, and its worst path
+       starts on one of them (``u_corr.load_sums``), so the copy gains
+       nothing.
+     - low
+     - The load select is copied per lag and per half, and the
+       0.327 ns comes from the accumulate split into two 18-bit halves
+       with a registered carry.
+     - the correlator class in run d0-t1, which decides whether the
+       change is made. Open: the class in D0's sign-off.
+
+The reviewer found no fault in the budgets of the period and the
+shortfall of each class, the bounds between the clocks (+0.10 ns) and
+from the resets (+0.84 ns), the port paths (+0.86 ns), the output
+window, the utilization in C0's outline (71.8%), the IR drop estimate,
+the limits against the plan, the snapshot's cycle inside the 16 free
+cycles, or the bench's windows for the engine, clips and discards. Shift
+mode, the typical corner, SRAM hold at the fast corner, congestion and
+area by region, pulse widths and synchronizer MTBF were not checked.
