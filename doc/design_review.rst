@@ -333,9 +333,9 @@ requirements.
 Review of revision D0
 ---------------------
 
-One reviewer read the plan's section on revision D0 against the
-requirements, with D0's limits and the record of run c0-150. Runs that
-need D0's RTL changes or its sign-off are still open.
+The plan's section on revision D0 was reviewed against the requirements,
+with D0's limits and the record of run c0-150. Runs that need D0's RTL
+changes or its sign-off are still open.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ need D0's RTL changes or its sign-off are still open.
      - the correlator class in run d0-t1, which decides whether the
        change is made. Open: the class in D0's sign-off.
 
-The reviewer found no fault in the budgets of the period and the
+The review found no fault in the budgets of the period and the
 shortfall of each class, the bounds between the clocks (+0.10 ns) and
 from the resets (+0.84 ns), the port paths (+0.86 ns), the output
 window, the utilization in C0's outline (71.8%), the IR drop estimate,
