@@ -11,8 +11,8 @@ FLOW_COMMON := flow/settings.tcl $(SETTINGS_FILES) flow/open.tcl
 NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
 
 .PHONY: all synth check-keep floorplan place check-floorplan check-floorplan-case check-carry check-carry-case \
-	equivalence final-equivalence final-equivalence-case early ci-flow ci \
-	model-test bench \
+	equivalence synth-equivalence final-equivalence final-equivalence-case early ci-flow ci \
+	model-test bench bench-only \
 	die-size FORCE
 .SECONDARY:
 
@@ -144,6 +144,13 @@ equivalence: $(BUILD)/6_place.odb $(RTL_READY)
 	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/6_place.v $(BUILD)/synth/stages \
 		$(BUILD)/equivalence $(THREADS)
 
+# equivalence of the synthesized netlist with the revision's RTL
+
+synth-equivalence: $(BUILD)/synth/$(TOP).v $(RTL_READY)
+	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
+	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages \
+		$(BUILD)/synth_equivalence $(THREADS)
+
 # equivalence of the routed netlist with the revision's RTL; two faulty copies, one with swapped
 # pins on the gate of a histogram write enable and one with the gate of the gain load enable
 # replaced (FINAL_CASE_SWAP and FINAL_CASE_CELL of the revision), must fail the proof with a
@@ -199,9 +206,15 @@ model-test-broken:
 bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# A0 and then C0 through placement, each with its equivalence and early sign-off run
+# the bench's runs alone, at the revision's clk_adc period (D0's at 6.25 ns)
+bench-only: $(RTL_READY)
+	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench --out build/signoff-$(REVISION)-bench
+
+# A0, C0 and D0 through placement, each with its equivalence and early sign-off run, and the bench
+# at A0's and D0's periods
 ci: model-test ci-flow equivalence early bench sim-reset sim-reset-broken \
-	c0-ci-flow c0-equivalence c0-early b1-sim-reset b1-sim-reset-broken
+	c0-ci-flow c0-equivalence c0-early b1-sim-reset b1-sim-reset-broken \
+	d0-ci-flow d0-equivalence d0-early d0-bench-only
 include flow/backend.mk
 include eco/b1.mk
 include eco/b1_layout.mk

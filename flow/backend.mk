@@ -17,7 +17,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 PYTHON_KLAYOUT ?= python3
 
-.PHONY: spares stitch cts route groute final gds picture views scan-sim scan-sim-case check-clock \
+.PHONY: spares stitch cts route groute groute-picture final gds picture views scan-sim scan-sim-case check-clock \
 	check-clock-case check-spares check-spares-case check-carry-routed backend-checks signoff-full signoff
 
 # script, folder, database it reads, other inputs
@@ -62,6 +62,17 @@ picture: $(BUILD)/final/$(TOP).odb
 		IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
 		> $(BUILD)/final/picture.log 2>&1
 	python3 scripts/shrink_png.py $(BUILD)/final/layout.png $(PICTURE)
+
+# a trial layout's picture at global routing, for its run record: make d0-groute-picture
+# GROUTE_PICTURE=runs/NAME.png
+GROUTE_PICTURE ?= $(BUILD)/groute/picture.png
+
+groute-picture: $(BUILD)/groute/$(TOP).odb
+	grep -v ' sg13g2_fill_' $(BUILD)/groute/$(TOP).def > $(BUILD)/groute/picture.def
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(BUILD)/groute/picture.def IMAGE=$(BUILD)/groute/layout.png \
+		IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl \
+		> $(BUILD)/groute/picture.log 2>&1
+	python3 scripts/shrink_png.py $(BUILD)/groute/layout.png $(GROUTE_PICTURE)
 
 # checks of the project's own
 
