@@ -221,3 +221,4 @@ include eco/b1_layout.mk
 include doc/doc.mk
 include flow/handoff.mk
 include flow/survey.mk
+include flow/trial.mk

@@ -94,7 +94,7 @@ $(BUILD)/final/clock.tsv: $(BUILD)/final/$(TOP).odb scripts/check_clock.tcl
 		> $(BUILD)/final/check_clock.log 2>&1 || { tail -20 $(BUILD)/final/check_clock.log; rm -f $@; exit 1; }
 
 check-clock: $(BUILD)/final/clock.tsv
-	python3 scripts/check_clock.py $<
+	python3 scripts/check_clock.py $< $(CLOCK_CHECK_OPTIONS)
 
 check-clock-case:
 	@if python3 scripts/check_clock.py tests/cases/backend/clock_sram_early.tsv > $(BUILD)/check_clock_case.log 2>&1; then \

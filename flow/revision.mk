@@ -4,6 +4,8 @@
 # build folder and sign-off configuration, and its own list of project checks. B1 is A0's
 # metal-only change and is built from A0's layout (eco/).
 REVISION ?= a0
+# how far ahead of its read registers a D0 memory's read clock arrives, ns
+EARLY_READ_WINDOW := 0.15 0.20
 FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(REVISION),a0)
@@ -21,6 +23,7 @@ RTL_READY :=
 # A0 keeps the nets and the carries of its B1 change
 CLK_ADC_PERIOD :=
 REVISION_CHECKS := check-keep check-carry check-carry-case
+CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS := check-carry-routed check-carry-case
 SPARE_BANKS := --banks u_hist_s1_l0 u_hist_s1_l1 u_hist_s2_l0 u_hist_s2_l1 u_hist_s3_l0 u_hist_s3_l1
 else ifeq ($(REVISION),c0)
@@ -38,6 +41,7 @@ RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
 RTL_READY := build/b1/rtl/files.txt
 CLK_ADC_PERIOD :=
 REVISION_CHECKS :=
+CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS :=
 SPARE_BANKS :=
 # faults of the routed netlist that its equivalence case must see: pins of the gate of a histogram
@@ -59,7 +63,8 @@ PICTURE := doc/layout_d0.png
 RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
 RTL_READY := build/b1/rtl/files.txt
 CLK_ADC_PERIOD := 6.25
-REVISION_CHECKS := check-outline
+REVISION_CHECKS := check-outline check-outline-case check-clock-early-case trial-classes-case
+CLOCK_CHECK_OPTIONS := --early-read $(EARLY_READ_WINDOW)
 ROUTED_CHECKS :=
 SPARE_BANKS :=
 else
