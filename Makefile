@@ -13,7 +13,7 @@ NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
 .PHONY: all synth check-keep floorplan place check-floorplan check-floorplan-case check-carry check-carry-case \
 	equivalence synth-equivalence final-equivalence final-equivalence-case early ci-flow ci \
 	model-test bench bench-only \
-	die-size FORCE
+	die-size pin-places FORCE
 .SECONDARY:
 
 .DEFAULT_GOAL := all
@@ -49,6 +49,12 @@ check-keep: $(BUILD)/synth/$(TOP).v
 die-size: $(BUILD)/synth/$(TOP).v
 	python3 scripts/size_die.py $(BUILD)/synth/cells.rpt $(SLOW_LIB) $(DIE_SETTINGS) \
 		--utilization $(DIE_UTILIZATION) --label "$(REVISION_NAME)'s synthesis"
+
+# D0 keeps every pin of C0. Its pin places are written from C0's placed layout by this target and
+# committed, so that a later change of C0's flow cannot move them.
+pin-places:
+	$(MAKE) REVISION=c0 build/c0/6_place.odb
+	python3 scripts/pin_places.py build/c0/6_place.def --label "C0's placed layout" --out flow/d0/pins.tcl
 
 # layout stages, each restarted from the database of the one before when its inputs are unchanged
 

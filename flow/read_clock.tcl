@@ -102,67 +102,93 @@ proc read_clock_cells {memory} {
     return $cells
 }
 
-# Each read clock pin moves up its leaf's tree to the lowest net that arrives at least the window's
-# low end ahead of its read registers. Where that net is too early, cells between the net and the
-# pin take up the difference: an inverter pair, which is faster than any buffer, then buffers from
-# the strongest to the weakest. A pin that steps past the window to a choice already tried keeps
-# the choice that came nearest the aim.
+# A read clock pin is fed from a net of its leaf's tree, directly or through cells that take up
+# part of that net's lead: an inverter pair, one buffer or two. Each choice's lead is first
+# estimated from the net's arrival and a nominal delay of its cells, and the choices are ranked by
+# it. A pin starts on the choice nearest the middle of the window and, while its measured lead is
+# outside the window, moves to the untried choice that the measured error puts nearest the middle.
+# One that no untried choice brings nearer keeps the choice that came nearest.
 proc lead_read_clocks {low high} {
     set block [ord::get_db_block]
     set aim [expr {($low + $high) / 2}]
-    set choices {{} {sg13g2_inv_8 sg13g2_inv_8} {sg13g2_inv_4 sg13g2_inv_8} sg13g2_buf_16 sg13g2_buf_8
-        sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+    # The leads move by up to 0.03 ns in the repairs and legalization that follow, so the pins are
+    # placed within the window's middle part.
+    set low [expr {$low + 0.015}]
+    set high [expr {$high - 0.015}]
+    set chains {
+        {} 0.0
+        {sg13g2_inv_8 sg13g2_inv_8} 0.12
+        {sg13g2_buf_16} 0.13
+        {sg13g2_buf_8} 0.14
+        {sg13g2_buf_4} 0.16
+        {sg13g2_buf_2} 0.19
+        {sg13g2_buf_8 sg13g2_buf_8} 0.27
+        {sg13g2_buf_4 sg13g2_buf_4} 0.31
+    }
     set memories {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend memories $inst }
     }
 
     time_tree
-    set feeds {}
-    set choice {}
+    set ranking {}
+    set position {}
     foreach memory $memories {
-        set pin [$memory findITerm A_CLK]
-        set leaf [$pin getNet]
+        set name [$memory getName]
+        set leaf [[$memory findITerm A_CLK] getNet]
         set mean [mean_arrival [read_register_clocks $memory]]
-        set chosen ""
+        set options {}
         foreach candidate [tree_above $leaf] {
             lassign $candidate net arrival
             if {[load_count $net] >= 8} continue
-            if {$mean - $arrival >= $low + 0.01} {
-                set chosen $net
-                set lead [expr {$mean - $arrival}]
-                break
+            foreach {cells delay} $chains {
+                set estimate [expr {$mean - $arrival - $delay}]
+                if {$estimate > 0.0} { lappend options [list $estimate $net $cells] }
             }
         }
-        if {$chosen eq ""} { error "no net of the tree above [$leaf getName] leads [$memory getName]'s read registers by $low ns" }
-        dict set feeds [$memory getName] $chosen
-        dict set choice [$memory getName] [expr {$lead > $high ? [lsearch $choices sg13g2_buf_8] : 0}]
-        read_clock_chain $memory $chosen [lindex $choices [dict get $choice [$memory getName]]]
-        puts [format "%s/A_CLK moves from %s to %s, which leads its read registers by %.3f ns" \
-            [$memory getName] [$leaf getName] [$chosen getName] $lead]
+        if {![llength $options]} { error "no net of the tree above [$leaf getName] can lead the read registers of $name" }
+        set options [lsort -real -decreasing -index 0 $options]
+        set start 0
+        for {set i 0} {$i < [llength $options]} {incr i} {
+            if {abs([lindex $options $i 0] - $aim) < abs([lindex $options $start 0] - $aim)} { set start $i }
+        }
+        dict set ranking $name $options
+        dict set position $name $start
+        puts "$name: [llength $options] choices, leads by estimate [join [lmap option [lrange $options [expr {max(0, $start - 3)}] [expr {$start + 3}]] { format %.3f [lindex $option 0] }]]"
+
+        lassign [lindex $options $start] estimate net cells
+        read_clock_chain $memory $net $cells
+        puts [format "%s/A_CLK moves from %s to %s with %d cells, %.3f ns ahead by estimate" \
+            $name [$leaf getName] [$net getName] [llength $cells] $estimate]
     }
     detailed_placement
 
     set tried {}
     set settled {}
-    for {set round 0} {$round < [llength $choices]} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         time_tree
         set changed 0
         foreach memory $memories {
             set name [$memory getName]
             if {$name in $settled} continue
-            set index [dict get $choice $name]
+            set index [dict get $position $name]
+            set options [dict get $ranking $name]
             set lead [read_clock_lead $memory]
             dict set tried $name $index $lead
-            if {$lead > $high} {
-                set next [expr {$index + 1}]
-            } elseif {$lead < $low} {
-                set next [expr {$index - 1}]
-            } else {
+            if {$lead >= $low && $lead <= $high} {
                 lappend settled $name
                 continue
             }
-            if {$next < 0 || $next >= [llength $choices] || [dict exists $tried $name $next]} {
+            # the next choice is the untried one that the measured error of this one, carried over,
+            # puts nearest the middle
+            set error [expr {$lead - [lindex $options $index 0]}]
+            set next ""
+            for {set i 0} {$i < [llength $options]} {incr i} {
+                if {[dict exists $tried $name $i]} continue
+                set expected [expr {[lindex $options $i 0] + $error}]
+                if {$next eq "" || abs($expected - $aim) < abs([lindex $options $next 0] + $error - $aim)} { set next $i }
+            }
+            if {$next eq "" || abs([lindex $options $next 0] + $error - $aim) >= abs($lead - $aim)} {
                 set next $index
                 dict for {other value} [dict get $tried $name] {
                     if {abs($value - $aim) < abs([dict get $tried $name $next] - $aim)} { set next $other }
@@ -170,8 +196,9 @@ proc lead_read_clocks {low high} {
                 lappend settled $name
             }
             if {$next != $index} {
-                dict set choice $name $next
-                read_clock_chain $memory [dict get $feeds $name] [lindex $choices $next]
+                dict set position $name $next
+                lassign [lindex $options $next] estimate net cells
+                read_clock_chain $memory $net $cells
                 incr changed
             }
         }
@@ -182,10 +209,11 @@ proc lead_read_clocks {low high} {
 
     time_tree
     foreach memory $memories {
+        set name [$memory getName]
+        lassign [lindex [dict get $ranking $name] [dict get $position $name]] estimate net
         set cells [lmap inst [read_clock_cells $memory] { [$inst getMaster] getName }]
-        puts [format "%s/A_CLK arrives %.3f ns ahead of its read registers, from %s through %s" [$memory getName] \
-            [read_clock_lead $memory] [[dict get $feeds [$memory getName]] getName] \
-            [expr {[llength $cells] ? [join $cells {, }] : "no cell"}]]
+        puts [format "%s/A_CLK arrives %.3f ns ahead of its read registers, from %s through %s" $name \
+            [read_clock_lead $memory] [$net getName] [expr {[llength $cells] ? [join $cells {, }] : "no cell"}]]
         foreach inst [read_clock_cells $memory] {
             $inst setDoNotTouch 1
             foreach iterm [$inst getITerms] {

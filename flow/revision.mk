@@ -55,7 +55,7 @@ FLOW_SETTINGS := flow/d0/config.tcl
 # D0 keeps C0's outline, so it is not sized again from its own synthesis
 DIE_SETTINGS := flow/c0/die.tcl
 DIE_UTILIZATION := 0.70
-SETTINGS_FILES := flow/config.tcl flow/die.tcl flow/c0/config.tcl flow/c0/die.tcl flow/d0/config.tcl
+SETTINGS_FILES := flow/config.tcl flow/die.tcl flow/c0/config.tcl flow/c0/die.tcl flow/d0/config.tcl flow/d0/pins.tcl
 SIGNOFF_NAME := adccal_d0
 SIGNOFF_OUT := build/signoff-d0-full
 PICTURE := doc/layout_d0.png

@@ -1,5 +1,6 @@
 # The settings of the revision being built. FLOW_SETTINGS names the revision's own settings file
-# (flow/config.tcl for A0, flow/c0/config.tcl for C0); without it the flow builds A0.
+# (flow/config.tcl for A0, flow/c0/config.tcl for C0, flow/d0/config.tcl for D0); without it the flow
+# builds A0.
 #
 # skip_steps lists the steps of A0's flow that a revision leaves out, by name:
 #   keep_nets    the nets that the RTL keeps for A0's B1 change are held through layout
@@ -7,7 +8,8 @@
 #   bank_spares  a spare group beside each histogram bank's write-enable gate
 # A0's settings predate the list, so it is empty unless the revision's settings fill it. Settings
 # that C0 added (channel faces on rows, even APB pins, spares by region) and D0 added (setup
-# repaired with the test controls held low, early SRAM read clocks) are off unless set.
+# repaired with the test controls held low, early SRAM read clocks, pins from a list) are off
+# unless set.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
@@ -15,6 +17,7 @@ if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
 }
 foreach {name value} {
     setup_in_func_mode 0
+    pin_places {}
     skip_steps {}
     channel_faces_on_rows 0
     apb_pins_even 0

@@ -18,3 +18,7 @@ set sram_read_lead {0.15 0.20}
 # clk_adc period, a path that exists only in shift mode at 40 ns. Its false miss of about 1.8 ns
 # stops setup repair short, so setup is repaired with test_mode and scan_en held low.
 set setup_in_func_mode 1
+
+# pins: every signal pin at C0's edge, layer and position, so that the receiver takes D0 in C0's
+# place; the list is written from C0's placed layout (make pin-places)
+set pin_places flow/d0/pins.tcl
