@@ -54,6 +54,7 @@ c0-150   2026-12-23  35c06c1             timing only    0.04     0.00     0.09  
 sign-10  2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
 b1-s6    2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
 c0-s4    2026-12-23  eb0f3b7             sign-off       0.65     0.00     0.09     0         0      1,642,704
+d0-t1    2026-12-23  a50a95c             global route   0.26     0.00     0.10     10        n/a    1,648,481
 =======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
 
 Records
@@ -94,3 +95,8 @@ Records
 * ``release-1.2.rst``: release 1.2, A0, B1 and C0 from a clean checkout with the release bars
   (runs sign-10, b1-s6 and c0-s4), the layouts with release 1.1's content stamps, B1 and C0 at 29
   of 30 and 17 of 20 mutants, and the stand-alone hand-off SDC read back.
+* ``d0-trial-1.rst``: run d0-t1, B1's RTL synthesized and laid out at 6.25 ns in D0's outline
+  with C0's pins and the early SRAM read clocks, to global routing. Every path class of c0-150
+  meets at the slow corner (worst +0.145 ns after the tree, +0.264 ns at global routing), so the
+  trial names no class for D0's RTL changes. Hold is the flow's figure after repair; overflow is
+  the global route's.
