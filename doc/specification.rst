@@ -1021,6 +1021,13 @@ misses at the slow corner gets its change from the list above, and a
 class that it meets with margin keeps its RTL. The changes are made
 before the first D0 placement.
 
+In run d0-t1 every class met at the slow corner after placement, after
+the clock tree and hold repair, and at global routing, with the
+histogram update loop thinnest after the tree (+0.145 ns), then the
+filter (+0.212 ns) and the correlator (+0.249 ns). The classes of
+run c0-150 missed because C0 was synthesized and repaired for
+7.2727 ns. Each read clock led its read registers by 0.158 to 0.197 ns.
+
 The D0 floorplan is judged as the C0 floorplan was, after the clock tree
 and hold repair, by the density of each region and the global-route
 overflow. Placed timing at the slow corner, with scan, clock gates, OCV
