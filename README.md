@@ -12,7 +12,9 @@ built in IHP SG13G2 at 137.5 MHz as one flat block, `adccal`, with
 configuration `adccal_b1`, is a metal-only respin with spare cells that
 adds clip blocking and saturating histogram counts. Revision C0,
 configuration `adccal_c0`, is an all-layer derivative with B1's function
-in an outline 24% smaller, for a receiver die with less room.
+in an outline 24% smaller, for a receiver die with less room. Revision
+D0, configuration `adccal_d0`, is C0's 160 MHz speed grade (`clk_adc` at
+6.25 ns) in C0's outline and pins; it is in progress and not released.
 
 ![Layout of A0](doc/layout.png) ![Layout of C0](doc/layout_c0.png)
 
@@ -95,8 +97,29 @@ Closed in release 1.2, with the RTL and the three layouts unchanged:
   failing endpoint (run record c0-150). That is a survey, not a
   target.
 
-Open: nothing of the targets. Known limits, stated in the integration
-notes and the records:
+Revision D0, in progress (not part of release 1.2):
+
+- Reached: its configuration (signoff/adccal_d0.toml with the locked
+  limits, designs/adccal_d0.json with C0's bench runs at 6.25 ns,
+  flow/d0/config.tcl, `make d0-TARGET`). The functional constraints take
+  `clk_adc`'s period and the bounds of one period from one variable,
+  and A0, B1 and C0 rebuilt to release 1.1's content stamps with it.
+  The specification's section Revision D0 derives the budgets at
+  6.25 ns, and doc/design_review.rst holds DR-23 to DR-26.
+- Trial d0-t1 (runs/d0-trial-1.rst): B1's RTL synthesized at 6.25 ns
+  (32,388 cells, proved against B1's RTL), laid out with C0's die and
+  pins (`make d0-check-outline`) to global routing. Every path class
+  meets at the slow corner: +0.168 ns placed, +0.145 ns after the tree
+  and hold repair, +0.264 ns at global routing, with 10 tracks of
+  overflow. Each SRAM read clock leads its read registers by 0.158 to
+  0.197 ns (`make d0-check-clock-trial`), insertion delay 2.339 ns and
+  skew 0.324 ns.
+- Open: D0's RTL step, detailed routing, its sign-off and hand-off, and
+  release 1.3. CI runs D0 through placement with its equivalence and
+  early sign-off run, and the bench at 6.25 ns (`make d0-bench-only`).
+
+Open for A0, B1 and C0: nothing of the targets. Known limits, stated in
+the integration notes and the records:
 
 - The hand-off SPEF comes from the router's extraction, which gives
   about 6.5% more capacitance than sign-off's, so setup in the views
@@ -146,9 +169,10 @@ tools on the machine (OpenROAD, OpenSTA, KLayout, Verilator) and the IHP
 SG13G2 kit in `$PDK_ROOT`. Every result is rebuilt from the committed
 files into `build/`.
 
-    make ci            # the test command: model checks, A0 and C0 through
+    make ci            # the test command: model checks, A0, C0 and D0 through
                        # placement with equivalence and early sign-off, the
-                       # bench with coverage and mutants, four-state reset
+                       # bench with coverage and mutants, the bench at D0's
+                       # 6.25 ns, four-state reset
     make final gds     # A0's layout to GDS
     make b1-eco b1-gds # B1's metal-only change on A0's routed database
     make c0-gds        # C0's layout to GDS (make c0-TARGET, or
@@ -161,6 +185,8 @@ files into `build/`.
     make handoff       # views and reports of the three revisions in build/handoff
     make b1-picture    # doc/b1_bank.png, B1 around one histogram bank
     make spare-map     # doc/spare_map.rst (c0-spare-map: doc/spare_map_c0.rst)
+    make d0-groute     # D0's trial to global routing (make d0-trial-classes,
+                       # make d0-check-clock-trial, make d0-check-outline)
     make survey-c0     # C0's routed database timed with clk_adc at 150 MHz
                        # (run c0-150), after make c0-signoff-full
 
