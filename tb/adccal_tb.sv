@@ -2366,91 +2366,270 @@ module adccal_tb;
     if (held != 2 || loaded != 2) fail($sformatf("%0d results held and %0d loaded, expected 2 and 2", held, loaded));
   endtask
 
-  // A bin write of bank 3 is swept over the clk_adc cycles around the engine's reads of the
-  // bank, one write in each histogram snapshot of every step. Four pclk periods are eleven
-  // clk_adc periods, so every step starts on a pclk edge of one phase, and the frame is fed 0 to
-  // 10 clk_adc cycles later while the writes move by four pclk periods every eleven steps. The
-  // phase is chosen so that each write's request, two pclk edges after its start, leaves early in
-  // a clk_adc cycle. The pclk edges drift by 8 ps every four periods against the simulated
-  // clk_adc period, which moves the request by less than a third of a cycle over one step.
-  // SWEEP_OPEN and SWEEP_CLOSE must stay multiples of 4 for the same reason.
+  // A bin write of bank 3 is swept over the cycles around the engine's reads of that bank, one
+  // write in each histogram snapshot of every step. A write is placed by the cycle of its launch,
+  // the pclk edge that takes its access phase, counted from the clk_adc edge that samples the last
+  // pair of the step's frame. The frame is fed a few cycles after a pclk edge chosen so that every
+  // launch of the step falls clear of the clk_adc edges. Where a few pclk periods match a whole
+  // number of clk_adc periods, the two writes of a step are a whole number of such blocks apart
+  // and share one phase. At any other period each write gets a step of its own.
+  localparam real PCLK_NS = 20.0;
   localparam int SWEEP_STEPS = 66;
   localparam int SWEEP_BANK = 3;
-  localparam int SWEEP_OPEN = 368;
-  localparam int SWEEP_CLOSE = 1116;
+  localparam int SWEEP_LEAD = 38;
+  localparam int PROBE_BIN = 128;
+  localparam logic [31:0] PROBE_VALUE = 32'h40;
+  // clk_adc edges from the chosen pclk edge to the one that samples the last pair, less the shift
+  localparam int FEED_EDGES = 1026;
+
+  real sim_period_ns;
+  realtime adc_edge_ns;
+  logic [31:0] quiet_frame [1024];
+  logic [31:0] sweep_frames;
+
+  function automatic longint edges_by(input realtime t);
+    return longint'($floor((t - adc_edge_ns) / sim_period_ns));
+  endfunction
+
+  // an event too close to a clk_adc edge would take its cycle from the order of events
+  function automatic bit clear_of_edges(input realtime t);
+    real cycles;
+    cycles = (t - adc_edge_ns) / sim_period_ns;
+    cycles -= $floor(cycles);
+    return cycles > 0.05 && cycles < 0.95;
+  endfunction
+
+  // The fewest clk_adc periods that a whole number of pclk periods matches closely enough to keep
+  // one phase over distance cycles, or 0 for none up to 64.
+  task automatic find_ratio(input int distance, output int apb, output int adc);
+    apb = 0;
+    adc = 0;
+    for (int periods = 1; periods <= 64; periods++) begin
+      int whole;
+      real drift;
+      whole = int'(periods * sim_period_ns / PCLK_NS);
+      if (whole < 1) continue;
+      drift = periods * sim_period_ns - whole * PCLK_NS;
+      if (drift < 0.0) drift = -drift;
+      if (drift * (distance / periods + 1) <= 0.3 * sim_period_ns) begin
+        apb = whole;
+        adc = periods;
+        return;
+      end
+    end
+  endtask
+
+  // A pclk edge after now, the frame's shift and the pclk edge of the first write, so that the
+  // first write launches lead cycles after the last pair and, for a gap above 0, the write gap pclk
+  // periods later launches distance cycles after the first.
+  function automatic bit plan_writes(input realtime now, input int lead, input int gap, input int distance,
+                                     output realtime aligned, output int first, output int shift);
+    for (int j = 1; j <= 64; j++) begin
+      realtime start;
+      int low;
+      start = now + PCLK_NS * j;
+      if (!clear_of_edges(start)) continue;
+      low = int'($floor((FEED_EDGES + lead) * sim_period_ns / PCLK_NS)) - 4;
+      for (int n = low; n < low + 16; n++) begin
+        realtime launch;
+        longint extra;
+        launch = start + PCLK_NS * (n + 2);
+        extra = edges_by(launch) - edges_by(start) - FEED_EDGES - lead;
+        if (extra < 0 || !clear_of_edges(launch)) continue;
+        if (gap > 0 && (!clear_of_edges(launch + PCLK_NS * gap)
+                        || edges_by(launch + PCLK_NS * gap) - edges_by(launch) != distance)) continue;
+        aligned = start;
+        first = n;
+        shift = int'(extra);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One step with count writes to bank 3, the first lead cycles after the last pair of the frame
+  // and the second gap pclk periods and distance cycles later. Nothing runs when no pclk edge
+  // places the writes.
+  task automatic timed_step(input int lead, input int gap, input int distance, input int count,
+                            input int targets [2], input logic [31:0] data [2], input string what,
+                            output bit placed);
+    realtime aligned;
+    longint base;
+    longint last_pair;
+    int first;
+    int shift;
+
+    write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | targets[0]));
+    @(posedge pclk);
+    placed = plan_writes($realtime, lead, gap, distance, aligned, first, shift);
+    if (!placed) return;
+    while ($realtime < aligned - 1.0) @(posedge pclk);
+    base = edges_by(aligned);
+
+    // the frame and the writes
+    fork
+      begin
+        wait_adc(shift);
+        feed_frame(quiet_frame, last_pair);
+      end
+      for (int i = 0; i < count; i++) begin
+        longint reached;
+        while ($realtime < aligned + PCLK_NS * (first + i * gap) - 1.0) @(posedge pclk);
+        write_reg(HIST_DATA, data[i]);
+        reached = edges_by(apb_setup_ns) - base - shift - FEED_EDGES;
+        if (reached != lead + i * distance)
+          fail($sformatf("%s: write launched %0d cycles after the last pair, planned %0d", what, reached,
+                         lead + i * distance));
+        if (i + 1 < count) write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | targets[i + 1]));
+      end
+    join
+
+    wait_step_done(what);
+    sweep_frames++;
+    expect_reg(FRAME_COUNT, sweep_frames, 32'hFFFF, what);
+  endtask
+
+  // A write to a centre bin of bank 3 that the opening snapshot misses and the closing one sees
+  // gives LAST_IMB2 = -PROBE_VALUE, and 0 otherwise.
+  task automatic probe_between(input int lead, output bit between);
+    int targets [2];
+    logic [31:0] data [2];
+    logic [31:0] value;
+    bit placed;
+    targets = '{PROBE_BIN, PROBE_BIN};
+    data = '{PROBE_VALUE, PROBE_VALUE};
+    timed_step(lead, 0, 0, 1, targets, data, $sformatf("probe %0d cycles after the last pair", lead), placed);
+    if (!placed) fail($sformatf("no pclk edge places a probe %0d cycles after the last pair", lead));
+    read_reg(LAST_IMB1 + 12'h4, value);
+    if (value !== 32'h0 && value !== ~PROBE_VALUE + 32'd1)
+      fail($sformatf("probe %0d cycles after the last pair: LAST_IMB2 reads %h", lead, value));
+    between = value === ~PROBE_VALUE + 32'd1;
+    hist_write(SWEEP_BANK, PROBE_BIN, 32'h0);
+  endtask
+
+  // The engine's first read of bank 3 in each snapshot, as the first launch cycle whose write that
+  // snapshot misses. A write that meets the engine's reads of a bank waits for all of them, so the
+  // probed bin gives the bank's first read.
+  task automatic find_bank_reads(output int opening, output int closing);
+    int low;
+    int high;
+    bit between;
+    bit low_probed;
+    bit high_probed;
+
+    low = -16;
+    high = 80;
+    low_probed = 1'b0;
+    high_probed = 1'b0;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      probe_between(middle, between);
+      if (between) begin
+        high = middle;
+        high_probed = 1'b1;
+      end else begin
+        low = middle;
+        low_probed = 1'b1;
+      end
+    end
+    if (!low_probed || !high_probed) fail($sformatf("no read of bank %0d in the opening snapshot within %0d .. 80 cycles",
+                                                    SWEEP_BANK, -16));
+    opening = high;
+
+    low = opening + 2000;
+    high = opening + 2128;
+    low_probed = 1'b0;
+    high_probed = 1'b0;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      probe_between(middle, between);
+      if (between) begin
+        low = middle;
+        low_probed = 1'b1;
+      end else begin
+        high = middle;
+        high_probed = 1'b1;
+      end
+    end
+    if (!low_probed || !high_probed) fail($sformatf("no read of bank %0d in the closing snapshot within %0d .. %0d cycles",
+                                                    SWEEP_BANK, opening + 2000, opening + 2128));
+    closing = high;
+  endtask
 
   task automatic bin_write_sweep();
-    logic [31:0] quiet [1024];
     logic [31:0] value;
-    logic [31:0] count;
-    longint last_pair;
+    realtime first_edge;
+    int opening;
+    int closing;
+    int apb;
+    int adc;
+    int blocks;
+    int open_start;
+    int close_start;
 
-    if (adc_period_ns < 7.26 || adc_period_ns > 7.29) begin
-      fail($sformatf("the bin write sweep needs eleven clk_adc periods to four pclk periods, not %.4f ns", adc_period_ns));
-      return;
-    end
     for (int i = 0; i < 1024; i++)
-      quiet[i] = {3'd0, 3'd0, 3'd0, 7'(64 - i % 16), 3'd6, 3'd6, 3'd6, 7'(64 + i % 16)};
+      quiet_frame[i] = {3'd0, 3'd0, 3'd0, 7'(64 - i % 16), 3'd6, 3'd6, 3'd6, 7'(64 + i % 16)};
+
+    // the clk_adc period as simulated, after rounding to the time precision
+    @(posedge clk_adc);
+    first_edge = $realtime;
+    @(posedge clk_adc);
+    adc_edge_ns = $realtime;
+    sim_period_ns = adc_edge_ns - first_edge;
+
     write_reg(CTRL, 32'h0);
     write_reg(HIST_CFG, 32'h0);
+    write_reg(STEP, 32'h0);
     write_reg(COMMAND, 32'h1);
     wait_clear_done();
+    read_reg(FRAME_COUNT, sweep_frames);
+
+    // where the engine reads the bank, with the histogram term on and a step of 0
+    write_reg(CTRL, 32'h5);
+    find_bank_reads(opening, closing);
     write_reg(CTRL, 32'h1);
-    read_reg(FRAME_COUNT, count);
+
+    open_start = opening - SWEEP_LEAD;
+    find_ratio(closing - opening, apb, adc);
+    if (adc > 0) begin
+      blocks = int'(real'(closing - opening) / adc);
+      close_start = open_start + blocks * adc;
+    end else begin
+      close_start = closing - SWEEP_LEAD;
+    end
+    $display("note: bank %0d read from %0d and %0d cycles after the last pair, writes from %0d and %0d, %0d pclk to %0d clk_adc periods",
+             SWEEP_BANK, opening, closing, open_start, close_start, apb, adc);
 
     for (int sweep = 0; sweep < SWEEP_STEPS; sweep++) begin
-      realtime aligned;
+      int targets [2];
       logic [31:0] data [2];
-      int bin [2];
-      int shift;
-      int delay;
+      bit placed;
+      string what;
 
-      shift = sweep % 11;
-      delay = 4 * (sweep / 11);
-      bin[0] = sweep;
-      bin[1] = 128 + sweep;
-      data[0] = 32'hA500_0000 | 32'(sweep);
-      data[1] = 32'h5A00_0000 | 32'(sweep);
-      write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | bin[0]));
-
-      // a pclk edge at the chosen phase
-      forever begin
-        realtime pclk_edge;
-        realtime adc_edge;
-        realtime phase;
-        @(posedge pclk);
-        pclk_edge = $realtime;
-        @(posedge clk_adc);
-        adc_edge = $realtime;
-        @(posedge clk_adc);
-        phase = ($realtime - adc_edge) - (adc_edge - pclk_edge);
-        aligned = pclk_edge;
-        if (phase > 0.55 * adc_period_ns && phase < 0.8 * adc_period_ns) break;
+      targets = '{sweep, 128 + sweep};
+      data = '{32'hA500_0000 | 32'(sweep), 32'h5A00_0000 | 32'(sweep)};
+      what = $sformatf("sweep step %0d", sweep);
+      placed = 1'b0;
+      if (adc > 0)
+        timed_step(open_start + sweep, apb * blocks, close_start - open_start, 2, targets, data, what, placed);
+      if (!placed) begin
+        int closing_targets [2];
+        logic [31:0] closing_data [2];
+        closing_targets = '{targets[1], targets[1]};
+        closing_data = '{data[1], data[1]};
+        timed_step(open_start + sweep, 0, 0, 1, targets, data, what, placed);
+        if (placed) timed_step(close_start + sweep, 0, 0, 1, closing_targets, closing_data, what, placed);
+        if (!placed) fail($sformatf("%s: no pclk edge places its writes", what));
       end
 
-      // the frame and both writes
-      fork
-        begin
-          wait_adc(shift);
-          feed_frame(quiet, last_pair);
-        end
-        begin
-          while ($realtime < aligned + 20.0 * (SWEEP_OPEN + delay) - 1.0) @(posedge pclk);
-          write_reg(HIST_DATA, data[0]);
-          write_reg(HIST_ADDR, 32'((SWEEP_BANK << 8) | bin[1]));
-          while ($realtime < aligned + 20.0 * (SWEEP_CLOSE + delay) - 1.0) @(posedge pclk);
-          write_reg(HIST_DATA, data[1]);
-        end
-      join
-
       // both writes land, whatever the engine read
-      wait_step_done($sformatf("sweep step %0d", sweep));
-      expect_reg(FRAME_COUNT, count + 32'(sweep + 1), 32'hFFFF, $sformatf("sweep step %0d", sweep));
       for (int snapshot = 0; snapshot < 2; snapshot++) begin
-        hist_read(SWEEP_BANK, bin[snapshot], value);
+        hist_read(SWEEP_BANK, targets[snapshot], value);
         if (value !== data[snapshot])
           fail($sformatf("sweep step %0d, %s snapshot: bank %0d bin %0d reads %h after a write of %h",
-                         sweep, snapshot ? "closing" : "opening", SWEEP_BANK, bin[snapshot], value, data[snapshot]));
+                         sweep, snapshot ? "closing" : "opening", SWEEP_BANK, targets[snapshot], value, data[snapshot]));
       end
     end
     write_reg(CTRL, 32'h0);
