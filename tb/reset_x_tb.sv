@@ -24,10 +24,14 @@ module reset_x_tb;
   localparam logic [15:0] CLIP_CODE = 16'hDB7F;
   localparam int CLIP_PAIRS = 64;
 
+  real adc_period_ns = 7.2727;
   logic clk_adc = 1'b0;
   logic pclk = 1'b0;
 
-  always #3.63635 clk_adc = ~clk_adc;
+  initial begin
+    void'($value$plusargs("period_ns=%f", adc_period_ns));
+    forever #(adc_period_ns / 2.0) clk_adc = ~clk_adc;
+  end
 
   initial begin
     #1.7;
@@ -228,7 +232,8 @@ module reset_x_tb;
 
     // unknown start, then both resets for 100 ns with the clocks running
     #5.0;
-    $display("note: before reset corr_valid %b, pready %b, pslverr %b", corr_valid, pready, pslverr);
+    $display("note: clk_adc at %0.4f ns, before reset corr_valid %b, pready %b, pslverr %b", adc_period_ns,
+             corr_valid, pready, pslverr);
     rst_adc_n = 1'b0;
     presetn = 1'b0;
     #1.0 watching = 1'b1;
