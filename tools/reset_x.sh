@@ -1,13 +1,23 @@
 #!/bin/sh
-# usage: reset_x.sh WORKDIR SOURCES REVISION [CASE]
+# usage: reset_x.sh [-p PERIOD_NS] WORKDIR SOURCES REVISION [CASE]
 # SOURCES is an RTL folder, which must hold every file of design.json, or a file that lists the
 # RTL files one a line (build/b1/rtl/files.txt). REVISION is a0 or b1. CASE names a folder of
 # tests/cases/reset_x whose sed scripts change a copy of the RTL, each the file of its own name.
+# PERIOD_NS is clk_adc's period, 7.2727 unless given.
 # Exit 0 when the four-state reset simulation passes, 1 when it reports a fault, 2 when it cannot
 # run or ends without a verdict.
 set -u
+period=7.2727
+if [ "${1:-}" = "-p" ]; then
+    [ $# -ge 2 ] || { echo "usage: reset_x.sh [-p PERIOD_NS] WORKDIR SOURCES REVISION [CASE]"; exit 2; }
+    period=$2
+    shift 2
+fi
+case "$period" in
+    ''|*[!0-9.]*|*.*.*) echo "not a period in ns: $period"; exit 2 ;;
+esac
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
-    echo "usage: reset_x.sh WORKDIR SOURCES REVISION [CASE]"
+    echo "usage: reset_x.sh [-p PERIOD_NS] WORKDIR SOURCES REVISION [CASE]"
     exit 2
 fi
 work=$1
@@ -80,7 +90,7 @@ fi
 } > "$work/files.f"
 
 timeout 600 poppy sim -f "$work/files.f" --top reset_x_tb --seed 1 --threads 1 \
-    --timescale 1ns/1ps -DFUNCTIONAL -nospecify $plusargs > "$work/sim.log" 2>&1
+    --timescale 1ns/1ps -DFUNCTIONAL -nospecify $plusargs +period_ns=$period > "$work/sim.log" 2>&1
 status=$?
 
 grep -E '^(note|RESET (PASS|FAIL))' "$work/sim.log"
