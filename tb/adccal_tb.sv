@@ -2424,7 +2424,7 @@ module adccal_tb;
   // periods later launches distance cycles after the first.
   function automatic bit plan_writes(input realtime now, input int lead, input int gap, input int distance,
                                      output realtime aligned, output int first, output int shift);
-    for (int j = 1; j <= 64; j++) begin
+    for (int j = 1; j <= 512; j++) begin
       realtime start;
       int low;
       start = now + PCLK_NS * j;
