@@ -87,9 +87,10 @@ followed by calm frames.
 Testbench
 ---------
 
-``tb/adccal_tb.sv`` drives ``clk_adc`` at 7.2727 ns (or ``+period_ns``) and
-``pclk`` at 20 ns with a phase that depends on ``+seed``. The bench never
-reaches into the design.
+``tb/adccal_tb.sv`` drives ``clk_adc`` at the period of ``+period_ns`` (7.2727 ns when it is
+not given) and ``pclk`` at 20 ns with a phase that depends on ``+seed``. The sign-off bench
+check adds the first clock period of the design file, so A0, B1 and C0 run at 7.2727 ns and
+D0 at 6.25 ns. The bench never reaches into the design.
 
 Every run keeps a live-path scoreboard. At each ``clk_adc`` edge the raw pair
 on the pins is recorded, and the outputs are compared with the correction of
@@ -206,10 +207,11 @@ Runs
    * - ``meet``
      - five workload frames fed one at a time with the correlation term
        only, ``CAL_EN`` at 0 for a few transfers inside step 2, and
-       ``CAL_EN`` at 0 with a ``GAIN2`` write inside step 3, then 66
-       frames of end codes with E = 1 and only ``CAL_EN`` set, each with a
-       bin write to bank 3 in each histogram snapshot, swept cycle by
-       cycle over the engine's reads
+       ``CAL_EN`` at 0 with a ``GAIN2`` write inside step 3, then 14
+       probe frames and 66 frames of end codes with E = 1 and only
+       ``CAL_EN`` set, each with a bin write to bank 3 in each histogram
+       snapshot, swept cycle by cycle over the engine's reads as the
+       probes found them
      - the gains at every frame start in the registers and on the live
        lanes, each discard ended while ``STEP_BUSY`` was 1, the results of
        steps 2 and 3 held and those of steps 1 and 4 loaded as
@@ -322,60 +324,120 @@ bank in 6E consecutive cycles of each snapshot. A write can therefore be
 granted in any cycle next to those reads, and the sweep covers every such
 cycle for bank 3.
 
-Four ``pclk`` periods are eleven ``clk_adc`` periods, so the bench
-starts each step on a ``pclk`` edge of one phase, 0.55 to 0.8 of a
-``clk_adc`` period after a ``clk_adc`` edge. The request of each write
-leaves two ``pclk`` edges after the write starts, half a period later in
-phase. The frame is fed 0 to 10 ``clk_adc`` cycles after that edge, and
-the writes move by four ``pclk`` periods every eleven steps, so that
-from one step to the next the grant moves by exactly one cycle against
-the frame start. The ``clk_adc`` period of the simulation (7.272 ns,
-after rounding to 1 ps) lets the ``pclk`` phase drift by 8 ps every four
-periods. Over the at most 1,138 ``pclk`` periods from the start of a
-step to its last write this moves a request by 2.3 ns, less than a third
-of a cycle, which the chosen phase leaves room for. The run fails when
-the ``clk_adc`` period is outside 7.26 to 7.29 ns.
+The sweep places each write by its launch cycle, the number of ``clk_adc`` cycles from the
+edge that samples the last pair of the step's frame to the ``pclk`` edge that takes the
+write's access phase. The bench plans every step from the ``clk_adc`` period that the
+simulation actually runs (7.272 ns for 7.2727 ns, after rounding to 1 ps) and from the
+20 ns of ``pclk``. It picks a ``pclk`` edge, feeds the frame a few cycles after it, and
+starts each write a counted number of ``pclk`` periods after it, so that every launch falls
+at least 5% of a period away from a ``clk_adc`` edge and lands in its planned cycle. The
+bench checks the launch cycle of every write against its plan.
 
-With E = 1 a snapshot reads 36 bins. In the RTL the frame start F falls
-3 cycles after the last pair of its frame at the pins, and bank 3 is read
-in cycles F+20 to F+25 of the opening snapshot and F+2079 to F+2084 of the
-closing one. The 66 steps give grants in every cycle from F-18 to F+47
-and from F+2039 to F+2104, except the engine's own twelve read cycles, in
-which the write waits as specified and is granted in the cycle after.
-The windows were placed from those read cycles and would have to move
-with them.
+Where a whole number of ``pclk`` periods matches a whole number of ``clk_adc`` periods
+closely enough, the two writes of a step are a whole number of such blocks apart and take
+the same phase. Four ``pclk`` periods are eleven ``clk_adc`` periods at 7.2727 ns, and five
+are sixteen at 6.25 ns. The bench takes the shortest block of at most 64 ``clk_adc``
+periods whose drift over the distance between the two snapshots stays within 0.3 of a
+period (8 ps every block at 7.272 ns, 1.5 ns over the step, and none at 6.25 ns). At a
+period with no such block (6.253 ns or 6.9 ns, for example) each write of the sweep gets a
+step of its own, so the sweep takes 132 steps, and a step whose pair of writes cannot be
+placed is run in the same way. A step that no ``pclk`` edge within the next 512 can place
+fails the run.
 
-Every swept write reads back its own value on the unchanged RTL. The copy
-with ``op_grant`` inverted in the load enable of ``u_hist_s2_l1.store_data``
-fails in exactly two steps, where the grant falls in the cycle before the
-engine's first read of bank 3 (F+19 and F+2078). The store register then
-keeps the data register's content from before the write, and the bin is
-written with 0. A grant two cycles before the first read leaves one
-cycle in which the changed enable reloads the write data, so that step
-passes. The same copy fails at the same two steps with each of the 23
-``pclk`` phases that ``+seed`` = 1 to 23 give, because every step is
-aligned to one phase.
+The engine's read cycles are found by the run itself, before the sweep. With
+``HIST_EN`` = 1 and ``HIST_STEP`` = 0 a probe frame carries one write of 0x40 to the centre
+bin 128 of bank 3, which both snapshots read. ``LAST_IMB2`` then reads -0x40 when the
+opening snapshot missed the write and the closing one saw it, and 0 otherwise. A write that
+meets the engine's reads of the bank waits for all of them, so the first launch cycle that
+the opening snapshot misses is that of the engine's first read of the bank, whichever bin
+is probed. Seven probes search launch cycles -16 to 80 for the opening snapshot, and seven
+search 2,000 to 2,128 cycles after it for the closing one. A probe that reads any other
+value fails the run, and so does a search that does not end between two probed cycles.
 
-``meet`` was seen to fail on two faulty copies of the RTL, each made for
-A0 and for B1 from the patches in ``tests/cases/bench``, and to pass on
-the unchanged RTL of both. The A0 and B1 copies of each fail with the
-same first message, given here with its simulated time:
+The opening window starts 38 cycles before the first read and takes 66 cycles. The closing
+window starts the whole number of blocks nearest to the distance between the two reads
+after the opening one (187 blocks of 11 cycles, 2,057 cycles, at 7.2727 ns and 129 blocks
+of 16 cycles, 2,064 cycles, at 6.25 ns), or 38 cycles before its read where the writes have
+steps of their own. Step k writes bin k in the opening window and bin 128 + k in the closing
+one, in their cycle k. The probes found these cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+
+   * - Period
+     - First read of bank 3, opening / closing
+     - Opening writes
+     - Closing writes
+   * - 7.2727 ns, Verilator
+     - 17 / 2,076
+     - -21 to 44
+     - 2,036 to 2,101
+   * - 6.25 ns, Verilator
+     - 17 / 2,076
+     - -21 to 44
+     - 2,043 to 2,108
+   * - 7.2727 ns, four-state simulator
+     - 18 / 2,077
+     - -20 to 45
+     - 2,037 to 2,102
+   * - 6.25 ns, four-state simulator
+     - 18 / 2,077
+     - -20 to 45
+     - 2,044 to 2,109
+
+Against the engine's first read the opening writes run from 38 cycles before it to 22
+after the last of its six reads, as they did with the windows that release 1.2 counted in
+``pclk`` periods for 7.2727 ns. At 7.2727 ns the closing writes do the same, 40 cycles
+before the first read to 20 after the last. At 6.25 ns they run from 33 before to 27 after,
+because a block is 16 cycles long there. Both simulators place the reads one cycle apart
+against the last pair, which the probes follow. In the four-state simulator at 7.2727 ns
+the launch cycles are exactly those of release 1.2's sweep (-20 to 45 and 2,037 to 2,102).
+The probes take about 230 us of simulated time at 7.2727 ns. Under the sign-off bench
+check ``meet`` now ends after about 2.05 ms at 7.2727 ns (1,718 us before) and 1.77 ms at
+6.25 ns, inside the watchdog of 4 ms, in about 0.5 s of wall time.
+
+Every swept write reads back its own value on the unchanged RTL of A0 and B1 at both
+periods, and on B1 with ``+seed`` = 2, 5, 9, 13, 17 and 22 as well. The copy with ``op_grant`` inverted in
+the load enable of ``u_hist_s2_l1.store_data`` fails in exactly two steps, where the grant
+falls in the cycle before the engine's first read of bank 3 in either snapshot (launch
+cycles 17 and 2,076 in the four-state simulator). The store register then keeps the data
+register's content from before the write, and the bin is written with 0. In that copy the
+closing probe at cycle 2,076 loses its write in the same way, so the closing read is found
+one cycle early, which leaves the closing window where it is at both periods. The A0 copy
+fails the same two steps with each of the 23 ``pclk`` phases that ``+seed`` = 1 to 23 give,
+at 7.2727 ns and at 6.25 ns. The unchanged B1 RTL also passes ``meet`` at 5, 6.253, 6.6667,
+6.9, 7, 7.5, 8 and 10 ns (seed 1, four-state simulator).
+
+``meet`` was seen to fail on two faulty copies of the RTL, each made for A0 and for B1 from
+the patches in ``tests/cases/bench``, at 7.2727 ns and at 6.25 ns, and to pass on the
+unchanged RTL of both at both periods. The A0 and B1 copies of each fail with the same
+messages, given here with their simulated time in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
 
    * - Copy
-     - First failure of ``meet``
+     - Period
+     - Failures of ``meet``
    * - ``discard_seen_q`` without its hold path (A0, B1)
-     - at 58.3 us: ``frame start 3 after a discard inside the step: pair
-       7993 (raw 8dc0 7240) gives 0800 027f, not gains 16448 4112 1020``.
-       The run stops after 20 errors.
-   * - ``u_hist_s2_l1.store_data`` loaded on ``~op_grant & op_write``
-       (A0, B1)
-     - at 1,042.3 us: ``sweep step 37, closing snapshot: bank 3 bin 165
-       reads 00000000 after a write of 5a000025``, then step 39 in the
-       opening snapshot. The run ends with 2 errors.
+     - 7.2727 ns
+     - at 58.3 us: ``frame start 3 after a discard inside the step: pair 7993 (raw 8dc0
+       7240) gives 0800 027f, not gains 16448 4112 1020``. The run stops after 20 errors.
+   * - ``discard_seen_q`` without its hold path (A0, B1)
+     - 6.25 ns
+     - at 50.2 us: ``frame start 3 after a discard inside the step: pair 8003 (raw 8dc0
+       7240) gives 0800 027f, not gains 16448 4112 1020``. The run stops after 20 errors.
+   * - ``u_hist_s2_l1.store_data`` loaded on ``~op_grant & op_write`` (A0, B1)
+     - 7.2727 ns
+     - at 1,350.4 us: ``sweep step 37, opening snapshot: bank 3 bin 37 reads 00000000 after
+       a write of a5000025``, and at 1,398.7 us: ``sweep step 39, closing snapshot: bank 3
+       bin 167 reads 00000000 after a write of 5a000027``. The run ends with 2 errors.
+   * - ``u_hist_s2_l1.store_data`` loaded on ``~op_grant & op_write`` (A0, B1)
+     - 6.25 ns
+     - at 1,060.1 us: ``sweep step 32, closing snapshot: bank 3 bin 160 reads 00000000 after
+       a write of 5a000020``, and at 1,163.6 us: ``sweep step 37, opening snapshot: bank 3
+       bin 37 reads 00000000 after a write of a5000025``. The run ends with 2 errors.
 
 Revision B1
 -----------
@@ -575,7 +637,7 @@ and B1 as well).
      - 190
    * - ``meet``
      - pass
-     - 1,718
+     - 2,050 (1,770 at 6.25 ns)
 
 The build takes about 45 s and all runs together about 1.6 s (2.8 s for
 B1), so the runs can be repeated many times for netlists and mutants.
@@ -584,6 +646,59 @@ The bench was seen to fail on a behavioural stand-in with single faults:
 rounding by 3 instead of 4, a dropped update when a bin repeats, the
 correlator mask one pair short, and the gain result loaded in the middle
 of the next step.
+
+Clock periods
+~~~~~~~~~~~~~
+
+Every run of the bench takes its ``clk_adc`` period from ``+period_ns``. Only the bin write
+sweep of ``meet`` was tied to 7.2727 ns, and it is now planned from the period of the run
+as described under Requests inside a step. The other runs count their windows in
+``clk_adc`` cycles or ``pclk`` periods, or sweep their resets in steps of 0.93 of a
+``clk_adc`` period, and they were seen to exercise the same cases at 6.25 ns: the read
+that ``reset_adc`` holds waiting across ``rst_adc_n`` and the transfer that ``reset_apb``
+holds across ``presetn`` are in flight when the reset is asserted at both periods. The
+four-state reset testbench took its period from a fixed half-period and now also reads
+``+period_ns``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 38
+
+   * - Runs
+     - RTL
+     - Period
+     - Result
+   * - the twelve A0 runs, with coverage and mutants
+     - A0
+     - 7.2727 ns
+     - all pass (``--only lock,design,bench,coverage,mutants``), figures below
+   * - the twelve B1 runs, with coverage and mutants
+     - B1
+     - 7.2727 ns
+     - all pass, figures below
+   * - the twelve C0 runs, with coverage and mutants
+     - B1 (C0)
+     - 7.2727 ns
+     - all pass, figures below
+   * - the twelve D0 runs (``+rev=b1``), with coverage and mutants
+     - B1 (D0)
+     - 6.25 ns
+     - all pass, 16 of 16 bench items, ``bench_latency_cycles`` = 5,
+       ``bench_frame_cycles`` = 1024, figures below. The bench check alone
+       (``--only lock,design,bench``) passes 16 of 16 items in 78 s
+   * - the twelve B1 runs, four-state simulator
+     - B1
+     - 6.25 ns
+     - all pass. Before the sweep was planned from the period, ``meet`` failed on its first
+       sweep line and every other run passed
+   * - ``meet``, four-state simulator
+     - A0 and B1
+     - 7.2727 and 6.25 ns
+     - pass, and both faulty copies fail as above
+   * - four-state reset simulation and its broken copies
+     - A0, B1
+     - 7.2727 and 6.25 ns
+     - see Four-state reset simulation
 
 Coverage
 --------
@@ -826,6 +941,49 @@ three former misses are now caught in deterministic runs:
        before their steps do (cycles F+99 to F+120 of step 2 and F+96 to
        F+141 of step 3, against a step of 2,212 cycles)
 
+With the sweep planned from the period, the coverage and mutant figures of A0, B1 and C0 are
+those of release 1.2, and D0 at 6.25 ns gives B1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Period
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``adccal`` (A0)
+     - 7.2727 ns
+     - 745 of 745
+     - 355 of 355
+     - 29 of 30
+     - 16 of 20
+   * - ``adccal_b1``
+     - 7.2727 ns
+     - 761 of 761
+     - 365 of 365
+     - 29 of 30
+     - 17 of 20
+   * - ``adccal_c0``
+     - 7.2727 ns
+     - 761 of 761
+     - 365 of 365
+     - 29 of 30
+     - 17 of 20
+   * - ``adccal_d0``
+     - 6.25 ns
+     - 761 of 761
+     - 365 of 365
+     - 29 of 30
+     - 17 of 20
+
+The survivors are those of release 1.2 in every draw, and the ``discard_seen_q`` hold-path
+mutant of the B1 draw is caught by ``meet`` at both periods. The A0 ``--seed 3`` draw still
+gives 28 of 30 and 16 of 20, and its ``op_grant`` mutant in the load enable of
+``u_hist_s2_l1.store_data`` is caught by ``meet`` at 7.2727 ns in Verilator, with the
+windows that the probes found there.
+
 Four-state reset simulation
 ---------------------------
 
@@ -878,6 +1036,42 @@ in every bank, so the checks of steps 5 and 6 are seen to bite.
 ``make b1-sim-reset`` runs the same testbench on the patched B1 RTL, which
 ``make b1-rtl`` writes and lists in ``build/b1/rtl/files.txt``, with
 ``+rev=b1``. C0 has the same RTL, so ``make c0-sim-reset`` runs this target.
+
+The testbench takes the ``clk_adc`` period from ``+period_ns`` (7.2727 ns unless given) and
+prints it in its first note. ``tools/reset_x.sh`` passes it from its ``-p`` option, and the
+targets pass the period of the revision being built. ``make d0-sim-reset`` and
+``make d0-sim-reset-broken`` run the B1 RTL and its three broken copies at D0's 6.25 ns. At
+6.25 ns the runs end after 543.1 us, against 586.6 us, and give the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL at 6.25 ns
+     - Result
+     - Simulated time (us)
+   * - A0
+     - ``RESET PASS``, ``GAIN1`` 16416 after the second frame start and 16448 after the
+       third, ``HIST_SAT`` 0 in every bank
+     - 543.1
+   * - A0 without the ``CODE7`` reset
+     - 20 errors, the first at 351.7 ns and the last at 507,791.7 ns
+     - 507.8
+   * - B1 (C0, D0)
+     - ``RESET PASS``, ``GAIN1`` 16416 after the second and the third frame start,
+       ``HIST_SAT`` set by each of the six banks and cleared
+     - 543.1
+   * - B1 without the ``CODE7`` reset
+     - 20 errors, as for A0
+     - 507.8
+   * - B1 without the clip flag reset
+     - 1 error, ``clip flag u_gains.clip_seen_q unknown at the end of reset`` at 106.0 ns
+     - 543.1
+   * - B1 without the ``sat_status`` reset
+     - 6 errors, ``saturation status of bank N unknown at the end of reset`` for banks 0 to
+       5 at 106.0 ns
+     - 543.1
+
+The runs at 7.2727 ns give the figures of the table above unchanged.
 
 Under ``+rev=b1`` the testbench also checks, at the end of the reset pulse,
 that the clip flag (``u_gains.clip_seen_q``) and the ``sat_status`` flop of
@@ -1023,10 +1217,18 @@ Known misses
 
 - Frame starts are only bounded at the ports, as stated above. The
   opening snapshot's end is assumed, not measured.
-- The bin write sweep of ``meet`` covers bank 3 alone and E = 1, and its
-  windows were placed from the engine's read cycles in the RTL. A change
-  that moves those cycles leaves the sweep running without reaching them,
-  which no port shows.
+- The bin write sweep of ``meet`` covers bank 3 alone and E = 1. Its windows follow the
+  engine's first read of the bank as the probes find it, but a fault that moves the reads
+  of the other banks, or the order of the reads inside bank 3, is not aimed at. The probes
+  rest on ``LAST_IMB2``, so a fault in the imbalance or its register can misplace the
+  windows, and then fails the probe's own check only when the value read is neither 0 nor
+  -0x40.
+- At 6.25 ns the closing window reaches 33 cycles before the engine's first read instead of
+  40, because the two windows of a step are a whole number of 16-cycle blocks apart.
+- At a period where no ``pclk`` edge falls clear of the ``clk_adc`` edges for the whole
+  search (a ratio of one ``pclk`` period to a whole number of ``clk_adc`` periods with an
+  unlucky ``+seed``), the sweep fails instead of running. The block search was tried only
+  at the periods listed under Requests inside a step.
 - No engine step under B1 saturates a bin, because the bin that ``engine``
   presets to all ones is an odd stage-3 bin, which no update reaches.
   ``HIST_SAT`` is checked at 0 there, and set only by ``hist`` and the
