@@ -217,10 +217,10 @@ bench-only: $(RTL_READY)
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench --out build/signoff-$(REVISION)-bench
 
 # A0, C0 and D0 through placement, each with its equivalence and early sign-off run, and the bench
-# at A0's and D0's periods
+# at A0's and D0's periods, and the four-state reset simulation at both
 ci: model-test ci-flow equivalence early bench sim-reset sim-reset-broken \
 	c0-ci-flow c0-equivalence c0-early b1-sim-reset b1-sim-reset-broken \
-	d0-ci-flow d0-equivalence d0-early d0-bench-only
+	d0-ci-flow d0-equivalence d0-early d0-bench-only d0-sim-reset d0-sim-reset-broken
 include flow/backend.mk
 include eco/b1.mk
 include eco/b1_layout.mk
