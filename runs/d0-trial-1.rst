@@ -109,8 +109,9 @@ test controls free so that hold repair sees the shift paths, and at 6.25 ns the 
 bypass then puts ``rst_adc_n`` onto every flop's reset within one ``clk_adc`` period. That path
 exists only in shift mode at 40 ns, but its false miss of about 1.8 ns held the repair, which
 left the functional paths at -0.78 ns. D0 now repairs setup with the test controls held low and
-hold with them free. The flow's own logs still report the test-free figure (-3.07 ns at global
-routing); every figure here is functional.
+hold with them free. The flow's logs report the test-free figure (-3.07 ns at global routing);
+the global-route stage also writes a functional report, +0.26 ns setup and +0.10 ns hold over
+both corners (build/d0/groute/global_route_timing_func.rpt). Every figure here is functional.
 
 Density and congestion
 ----------------------
