@@ -16,7 +16,9 @@ The block is built in IHP SG13G2 as one flat block, top module
 ``adccal``, with about 32,000 cells and fourteen SRAMs. It is released
 twice: A0 is the base design, and B1 is a metal-only respin of A0 with
 two changes made from spare cells. Revision C0 has B1's function in a
-smaller outline and is built from all layers.
+smaller outline and is built from all layers. Revision D0 is C0's
+faster speed grade, with ``clk_adc`` at 6.25 ns in C0's outline and pins
+(section Revision D0).
 
 What is seen at the ports and registers, with every rule needed for
 verification, is given in the interface document (Interface and
@@ -33,7 +35,7 @@ Clocks, resets and modes
      - Period
      - Contents
    * - ``clk_adc``
-     - 7.2727 ns (137.5 MHz)
+     - 7.2727 ns (137.5 MHz), in D0 6.25 ns (160 MHz)
      - every datapath unit, all SRAMs, the register file, the
        ``clk_adc`` half of the APB bridge
    * - ``pclk``
@@ -280,8 +282,9 @@ width and spacing runs east along the south band and north up the
 corridor, with taps in the band, in the corridor and at the mouth of
 each channel. The tree builder makes the leaves below the taps. The
 plan holds insertion delay to 2.5 ns and skew to 0.4 ns at the slow
-corner, SRAM clock pins included and balanced with the registers,
-against the limits of 3.0 ns and 0.6 ns. ``pclk`` has a small tree from
+corner, SRAM clock pins included and balanced with the registers
+(in D0 the read clocks arrive early, section Revision D0), against the
+limits of 3.0 ns and 0.6 ns. ``pclk`` has a small tree from
 the north edge, and ``scan_en`` gets a buffer tree.
 
 Test
