@@ -148,14 +148,14 @@ check-carry-case:
 equivalence: $(BUILD)/6_place.odb $(RTL_READY)
 	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
 	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/6_place.v $(BUILD)/synth/stages \
-		$(BUILD)/equivalence $(THREADS)
+		$(BUILD)/equivalence $(EQUIV_THREADS)
 
 # equivalence of the synthesized netlist with the revision's RTL
 
 synth-equivalence: $(BUILD)/synth/$(TOP).v $(RTL_READY)
 	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
 	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages \
-		$(BUILD)/synth_equivalence $(THREADS)
+		$(BUILD)/synth_equivalence $(EQUIV_THREADS)
 
 # equivalence of the routed netlist with the revision's RTL; two faulty copies, one with swapped
 # pins on the gate of a histogram write enable and one with the gate of the gain load enable
@@ -167,7 +167,7 @@ FINAL_CASE_SECONDS := 240
 final-equivalence: $(BUILD)/final/$(TOP).odb $(RTL_READY)
 	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
 	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages \
-		$(BUILD)/final_equivalence $(THREADS)
+		$(BUILD)/final_equivalence $(EQUIV_THREADS)
 
 final-equivalence-case: $(BUILD)/final/$(TOP).odb $(RTL_READY) eco/b1_mutant.py
 	mkdir -p $(FINAL_CASE)
@@ -177,7 +177,7 @@ final-equivalence-case: $(BUILD)/final/$(TOP).odb $(RTL_READY) eco/b1_mutant.py
 	python3 eco/b1_mutant.py $(BUILD)/final/$(TOP).v $(FINAL_CASE)/replaced.v --cell $(FINAL_CASE_CELL)
 	@for fault in swapped replaced; do \
 		$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(FINAL_CASE)/$$fault.v $(BUILD)/synth/stages \
-			$(FINAL_CASE)/$$fault $(THREADS) $(FINAL_CASE_SECONDS) > $(FINAL_CASE)/$$fault.log 2>&1; \
+			$(FINAL_CASE)/$$fault $(EQUIV_THREADS) $(FINAL_CASE_SECONDS) > $(FINAL_CASE)/$$fault.log 2>&1; \
 		status=$$?; tail -3 $(FINAL_CASE)/$$fault.log; \
 		if [ $$status -ne 1 ]; then \
 			echo "the $$fault copy did not fail with a difference (exit $$status)"; exit 1; fi; \

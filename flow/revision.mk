@@ -63,6 +63,9 @@ PICTURE := doc/layout_d0.png
 RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
 RTL_READY := build/b1/rtl/files.txt
 CLK_ADC_PERIOD := 6.25
+# The equivalence proof of D0's placed netlist took 14.7 minutes at 8 threads and 66 s at 4, the
+# same verdict, so D0's proofs run at 4.
+EQUIV_THREADS := 4
 REVISION_CHECKS := check-outline check-outline-case check-clock-early-case trial-classes-case
 CLOCK_CHECK_OPTIONS := --early-read $(EARLY_READ_WINDOW)
 ROUTED_CHECKS :=
@@ -71,6 +74,8 @@ else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
 endif
 export FLOW_SETTINGS
+# threads of the equivalence proofs, the flow's count unless the revision sets its own
+EQUIV_THREADS ?= $(THREADS)
 # clk_adc's period for synthesis where the revision sets its own (constraints/func.sdc); empty for
 # A0's 7.2727 ns
 export CLK_ADC_PERIOD
