@@ -948,7 +948,9 @@ about 1.15 ns they keep more than 3 ns::
 
     6.03 - 0.20 (lead) - 1.15 (hold buffers) - 0.97 (setup) = 3.71 ns
 
-before the pin register's clock-to-output and the wire. The write clock
+before the pin register's clock-to-output and the wire. In run d0-t1
+the port A inputs kept 1.59 to 2.91 ns at the capture memories, less than
+this, because their enables run through buffer chains. The write clock
 of the 2P macro (``B_CLK``) stays balanced with the registers of the
 update loop, because the loop ends at port B.
 
