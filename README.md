@@ -103,7 +103,10 @@ Revision D0, in progress (not part of release 1.2):
   limits, designs/adccal_d0.json with C0's bench runs at 6.25 ns,
   flow/d0/config.tcl, `make d0-TARGET`). The functional constraints take
   `clk_adc`'s period and the bounds of one period from one variable,
-  and A0, B1 and C0 rebuilt to release 1.1's content stamps with it.
+  and A0, B1 and C0 rebuilt to release 1.1's content stamps with it
+  (clean clone of 32408b3), where whole sign-off runs gave SIGNOFF PASS
+  for `adccal`, `adccal_b1` and `adccal_c0` with every `record` item
+  met (setup +0.320, +0.321 and +0.648 ns as in release 1.2).
   The specification's section Revision D0 derives the budgets at
   6.25 ns, and doc/design_review.rst holds DR-23 to DR-26.
 - Trial d0-t1 (runs/d0-trial-1.rst): B1's RTL synthesized at 6.25 ns
