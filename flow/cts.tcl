@@ -390,9 +390,7 @@ global_connect
 
 report_clock_latency
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_modes "clock tree"
 
 file mkdir $build/cts
 write_db $build/cts/$top.odb

@@ -91,8 +91,7 @@ proc pad_cells {cells sites} {
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_worst_slack -max
-report_worst_slack -min
+report_modes "detailed route"
 
 # Slew and load repair, hold padding and setup repair on the extracted wires, then the diodes.
 # The slew margin keeps the nets that the routed wires slowed clear of the library's 2.507 ns limit.

@@ -5,13 +5,12 @@
 set_routing_layers -signal $signal_layers -clock Metal3-Metal4
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.1
-global_route -congestion_iterations 50 -congestion_report_file $route_reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $route_reports/congestion_initial.rpt -verbose
 
 # timing on global routes
 estimate_parasitics -global_routing
-report_worst_slack -max > $route_reports/global_route_timing.rpt
-report_worst_slack -min >> $route_reports/global_route_timing.rpt
-report_tns >> $route_reports/global_route_timing.rpt
+file delete $route_reports/global_route_timing.rpt
+report_modes "global route" $route_reports/global_route_timing.rpt
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin 0.02
@@ -19,8 +18,6 @@ if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $route_reports/congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max >> $route_reports/global_route_timing.rpt
-report_worst_slack -min >> $route_reports/global_route_timing.rpt
-report_tns >> $route_reports/global_route_timing.rpt
+report_modes "global route, repaired" $route_reports/global_route_timing.rpt

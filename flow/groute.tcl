@@ -18,12 +18,5 @@ file mkdir $build/groute
 set route_reports $build/groute
 source flow/global_route.tcl
 
-# The reports above time the test controls free. Functional mode holds them low.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-report_worst_slack -max > $build/groute/global_route_timing_func.rpt
-report_worst_slack -min >> $build/groute/global_route_timing_func.rpt
-report_tns >> $build/groute/global_route_timing_func.rpt
-unset_case_analysis [get_ports {test_mode scan_en}]
-
 write_db $build/groute/$top.odb
 write_def $build/groute/$top.def
