@@ -22,3 +22,8 @@ set setup_in_func_mode 1
 # pins: every signal pin at C0's edge, layer and position, so that the receiver takes D0 in C0's
 # place; the list is written from C0's placed layout (make pin-places)
 set pin_places flow/d0/pins.tcl
+
+# macros: histogram channels of 24 rows, not C0's 23 (run d0-t1 overflowed at the west mouth of the
+# third channel); the column moves down 11.34 um into the south band, still above the
+# corrected-sample pins
+set histogram_channel 90.72
