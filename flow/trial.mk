@@ -108,3 +108,32 @@ trial-classes-case:
 			echo "the class summary passed $(TRIAL_CASE)/$$name.tsv (exit $$status)"; exit 1; fi; \
 		echo "the class summary refused $$name.tsv, as it must"; \
 	done
+
+# congested gcell edges of global routing by region, the tightest box traced to its nets and cells,
+# and the region densities after the repairs
+
+CONGESTION_BOX ?=
+CONGESTION_LEFS := $(addprefix --lef ,$(LEF_FILES))
+
+.PHONY: congestion-trace congestion-trace-case
+
+$(BUILD)/reports/congestion.txt: $(TRIAL_SOURCE)/groute/$(TOP).odb scripts/congestion_trace.py scripts/check_floorplan.py
+	mkdir -p $(@D)
+	python3 scripts/congestion_trace.py --report $(TRIAL_SOURCE)/groute/congestion_initial.rpt \
+		--report $(TRIAL_SOURCE)/groute/congestion.rpt --def $(TRIAL_SOURCE)/groute/$(TOP).def \
+		--config $(FLOW_SETTINGS) --die $(DIE_SETTINGS) $(CONGESTION_LEFS) \
+		$(if $(CONGESTION_BOX),--box $(CONGESTION_BOX)) > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+congestion-trace: $(BUILD)/reports/congestion.txt
+
+# a report cut off inside an entry must stop the trace with exit code 2
+congestion-trace-case: $(TRIAL_SOURCE)/groute/$(TOP).odb
+	mkdir -p $(BUILD)
+	python3 scripts/congestion_trace.py --report tests/cases/congestion_bad/cut.rpt \
+		--def $(TRIAL_SOURCE)/groute/$(TOP).def --config $(FLOW_SETTINGS) --die $(DIE_SETTINGS) \
+		$(CONGESTION_LEFS) > $(BUILD)/congestion_trace_case.log 2>&1; \
+	status=$$?; cat $(BUILD)/congestion_trace_case.log; \
+	if [ $$status -ne 2 ] || ! grep -q '^ERROR .*cut.rpt: 2 entries, 1 read' $(BUILD)/congestion_trace_case.log; then \
+		echo "the congestion trace read a report cut off inside an entry (exit $$status)"; exit 1; fi
+	@echo "the congestion trace stops on the cut report, as it must"

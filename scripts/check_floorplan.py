@@ -450,6 +450,26 @@ def cell_area_after_scan(settings, scan_design, sizes, classes):
     return area
 
 
+def floorplan_regions(plan, core):
+    left, bottom, right, top = core
+    regions = {
+        "south-west block": (left, bottom, plan["capture_right"], plan["capture_bottom"]),
+        "south band": (plan["capture_right"], bottom, right, plan["histogram_bottom"]),
+        "corridor": (plan["capture_right"], plan["histogram_bottom"], plan["histogram_left"], top),
+    }
+    boxes = plan["boxes"]
+    column = plan["column"]
+    for index in range(0, len(column), 2):
+        upper, lower = boxes[column[index]], boxes[column[index + 1]]
+        regions[f"histogram channel {index // 2 + 1}"] = (upper[0], lower[3], upper[2], upper[1])
+    capture_tops = sorted({round(box[1], 2) for name, box in boxes.items() if name in plan["capture"]}, reverse=True)
+    capture_height = next(box[3] - box[1] for name, box in boxes.items() if name in plan["capture"])
+    for index in range(0, len(capture_tops), 2):
+        lower_top = capture_tops[index + 1] + capture_height
+        regions[f"capture channel {index // 2 + 1}"] = (left, lower_top, plan["capture_right"], capture_tops[index])
+    return regions
+
+
 def check_utilization(result, settings, die_settings, design, scan_design, sizes, classes, plan, core, height):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in plan["boxes"].values())
@@ -475,22 +495,7 @@ def check_utilization(result, settings, die_settings, design, scan_design, sizes
     result.rule("placed utilization", True,
                 f"{100 * (placed + macro_area) / core_area:.1f}% of the core, {placed:.0f} um2 of cells")
 
-    left, bottom, right, top = core
-    regions = {
-        "south-west block": (left, bottom, plan["capture_right"], plan["capture_bottom"]),
-        "south band": (plan["capture_right"], bottom, right, plan["histogram_bottom"]),
-        "corridor": (plan["capture_right"], plan["histogram_bottom"], plan["histogram_left"], top),
-    }
-    boxes = plan["boxes"]
-    column = plan["column"]
-    for index in range(0, len(column), 2):
-        upper, lower = boxes[column[index]], boxes[column[index + 1]]
-        regions[f"histogram channel {index // 2 + 1}"] = (upper[0], lower[3], upper[2], upper[1])
-    capture_tops = sorted({round(box[1], 2) for name, box in boxes.items() if name in plan["capture"]}, reverse=True)
-    capture_height = next(box[3] - box[1] for name, box in boxes.items() if name in plan["capture"])
-    for index in range(0, len(capture_tops), 2):
-        lower_top = capture_tops[index + 1] + capture_height
-        regions[f"capture channel {index // 2 + 1}"] = (left, lower_top, plan["capture_right"], capture_tops[index])
+    regions = floorplan_regions(plan, core)
 
     limit = number(settings, "region_density_limit")
     for name, region in regions.items():
