@@ -4,8 +4,6 @@
 # build folder and sign-off configuration, and its own list of project checks. B1 is A0's
 # metal-only change and is built from A0's layout (eco/).
 REVISION ?= a0
-# how far ahead of its read registers a D0 memory's read clock arrives, ns
-EARLY_READ_WINDOW := 0.15 0.20
 FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(REVISION),a0)
@@ -67,6 +65,12 @@ CLK_ADC_PERIOD := 6.25
 # same verdict, so D0's proofs run at 4.
 EQUIV_THREADS := 4
 REVISION_CHECKS := check-outline check-outline-case check-clock-early-case trial-classes-case
+# The clock check judges each read clock by the lead that the clock tree stage builds it to, so the
+# window is read from D0's settings (sram_read_lead) as the flow reads it.
+EARLY_READ_WINDOW := $(shell echo 'source flow/settings.tcl; puts $$sram_read_lead' | FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh 2>&1)
+ifneq ($(words $(EARLY_READ_WINDOW)),2)
+$(error the early read window of $(FLOW_SETTINGS) could not be read: $(EARLY_READ_WINDOW))
+endif
 CLOCK_CHECK_OPTIONS := --early-read $(EARLY_READ_WINDOW)
 ROUTED_CHECKS :=
 SPARE_BANKS :=

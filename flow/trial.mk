@@ -50,6 +50,7 @@ check-clock-trial: $(BUILD)/cts/clock.tsv
 CLOCK_EARLY_CASE := tests/cases/backend/clock_d0_balanced.tsv
 
 check-clock-early-case:
+	@test -n "$(EARLY_READ_WINDOW)" || { echo "$(REVISION_NAME) sets no early read window"; exit 1; }
 	mkdir -p $(BUILD)
 	python3 scripts/check_clock.py $(CLOCK_EARLY_CASE) --early-read $(EARLY_READ_WINDOW) \
 		> $(BUILD)/check_clock_early_case.log 2>&1; \
