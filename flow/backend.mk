@@ -18,7 +18,8 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 PYTHON_KLAYOUT ?= python3
 
 .PHONY: spares stitch cts route groute groute-picture final gds picture views scan-sim scan-sim-case check-clock \
-	check-clock-case check-spares check-spares-case check-carry-routed backend-checks signoff-full signoff
+	check-clock-case check-clock-limit-case check-spares check-spares-case check-carry-routed backend-checks \
+	signoff-full signoff
 
 # script, folder, database it reads, other inputs
 define backend_stage
@@ -101,14 +102,38 @@ check-clock-case:
 		cat $(BUILD)/check_clock_case.log; echo "the clock check passed an early SRAM clock"; exit 1; \
 	else grep FAIL $(BUILD)/check_clock_case.log; echo "the clock check failed the early SRAM clock, as it must"; fi
 
+# The case's read and write clocks keep D0's windows, while its clk_adc tree reaches 3.08 ns with
+# 0.66 ns of skew, so the check must fail it on insertion delay and skew and on nothing else.
+CLOCK_LIMIT_CASE := tests/cases/backend/clock_d0_late_tree.tsv
+
+check-clock-limit-case:
+	@test -n "$(EARLY_READ_WINDOW)" || { echo "$(REVISION_NAME) sets no early read window"; exit 1; }
+	mkdir -p $(BUILD)
+	python3 scripts/check_clock.py $(CLOCK_LIMIT_CASE) --early-read $(EARLY_READ_WINDOW) \
+		> $(BUILD)/check_clock_limit_case.log 2>&1; \
+	status=$$?; cat $(BUILD)/check_clock_limit_case.log; failed=$$(grep -c '^FAIL' $(BUILD)/check_clock_limit_case.log); \
+	if [ $$status -ne 1 ] || [ $$failed -ne 2 ] \
+		|| ! grep -q '^FAIL clk_adc insertion delay 3.080 ns over 3.0' $(BUILD)/check_clock_limit_case.log \
+		|| ! grep -q '^FAIL clk_adc skew 0.660 ns over 0.6' $(BUILD)/check_clock_limit_case.log; then \
+		echo "the clock check missed the late tree of $(CLOCK_LIMIT_CASE) (exit $$status)"; exit 1; fi
+	@echo "the clock check fails the late tree on insertion delay and skew, as it must"
+
 check-spares: $(BUILD)/final/$(TOP).odb
 	python3 scripts/check_spares.py --def $(BUILD)/final/$(TOP).def --lef $(LEF_FILES) $(SPARE_BANKS)
 
+# The far case must fail on each of its faults: the cell out of reach, the share, and the flops off
+# the clock leaves and outside the scan chains.
+SPARES_FAR_RULES := lie beyond 150 um|spares take|is on no leaf of the clock trees|is in no scan chain
+
 check-spares-case:
-	@if python3 scripts/check_spares.py --def tests/cases/backend/spares_far.def --lef $(LEF_FILES) \
-		> $(BUILD)/check_spares_case.log 2>&1; then \
-		cat $(BUILD)/check_spares_case.log; echo "the spare check passed a layout with a cell out of reach"; exit 1; \
-	else grep FAIL $(BUILD)/check_spares_case.log; echo "the spare check failed the bad layout, as it must"; fi
+	@python3 scripts/check_spares.py --def tests/cases/backend/spares_far.def --lef $(LEF_FILES) \
+		> $(BUILD)/check_spares_case.log 2>&1; \
+	status=$$?; grep FAIL $(BUILD)/check_spares_case.log; \
+	found=$$(grep -E '^FAIL .*($(SPARES_FAR_RULES))' $(BUILD)/check_spares_case.log \
+		| sed -E 's/.*($(SPARES_FAR_RULES)).*/\1/' | sort -u | wc -l); \
+	if [ $$status -ne 1 ] || [ $$found -ne 4 ]; then \
+		echo "the spare check missed faults of the far layout (exit $$status, $$found of 4 rules)"; exit 1; fi
+	@echo "the spare check failed the far layout on its four faults, as it must"
 	@if python3 scripts/check_spares.py --def tests/cases/backend/spares_bank_far.def --lef $(LEF_FILES) \
 		--banks u_hist_s1_l0 > $(BUILD)/check_spares_bank_case.log 2>&1 \
 		|| ! grep -q 'FAIL u_hist_s1_l0: the nearest spare group' $(BUILD)/check_spares_bank_case.log; then \

@@ -72,7 +72,7 @@ ifneq ($(words $(EARLY_READ_WINDOW)),2)
 $(error the early read window of $(FLOW_SETTINGS) could not be read: $(EARLY_READ_WINDOW))
 endif
 CLOCK_CHECK_OPTIONS := --early-read $(EARLY_READ_WINDOW)
-ROUTED_CHECKS :=
+ROUTED_CHECKS := check-clock-early-case check-clock-limit-case
 SPARE_BANKS :=
 else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
