@@ -157,10 +157,10 @@ synth-equivalence: $(BUILD)/synth/$(TOP).v $(RTL_READY)
 	$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(BUILD)/synth/$(TOP).v $(BUILD)/synth/stages \
 		$(BUILD)/synth_equivalence $(EQUIV_THREADS)
 
-# equivalence of the routed netlist with the revision's RTL; two faulty copies, one with swapped
-# pins on the gate of a histogram write enable and one with the gate of the gain load enable
-# replaced (FINAL_CASE_SWAP and FINAL_CASE_CELL of the revision), must fail the proof with a
-# difference (exit 1), not end without an answer (exit 2)
+# equivalence of the routed netlist with the revision's RTL; two faulty copies, one with a fault in
+# the gate of a histogram write enable and one in the gate of the gain load enable
+# (FINAL_CASE_ENABLE and FINAL_CASE_LOAD of the revision), must fail the proof with a difference
+# (exit 1), not end without an answer (exit 2)
 FINAL_CASE := $(BUILD)/final_equivalence_case
 FINAL_CASE_SECONDS := 240
 
@@ -172,10 +172,11 @@ final-equivalence: $(BUILD)/final/$(TOP).odb $(RTL_READY)
 final-equivalence-case: $(BUILD)/final/$(TOP).odb $(RTL_READY) eco/b1_mutant.py
 	mkdir -p $(FINAL_CASE)
 	printf '%s\n' $(RTL) > $(BUILD)/rtl_files.txt
-	@test -n "$(FINAL_CASE_SWAP)" || { echo "no faults are set for $(REVISION_NAME)'s netlist"; exit 1; }
-	python3 eco/b1_mutant.py $(BUILD)/final/$(TOP).v $(FINAL_CASE)/swapped.v --swap $(FINAL_CASE_SWAP)
-	python3 eco/b1_mutant.py $(BUILD)/final/$(TOP).v $(FINAL_CASE)/replaced.v --cell $(FINAL_CASE_CELL)
-	@for fault in swapped replaced; do \
+	@test -n "$(FINAL_CASE_ENABLE)" -a -n "$(FINAL_CASE_LOAD)" \
+		|| { echo "no faults are set for $(REVISION_NAME)'s netlist"; exit 1; }
+	python3 eco/b1_mutant.py $(BUILD)/final/$(TOP).v $(FINAL_CASE)/enable.v $(FINAL_CASE_ENABLE)
+	python3 eco/b1_mutant.py $(BUILD)/final/$(TOP).v $(FINAL_CASE)/load.v $(FINAL_CASE_LOAD)
+	@for fault in enable load; do \
 		$(EQUIV_RUN) $(TOP) $(BUILD)/rtl_files.txt $(FINAL_CASE)/$$fault.v $(BUILD)/synth/stages \
 			$(FINAL_CASE)/$$fault $(EQUIV_THREADS) $(FINAL_CASE_SECONDS) > $(FINAL_CASE)/$$fault.log 2>&1; \
 		status=$$?; tail -3 $(FINAL_CASE)/$$fault.log; \

@@ -42,10 +42,11 @@ REVISION_CHECKS :=
 CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS :=
 SPARE_BANKS :=
-# faults of the routed netlist that its equivalence case must see: pins of the gate of a histogram
-# write enable swapped, and the gate of the gain load enable turned from AND-OR-invert to OR-AND-invert
-FINAL_CASE_SWAP := u_hist_s1_l0.upd_wen A B_N
-FINAL_CASE_CELL := u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
+# faults of the routed netlist that its equivalence case must see, as eco/b1_mutant.py takes them:
+# pins of the gate of a histogram write enable swapped, and the gate of the gain load enable turned
+# from AND-OR-invert to OR-AND-invert
+FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
+FINAL_CASE_LOAD := --cell u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
 else ifeq ($(REVISION),d0)
 REVISION_NAME := D0
 BUILD := build/d0
@@ -74,6 +75,10 @@ endif
 CLOCK_CHECK_OPTIONS := --early-read $(EARLY_READ_WINDOW)
 ROUTED_CHECKS := check-clock-early-case check-clock-limit-case
 SPARE_BANKS :=
+# Synthesis at 6.25 ns made the gain load enable an AND-OR-invert of two pairs (sg13g2_a22oi_1),
+# which has no OR-AND counterpart in the library, so its faulty copy swaps one input of each pair.
+FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
+FINAL_CASE_LOAD := --swap u_gains.gain_load_en A1 B1
 else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
 endif
