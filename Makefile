@@ -217,6 +217,13 @@ bench:
 bench-only: $(RTL_READY)
 	$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench --out build/signoff-$(REVISION)-bench
 
+# D0's checks of its routed layout, for the release: the back-end checks, the floorplan check of
+# the placed layout, the proofs of the routed netlist and the four-state reset
+# simulation, each with its bad cases
+.PHONY: d0-routed-checks
+d0-routed-checks: d0-backend-checks d0-check-floorplan d0-check-floorplan-case \
+	d0-final-equivalence d0-final-equivalence-case d0-sim-reset d0-sim-reset-broken
+
 # A0, C0 and D0 through placement, each with its equivalence and early sign-off run, and the bench
 # at A0's and D0's periods, and the four-state reset simulation at both
 ci: model-test ci-flow equivalence early bench sim-reset sim-reset-broken \
