@@ -1,4 +1,4 @@
-# hand-off views of A0, B1 and C0, each read back by a tool other than the router that wrote it
+# hand-off views of A0, B1, C0 and D0, each read back by a tool other than the router that wrote it
 
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
@@ -37,17 +37,18 @@ SIGNOFF_CORNER_fast := fast_1p32V_m40C
 HANDOFF_CAP_slow := 1.12
 HANDOFF_CAP_fast := 0.88
 
-.PHONY: handoff handoff-a0 handoff-b1 handoff-c0 handoff-cases handoff-sdc-case views
+.PHONY: handoff handoff-a0 handoff-b1 handoff-c0 handoff-d0 d0-handoff handoff-cases handoff-sdc-case views
 
 # A mode's SDC at one corner that stands alone: the project's constraints read with the routed
 # netlist and its parasitics at that corner, and each port budget's reference register replaced by
-# its clock arrival there. Arguments: revision, mode, corner.
+# its clock arrival there. Arguments: revision, mode, corner, and the revision's clk_adc period
+# where it has its own.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(2).sdc \
 		scripts/write_handoff_sdc.tcl
 	mkdir -p $(HANDOFF)/$(1)/work
 	SDC_CORNER=$(3) SDC_LIBS="$(HANDOFF_LIBS_$(3))" SDC_NETLIST=$(HANDOFF)/$(1)/$(TOP).v SDC_TOP=$(TOP) \
-		SDC_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_CONSTRAINTS=constraints/$(2).sdc SDC_OUT=$$@ \
+		SDC_CLK_ADC_PERIOD=$(4) SDC_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_CONSTRAINTS=constraints/$(2).sdc SDC_OUT=$$@ \
 		SDC_TABLE=$(HANDOFF)/$(1)/work/references_$(2)_$(3).tsv \
 		$(STA_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log; rm -f $$@ $$@.raw; exit 1; }
@@ -63,7 +64,8 @@ endef
 
 # Static timing of the netlist with its SPEF and a mode's hand-off SDC at one corner, in a session
 # that cannot read sign-off's procedure file, which also writes back the constraints that it holds.
-# Arguments: revision, mode, corner.
+# Arguments: revision, mode, corner, and the revision's clk_adc period where it has its own, which
+# the functional mode's check then requires.
 define handoff_timing
 $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef \
 		$(HANDOFF)/$(1)/$(2)_$(3).sdc scripts/handoff_sta.tcl
@@ -77,11 +79,13 @@ $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)
 
 $(HANDOFF)/$(1)/checks/sta_$(2)_$(3).txt: $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv scripts/check_sta.py
 	mkdir -p $(HANDOFF)/$(1)/checks
-	python3 scripts/check_sta.py --table $$< --log $(HANDOFF)/$(1)/work/sta_$(2)_$(3).log > $$@.new; \
+	python3 scripts/check_sta.py --table $$< --log $(HANDOFF)/$(1)/work/sta_$(2)_$(3).log \
+		$(if $(and $(4),$(filter func,$(2))),--period clk_adc $(4)) > $$@.new; \
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 endef
 
-# the block model against the flat netlist at one corner, both from the SDC without driving cells
+# the block model against the flat netlist at one corner, both from the SDC without driving cells;
+# a revision's own clk_adc period is required of the flat run
 define handoff_model
 $(HANDOFF)/$(1)/work/flat_$(2).tsv: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(2).spef \
 		$(HANDOFF)/$(1)/work/views.sdc scripts/handoff_sta.tcl
@@ -94,12 +98,13 @@ $(HANDOFF)/$(1)/checks/liberty_$(2).txt: $(HANDOFF)/$(1)/$(TOP)_$(2).lib $(HANDO
 		scripts/check_liberty.py
 	mkdir -p $(HANDOFF)/$(1)/checks
 	python3 scripts/check_liberty.py --liberty $(HANDOFF)/$(1)/$(TOP)_$(2).lib \
-		--flat $(HANDOFF)/$(1)/work/flat_$(2).tsv --sdc $(HANDOFF)/$(1)/work/views.sdc > $$@.new; \
+		--flat $(HANDOFF)/$(1)/work/flat_$(2).tsv --sdc $(HANDOFF)/$(1)/work/views.sdc \
+		$(if $(3),--period clk_adc $(3)) > $$@.new; \
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 endef
 
-# One revision: its name, the folder of its routed database, its last whole sign-off run and its
-# settings file. The databases and runs are named by absolute path, so that make takes them as they
+# One revision: its name, the folder of its routed database, its last whole sign-off run, its
+# settings file and its clk_adc period where it has its own. The databases and runs are named by absolute path, so that make takes them as they
 # stand and never rebuilds the layout or runs sign-off for the hand-off. The router sessions read
 # the revision's own settings, whichever revision the make call builds.
 define handoff_revision
@@ -118,9 +123,12 @@ $(HANDOFF)/$(1)/$(TOP).v: $$($(1)_FINAL)/$(TOP).v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
+# A revision with its own clk_adc period names it at the top, so that every session that reads this
+# file takes it.
 $(HANDOFF)/$(1)/work/views.sdc: constraints/func.sdc
 	mkdir -p $$(@D)
-	grep -v set_driving_cell $$< > $$@
+	$(if $(5),echo 'set ::clk_adc_period $(5)' > $$@,rm -f $$@)
+	grep -v set_driving_cell $$< >> $$@
 
 $(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_%.spef: $$($(1)_FINAL)/$(TOP).odb $(HANDOFF)/$(1)/work/views.sdc \
 		$$($(1)_SETTINGS)
@@ -156,9 +164,9 @@ $(HANDOFF)/$(1)/reports/index.txt: $$($(1)_SIGNOFF)/report.json $$($(1)_FINAL)/$
 			--views-timing $(mode) $(SIGNOFF_CORNER_$(corner)) $(HANDOFF)/$(1)/work/sta_$(mode)_$(corner).tsv)) \
 		--views $$($(1)_INTERFACES) --out $$(@D)
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner)))))
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(mode),$(corner)))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(1),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner),$(5)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(mode),$(corner),$(5)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(1),$(corner),$(5))))
 
 $(1)_VIEWS := $(addprefix $(HANDOFF)/$(1)/,$(TOP).gds $(TOP).lef $(TOP).v \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc)) \
@@ -171,6 +179,7 @@ endef
 $(eval $(call handoff_revision,a0,build/flow/final,build/signoff-full,flow/config.tcl))
 $(eval $(call handoff_revision,b1,$(B1)/final,build/signoff-b1-full,flow/config.tcl))
 $(eval $(call handoff_revision,c0,build/c0/final,build/signoff-c0-full,flow/c0/config.tcl))
+$(eval $(call handoff_revision,d0,build/d0/final,build/signoff-d0-full,flow/d0/config.tcl,$(D0_CLK_ADC_PERIOD)))
 
 views: $(a0_VIEWS) $(a0_CHECKS)
 
@@ -180,7 +189,12 @@ handoff-b1: $(b1_VIEWS) $(b1_CHECKS) $(HANDOFF)/b1/reports/index.txt
 
 handoff-c0: $(c0_VIEWS) $(c0_CHECKS) $(HANDOFF)/c0/reports/index.txt
 
-handoff: handoff-a0 handoff-b1 handoff-c0 handoff-sdc-case
+handoff-d0: $(d0_VIEWS) $(d0_CHECKS) $(HANDOFF)/d0/reports/index.txt
+
+# D0's hand-off alone; the pattern rule d0-% would run the whole hand-off with REVISION=d0
+d0-handoff: handoff-d0
+
+handoff: handoff-a0 handoff-b1 handoff-c0 handoff-d0 handoff-sdc-case
 
 # The project's own SDC must fail to read where sign-off's procedure file is hidden, on the line
 # that sources it, with A0's hand-off netlist and parasitics.
@@ -197,8 +211,10 @@ handoff-sdc-case: $(HANDOFF)/a0/$(TOP).v $(HANDOFF)/a0/$(TOP)_slow.spef
 	echo "the project's SDC fails to read without sign-off's procedure file, as it must"
 
 # Each check must fail its bad case in tests/cases/handoff on the faults named, with exit code 1
-# and not 2 for a file that it cannot read.
+# and not 2 for a file that it cannot read. The timing and Liberty cases run clk at 5 ns, and their
+# checks are told to expect CASE_PERIOD.
 HANDOFF_CASES := tests/cases/handoff
+CASE_PERIOD := 4.0
 EXPECT_FAILURE = status=$$?; cat $$log; found=$$(grep -cE "$$faults" $$log); \
 	if [ $$status -ne 1 ] || [ $$found -ne $$count ]; then \
 		echo "$$check missed its bad case (exit $$status, $$found of $$count faults)"; exit 1; fi; \
@@ -221,17 +237,18 @@ handoff-cases:
 		--def $(HANDOFF_CASES)/lef_bad/tiny.def --gds $(HANDOFF_CASES)/lef_no_symmetry/tiny.gds $(LEF_RULES) \
 		> $$log 2>&1 || { cat $$log; echo "the LEF check failed the case with its SYMMETRY line added"; exit 1; }; \
 	grep '^PASS symmetry:' $$log; echo "the LEF check passed the case with its SYMMETRY line added"
-	@log=$(HANDOFF)/cases/liberty.txt; check="the Liberty check"; count=2; \
-	faults='^FAIL (arcs|slack at the ports):'; \
+	@log=$(HANDOFF)/cases/liberty.txt; check="the Liberty check"; count=3; \
+	faults='^FAIL (arcs|slack at the ports|clock period):'; \
 	python3 scripts/check_liberty.py --liberty $(HANDOFF_CASES)/liberty_bad/model.lib \
-		--flat $(HANDOFF_CASES)/liberty_bad/flat.tsv --sdc $(HANDOFF_CASES)/liberty_bad/views.sdc > $$log 2>&1; \
-		$(EXPECT_FAILURE)
+		--flat $(HANDOFF_CASES)/liberty_bad/flat.tsv --sdc $(HANDOFF_CASES)/liberty_bad/views.sdc \
+		--period clk $(CASE_PERIOD) > $$log 2>&1; $(EXPECT_FAILURE)
 	STA_LIBS="$(firstword $(HANDOFF_LIBS_slow))" STA_NETLIST=$(HANDOFF_CASES)/sta_bad/tiny.v STA_TOP=tiny \
 		STA_SPEF=$(HANDOFF_CASES)/sta_bad/tiny.spef STA_SDC=$(HANDOFF_CASES)/sta_bad/tiny.sdc \
 		STA_TABLE=$(HANDOFF)/cases/sta.tsv $(STA_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/cases/sta.log 2>&1 || true
-	@log=$(HANDOFF)/cases/sta.txt; check="the timing check"; count=2; faults='^FAIL (warnings|parasitics):'; \
-	python3 scripts/check_sta.py --table $(HANDOFF)/cases/sta.tsv --log $(HANDOFF)/cases/sta.log > $$log 2>&1; \
-		$(EXPECT_FAILURE)
+	@log=$(HANDOFF)/cases/sta.txt; check="the timing check"; count=3; \
+	faults='^FAIL (warnings|parasitics|clock period):'; \
+	python3 scripts/check_sta.py --table $(HANDOFF)/cases/sta.tsv --log $(HANDOFF)/cases/sta.log \
+		--period clk $(CASE_PERIOD) > $$log 2>&1; $(EXPECT_FAILURE)
 	STA_LIBS="$(firstword $(HANDOFF_LIBS_slow))" STA_NETLIST=$(HANDOFF_CASES)/sta_bad/tiny.v STA_TOP=tiny \
 		STA_SPEF=$(HANDOFF_CASES)/sta_bad/tiny.spef STA_SDC=$(HANDOFF_CASES)/sdc_bad/tiny.sdc \
 		STA_HIDDEN=$(SIGNOFF_PROCS) STA_SDC_READ=$(HANDOFF)/cases/sdc_read.sdc STA_TABLE=$(HANDOFF)/cases/sdc.tsv \

@@ -4,6 +4,8 @@
 # build folder and sign-off configuration, and its own list of project checks. B1 is A0's
 # metal-only change and is built from A0's layout (eco/).
 REVISION ?= a0
+# D0's clk_adc period, ns, which its build and its hand-off views take
+D0_CLK_ADC_PERIOD := 6.25
 FROZEN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 ifeq ($(REVISION),a0)
@@ -61,7 +63,7 @@ PICTURE := doc/layout_d0.png
 # until D0's own timing changes, D0's RTL is B1's: the frozen RTL with eco/b1.patch applied
 RTL := $(patsubst rtl/%,build/b1/rtl/%,$(FROZEN_RTL))
 RTL_READY := build/b1/rtl/files.txt
-CLK_ADC_PERIOD := 6.25
+CLK_ADC_PERIOD := $(D0_CLK_ADC_PERIOD)
 # The equivalence proof of D0's placed netlist took 14.7 minutes at 8 threads and 66 s at 4, the
 # same verdict, so D0's proofs run at 4.
 EQUIV_THREADS := 4

@@ -284,6 +284,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--flat", required=True, help="port table of the flat static timing run")
     parser.add_argument("--sdc", required=True, help="the SDC of the model and the flat run, for its derates")
+    parser.add_argument("--period", nargs=2, metavar=("CLOCK", "NS"),
+                        help="a clock period that the flat run must have")
     args = parser.parse_args()
 
     pins = read_model(args.liberty)
@@ -307,6 +309,12 @@ def main():
     clock_pins = sorted(name for name, pin in pins.items() if pin["clock"])
     rule("clocks", clock_pins == sorted(clocks), f"model clock pins {', '.join(clock_pins)}, flat clocks "
          + ", ".join(sorted(clocks)))
+    if args.period:
+        clock, period = args.period[0], float(args.period[1])
+        found = clocks.get(clock, {}).get("period")
+        rule("clock period", found is not None and abs(found - period) < 1e-6,
+             f"{clock} at {found:g} ns in the flat run, {period:g} ns required" if found is not None else
+             f"no clock {clock} in the flat run, {period:g} ns required")
     for name in clock_pins:
         trees = {arc["type"]: arc["tables"] for arc in pins[name]["arcs"] if arc["type"].endswith("clock_tree_path")}
         slew = clocks.get(name, {}).get("slew", 0.0)

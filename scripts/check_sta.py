@@ -26,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--table", required=True, help="table written by scripts/handoff_sta.tcl")
     parser.add_argument("--log", required=True, help="the timer's log of the same run")
+    parser.add_argument("--period", nargs=2, metavar=("CLOCK", "NS"), help="a clock period that the run must have")
     args = parser.parse_args()
 
     rows = [line.split("\t") for line in read_lines(args.table)]
@@ -60,6 +61,13 @@ def main():
          if not unannotated and partial == 0 else
          f"{len(unannotated)} unannotated and {partial} partly annotated drivers with loads, such as "
          + ", ".join(row[1] for row in unannotated[:5]))
+
+    if args.period:
+        clock, period = args.period[0], float(args.period[1])
+        periods = [float(row[2]) for row in rows if row[0] == "clock" and len(row) == 4 and row[1] == clock]
+        rule("clock period", len(periods) == 1 and abs(periods[0] - period) < 1e-6,
+             f"{clock} at {periods[0]:g} ns, {period:g} ns required" if len(periods) == 1 else
+             f"{len(periods)} rows for {clock} in the table, one at {period:g} ns required")
 
     figures = {(row[0], row[1]): float(row[2]) for row in rows if row[0] in ("worst", "tns") and len(row) == 3}
     if len(figures) != 4:

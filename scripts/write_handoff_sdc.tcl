@@ -28,7 +28,11 @@ if {[catch {
     link_design $::env(SDC_TOP)
     read_spef $::env(SDC_SPEF)
 
-    # the project's constraints as sign-off reads them, after the tree
+    # the project's constraints as sign-off reads them, after the tree, at the revision's own
+    # clk_adc period where it has one
+    if {[info exists ::env(SDC_CLK_ADC_PERIOD)] && $::env(SDC_CLK_ADC_PERIOD) ne ""} {
+        set ::clk_adc_period $::env(SDC_CLK_ADC_PERIOD)
+    }
     set ::clock_tree_built 1
     read_sdc $::env(SDC_CONSTRAINTS)
     set_propagated_clock [all_clocks]
