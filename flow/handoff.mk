@@ -181,6 +181,12 @@ $(eval $(call handoff_revision,b1,$(B1)/final,build/signoff-b1-full,flow/config.
 $(eval $(call handoff_revision,c0,build/c0/final,build/signoff-c0-full,flow/c0/config.tcl))
 $(eval $(call handoff_revision,d0,build/d0/final,build/signoff-d0-full,flow/d0/config.tcl,$(D0_CLK_ADC_PERIOD)))
 
+# D0 takes C0's place in the receiver's floorplan, so its abstract must have C0's outline and pins.
+$(HANDOFF)/d0/checks/lef_match.txt: $(HANDOFF)/d0/$(TOP).lef $(HANDOFF)/c0/$(TOP).lef scripts/check_lef_match.py
+	mkdir -p $(@D)
+	python3 scripts/check_lef_match.py --lef $(HANDOFF)/d0/$(TOP).lef --reference $(HANDOFF)/c0/$(TOP).lef > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
 views: $(a0_VIEWS) $(a0_CHECKS)
 
 handoff-a0: $(a0_VIEWS) $(a0_CHECKS) $(HANDOFF)/a0/reports/index.txt
@@ -189,7 +195,7 @@ handoff-b1: $(b1_VIEWS) $(b1_CHECKS) $(HANDOFF)/b1/reports/index.txt
 
 handoff-c0: $(c0_VIEWS) $(c0_CHECKS) $(HANDOFF)/c0/reports/index.txt
 
-handoff-d0: $(d0_VIEWS) $(d0_CHECKS) $(HANDOFF)/d0/reports/index.txt
+handoff-d0: $(d0_VIEWS) $(d0_CHECKS) $(HANDOFF)/d0/checks/lef_match.txt $(HANDOFF)/d0/reports/index.txt
 
 # D0's hand-off alone; the pattern rule d0-% would run the whole hand-off with REVISION=d0
 d0-handoff: handoff-d0
@@ -237,6 +243,13 @@ handoff-cases:
 		--def $(HANDOFF_CASES)/lef_bad/tiny.def --gds $(HANDOFF_CASES)/lef_no_symmetry/tiny.gds $(LEF_RULES) \
 		> $$log 2>&1 || { cat $$log; echo "the LEF check failed the case with its SYMMETRY line added"; exit 1; }; \
 	grep '^PASS symmetry:' $$log; echo "the LEF check passed the case with its SYMMETRY line added"
+	@log=$(HANDOFF)/cases/lef_match.txt; check="the LEF match check"; count=1; faults='^FAIL pin shapes:.* moved by'; \
+	python3 scripts/check_lef_match.py --lef $(HANDOFF_CASES)/lef_match/d0.lef --reference $(HANDOFF_CASES)/lef_match/c0.lef \
+		> $$log 2>&1; $(EXPECT_FAILURE)
+	@log=$(HANDOFF)/cases/lef_match_same.txt; \
+	python3 scripts/check_lef_match.py --lef $(HANDOFF_CASES)/lef_match/c0.lef --reference $(HANDOFF_CASES)/lef_match/c0.lef \
+		> $$log 2>&1 || { cat $$log; echo "the LEF match check failed a LEF against itself"; exit 1; }; \
+	echo "the LEF match check passed a LEF against itself"
 	@log=$(HANDOFF)/cases/liberty.txt; check="the Liberty check"; count=3; \
 	faults='^FAIL (arcs|slack at the ports|clock period):'; \
 	python3 scripts/check_liberty.py --liberty $(HANDOFF_CASES)/liberty_bad/model.lib \
