@@ -9,7 +9,8 @@ fourteen SRAMs in one flat layout. Its signals use Metal1 to Metal5, its
 power grid Metal5 and TopMetal1, and TopMetal2 is left to the chip.
 Revision B1 has the outline, the pins and the base layers of A0, so both
 revisions fit the same place in the chip. Revision C0 has B1's function in
-a smaller outline of its own (Revision C0 below).
+a smaller outline of its own (Revision C0 below), and revision D0 has
+C0's outline and pins with ``clk_adc`` at 6.25 ns (Revision D0 below).
 
 Placement at the top
 --------------------
@@ -730,6 +731,166 @@ beside a histogram bank, and every AND2 and OR2 has drive 1, because
 C0's saturating counts are ordinary logic. The two groups beside the APB
 bridge hang on ``pclk``.
 
+Revision D0
+-----------
+
+D0 is the 160 MHz speed grade of C0. It has the function of B1 and the
+outline, pins and power grid of C0, with ``clk_adc`` at 6.25 ns, so the
+receiver takes D0 in C0's place without a change to its floorplan. It
+needs timing views of its own.
+
+The figures in this section come from run d0-h1 unless another run is
+named. Run d0-h1 is ``make d0-handoff``, without the report index, on
+D0's first routed layout (built from commit 16dbe74), with the project's
+clock and spare checks on the same database. D0 has not yet had a whole
+sign-off run. Its sign-off figures (setup and hold in both modes, sign-off's
+clock figures, power and static IR drop) will come from that run, ``make
+d0-signoff-full``, and are not given here.
+
+What is the same as C0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - D0
+   * - outline
+     - C0's die of 1,782.72 x 1,281.42 um and its core
+   * - pins
+     - all 167 pins with C0's names, directions, uses, layers, shapes and
+       positions, as listed under Revision C0
+   * - LEF abstract
+     - equal to C0's line for line, apart from the antenna figures of the
+       signal pins, which come from D0's own routing
+   * - power grid and supply pins
+     - C0's grid, whose rails, straps and vias are identical in the two
+       routed DEFs, with 23 ``VDD`` and 23 ``VSS`` TopMetal1 straps as
+       supply pins, fed at C0's 92 points a net
+   * - ports, registers, resets and modes
+     - those of B1 and C0, with the same budgets outside the block
+   * - scan
+     - eight chains on the same ports, seven on ``clk_adc`` and one on
+       ``pclk``, with shift at 40 ns
+   * - spare cells
+     - 56 groups of the contents of C0's, 2.28% of the cell area, no cell
+       farther than 141.6 um from a group
+   * - metal fill
+     - none, so the chip fills over D0 as over C0
+
+``scripts/check_lef_match.py`` holds D0's abstract to C0's in size,
+origin and symmetry and in every pin's name, direction, use, layers and
+shapes. In run d0-h1 it passed on all 167 pins (211 rectangles). The
+antenna figures differ in 464 lines, so the chip's antenna check must
+read D0's own LEF.
+
+What differs from C0
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - C0
+     - D0
+   * - ``clk_adc`` period
+     - 7.2727 ns (137.5 MHz)
+     - 6.25 ns (160 MHz)
+   * - bounds between the clocks and on the reset assertion wires,
+       functional mode
+     - 7.2727 ns
+     - 6.25 ns
+   * - inside budget, raw codes and ``scan_in[6:0]``
+     - 4.45 ns
+     - 3.43 ns
+   * - inside budget, corrected samples and ``scan_out[6:0]``
+     - 3.75 ns
+     - 2.73 ns
+   * - raw code to corrected sample
+     - 5 cycles (36.4 ns)
+     - 5 cycles (31.25 ns)
+   * - SRAM clock pins
+     - balanced with their registers
+     - each read clock (``A_CLK``) early, see below
+   * - timing views and hand-off SDC
+     - C0's
+     - D0's own, at 6.25 ns
+
+The budgets outside the block (2.6 ns in, 3.3 ns out) and the ``pclk``
+budgets are those of C0, and so are the shift-mode constraints and the
+minimum reset lengths. The inside figures are the period less the
+outside delay and the 0.22 ns setup uncertainty.
+
+Inside the block the read clock of each SRAM arrives early. Each
+``A_CLK`` leads the mean arrival of its 32 read registers by 0.15 to
+0.20 ns, and the write clock of each two-port SRAM (``B_CLK``) is within
+0.1 ns of the registers of its update loop (the specification, Revision
+D0). The lead is part of the routed clock tree, so the chip must time D0
+with propagated clocks on the hand-off netlist and SPEF, or with its
+Liberty views, and must not rebuild the block's tree. Timed with an
+ideal clock, the SRAM read paths lose their lead of 0.15 to 0.20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner, routed layout
+     - D0 (run d0-h1)
+     - C0 (run c0-2)
+   * - ``clk_adc`` insertion delay and skew over its 4,807 sinks, the
+       project's clock check
+     - 2.209 ns, 0.469 ns
+     - 1.936 ns, 0.250 ns
+   * - ``pclk`` insertion delay and skew over its 90 sinks
+     - 0.316 ns, 0.011 ns
+     - 0.307 ns, 0.007 ns
+   * - lead of each ``A_CLK`` on its read registers
+     - 0.1495 to 0.187 ns
+     - none, balanced
+   * - lag of each ``B_CLK`` behind its update registers
+     - 0.006 to 0.050 ns
+     - balanced
+
+The skew includes the leads of the read clocks. The read clock of
+``u_capture.u_sram_f1_3`` leads by 0.1495 ns, 0.5 ps short of the
+window, so the clock check fails this layout on that pin.
+
+Both port budgets count from the clock arrival at a reference register
+near the mean, which is later in D0 than in C0. The chip's tree must be
+balanced with D0's own views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference arrival of ``clk_adc``, hand-off SDC
+     - D0 (run d0-h1)
+     - C0
+   * - slow corner, early and late
+     - 1.947487, 2.152486 ns
+     - 1.740477, 1.923685 ns
+   * - fast corner, early and late
+     - 0.836720, 0.924796 ns
+     - 0.757855, 0.837629 ns
+
+The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.753 to
+2.174 ns at the slow corner and 0.748 to 0.920 ns at the fast corner.
+Timed with the hand-off SDC, netlist and SPEF, the views of D0 have
+these worst slacks, with the router's extraction (Hand-off views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow corner
+     - Hold, fast corner
+   * - functional, ``clk_adc`` at 6.25 ns
+     - +0.156 ns
+     - +0.100 ns
+   * - shift, 40 ns
+     - +1.724 ns
+     - +0.108 ns
+
 Figures on SRAM models
 ----------------------
 
@@ -765,11 +926,12 @@ the cells.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of A0, B1 and C0 from their routed
-layouts into ``build/handoff/a0``, ``build/handoff/b1`` and
-``build/handoff/c0``, and collects the timing and IR reports of the last
-whole sign-off run of each beside them (``make handoff-c0`` writes C0's
-alone). Each revision has:
+``make handoff`` writes the views of A0, B1, C0 and D0 from their routed
+layouts into ``build/handoff/a0``, ``build/handoff/b1``,
+``build/handoff/c0`` and ``build/handoff/d0``, and collects the timing
+and IR reports of the last whole sign-off run of each beside them
+(``make handoff-c0`` writes C0's alone, ``make d0-handoff`` D0's). Each
+revision has:
 
 .. list-table::
    :header-rows: 1
@@ -815,6 +977,13 @@ each hand-off SDC is timed at its corner with no unannotated driver. The
 router's extraction gives about 6.5% more capacitance than sign-off's, so
 setup in the views reads about 0.09 ns worse than sign-off at the slow
 corner (release 1.0).
+
+Every session that reads the project's functional SDC for D0 sets the
+``clk_adc`` period to 6.25 ns first: the router session that writes the
+Liberty views, the flat timing that checks them and the session that
+writes the hand-off SDC. The checks of D0's flat timing and of its
+functional-mode read-back fail unless ``clk_adc`` has that period. D0's
+abstract is also held to C0's (Revision D0).
 
 The LEF declares ``SYMMETRY X Y``, so the chip may mirror the block about
 either axis or turn it by 180 degrees. A quarter turn is not allowed,
