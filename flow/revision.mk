@@ -67,7 +67,7 @@ CLK_ADC_PERIOD := $(D0_CLK_ADC_PERIOD)
 # The equivalence proof of D0's placed netlist took 14.7 minutes at 8 threads and 66 s at 4, the
 # same verdict, so D0's proofs run at 4.
 EQUIV_THREADS := 4
-REVISION_CHECKS := check-outline check-outline-case check-clock-early-case trial-classes-case
+REVISION_CHECKS := check-outline check-outline-case check-clock-early-case trial-classes-case class-table-case
 # The clock check judges each read clock by the lead that the clock tree stage builds it to, so the
 # window is read from D0's settings (sram_read_lead) as the flow reads it.
 EARLY_READ_WINDOW := $(shell echo 'source flow/settings.tcl; puts $$sram_read_lead' | FLOW_SETTINGS=$(FLOW_SETTINGS) tclsh 2>&1)

@@ -9,6 +9,7 @@ ROUNDING_NS = 0.0005
 NEAR_NS = 0.1
 RESET_PORTS = ("rst_adc_n", "presetn")
 FIELDS = {
+    "session": 4,
     "annotation": 3,
     "unannotated": 2,
     "clock": 2,
@@ -32,6 +33,7 @@ class Table:
         self.ends = []
         self.counts = {}
         self.complete = False
+        self.session = None
         with open(path) as lines:
             for number, line in enumerate(lines, 1):
                 fields = line.rstrip("\n").split("\t")
@@ -39,7 +41,9 @@ class Table:
                 if kind not in FIELDS or len(values) != FIELDS[kind]:
                     self.faults.append(f"{path}:{number}: cannot read {line.strip()!r}")
                     continue
-                if kind == "annotation":
+                if kind == "session":
+                    self.session = dict(zip(("mode", "corner", "parasitics", "clocks"), values))
+                elif kind == "annotation":
                     self.annotation = [int(value) for value in values]
                 elif kind == "unannotated":
                     self.unannotated.append(values)

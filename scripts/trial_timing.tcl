@@ -1,6 +1,23 @@
 source flow/settings.tcl
-source flow/open.tcl
-if {[info exists ::env(TRIAL_THREADS)]} { set_thread_count $::env(TRIAL_THREADS) }
+
+# one corner a session: the flow's libraries unless the session names its own
+set corner $::env(TRIAL_CORNER)
+if {[info exists ::env(TRIAL_LIBS)] && $::env(TRIAL_LIBS) ne ""} {
+    set libs $::env(TRIAL_LIBS)
+} elseif {$corner eq "slow"} {
+    set libs $slow_libs
+} elseif {$corner eq "fast"} {
+    set libs [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/${capture_master}_fast_1p32V_m55C.lib \
+        $kit/sg13g2_sram/lib/${histogram_master}_fast_1p32V_m55C.lib]
+} else {
+    puts "Error: TRIAL_CORNER is slow or fast, not $corner"
+    exit 1
+}
+foreach lef $lef_files { read_lef $lef }
+foreach lib $libs { read_liberty $lib }
+set_thread_count $::env(TRIAL_THREADS)
 
 set table [open $::env(TRIAL_TABLE) w]
 
@@ -48,30 +65,84 @@ proc kind {end} {
     return check
 }
 
+# Drivers without parasitics, less those with no load, which have no wire to annotate. Each
+# unannotated driver with loads gets a row of its own.
+proc annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "cannot read the annotation report"
+    }
+    set dangling 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pins [get_pins -quiet $name]
+        if {[llength $pins]} {
+            set net [get_nets -quiet -of_objects $pins]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            error "cannot find the unannotated driver $name"
+        }
+        set loads 0
+        if {[llength $net] && $net ne "NULL"} {
+            set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+        }
+        if {$loads} { row unannotated $name $loads } else { incr dangling }
+    }
+    row annotation $unannotated $partial $dangling
+}
+
 suppress_msg 1010
 
 if {[catch {
     read_db $::env(TRIAL_DB)
 
-    # Before the tree the clocks are ideal. After it they propagate, and the port budgets follow
-    # the built tree's mean arrival.
     set clocks $::env(TRIAL_CLOCKS)
     if {$clocks ni {ideal propagated}} { error "TRIAL_CLOCKS is ideal or propagated, not $clocks" }
+    set mode $::env(TRIAL_MODE)
+    if {$mode ni {func shift}} { error "TRIAL_MODE is func or shift, not $mode" }
+    set parasitics $::env(TRIAL_PARASITICS)
+    if {$parasitics ni {placement global_routing extraction spef}} {
+        error "TRIAL_PARASITICS is placement, global_routing, extraction or spef, not $parasitics"
+    }
+
+    # A SPEF is read before the constraints as well, since the port budgets of the SDC ask for
+    # clock arrivals while it is read.
+    if {$parasitics eq "spef"} { read_spef $::env(TRIAL_SPEF) }
+
+    # Before the tree the clocks are ideal. After it they propagate, and the port budgets follow
+    # the built tree's mean arrival.
     if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
     set_operating_conditions -analysis_type on_chip_variation
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
 
+    # estimates, the flow's extraction or a SPEF
     source $platform/setRC.tcl
     set_routing_layers -signal $signal_layers -clock Metal3-Metal4
-    set parasitics $::env(TRIAL_PARASITICS)
-    if {$parasitics ni {placement global_routing}} {
-        error "TRIAL_PARASITICS is placement or global_routing, not $parasitics"
+    switch $parasitics {
+        placement - global_routing {
+            estimate_parasitics -$parasitics
+        }
+        extraction {
+            extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+            annotation
+        }
+        spef {
+            # The SDC's loads leave the nets' reduced models out of date until the file is read again.
+            read_spef $::env(TRIAL_SPEF)
+            annotation
+        }
     }
-    estimate_parasitics -$parasitics
 
+    row session $mode $corner $parasitics $clocks
     foreach clock [all_clocks] {
         row clock [get_full_name $clock] [format %.6f [get_property $clock period]]
     }
@@ -95,7 +166,8 @@ if {[catch {
     }
 
     if {[info exists ::env(TRIAL_REPORT)]} {
-        report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        set side [expr {$corner eq "fast" ? "min" : "max"}]
+        report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
             -format full_clock_expanded -fields {fanout cap slew} -digits 4 > $::env(TRIAL_REPORT)
     }
     row end_of_table

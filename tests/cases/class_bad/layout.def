@@ -1,0 +1,6 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN adccal ;
+UNITS DISTANCE MICRONS 1000 ;
+END DESIGN
