@@ -95,10 +95,17 @@ $(foreach stage,cts groute route final signoff,$(eval TRIAL_SESSIONS_$(stage) :=
 $(foreach corner,slow fast,$(eval TRIAL_SPEF_signoff_$(corner) := $(TRIAL_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef))
 $(foreach corner,slow fast,$(eval TRIAL_LIBS_signoff_$(corner) := $(HANDOFF_LIBS_$(corner))))
 
+# The stamp holds the path and content of a stage's database and SPEF files, so that its tables are
+# timed again when TRIAL_SOURCE or TRIAL_SIGNOFF names another layout.
+define trial_stamp
+$(BUILD)/stamps/classes_$(1): FORCE
+	@$(STAMP) $$@ $(TRIAL_DB_$(1)) $(TRIAL_SPEF_$(1)_slow) $(TRIAL_SPEF_$(1)_fast)
+endef
+
 # stage, mode, corner
 define trial_session
-$(BUILD)/reports/classes_$(1)_$(2)_$(3).tsv: $(TRIAL_DB_$(1)) $(TRIAL_SPEF_$(1)_$(3)) scripts/trial_timing.tcl \
-		$(TRIAL_INPUTS) constraints/shift.sdc
+$(BUILD)/reports/classes_$(1)_$(2)_$(3).tsv: $(BUILD)/stamps/classes_$(1) scripts/trial_timing.tcl $(TRIAL_INPUTS) \
+		constraints/shift.sdc
 	mkdir -p $$(@D)
 	TRIAL_DB=$(TRIAL_DB_$(1)) TRIAL_PARASITICS=$(TRIAL_PARASITICS_$(1)) \
 		TRIAL_CLOCKS=$(if $(filter place,$(1)),ideal,propagated) TRIAL_MODE=$(2) TRIAL_CORNER=$(3) \
@@ -119,6 +126,7 @@ $(BUILD)/reports/classes_$(1)_$(2)_$(3).txt: $(BUILD)/reports/classes_$(1)_$(2)_
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 endef
 
+$(foreach stage,place cts groute route final signoff,$(eval $(call trial_stamp,$(stage))))
 trial_tables = $(foreach session,$(TRIAL_SESSIONS_$(1)),$(BUILD)/reports/classes_$(1)_$(session).$(2))
 $(foreach stage,place cts groute route final signoff,$(foreach session,$(TRIAL_SESSIONS_$(stage)),\
 	$(eval $(call trial_session,$(stage),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))))))
