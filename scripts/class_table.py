@@ -74,12 +74,17 @@ def main():
     arguments = parser.parse_args()
 
     periods = {"func": arguments.period, "shift": arguments.shift_period}
+    for stage, mode, corner, path in arguments.session:
+        if stage not in STAGES or mode not in periods or corner not in ("slow", "fast"):
+            parser.error(f"{path}: no stage {stage}, mode {mode} or corner {corner}")
+        if stage in arguments.not_run:
+            parser.error(f"{stage} is given both as run and as not run")
+        if stage == "signoff" and not (arguments.signoff and arguments.signoff_layout):
+            parser.error("the sign-off stage needs --signoff and --signoff-layout")
+
     runs = {}
     results = []
     for stage, mode, corner, path in arguments.session:
-        if stage not in STAGES or mode not in periods or corner not in ("slow", "fast"):
-            results.append(("session", False, f"{path}: no stage {stage}, mode {mode} or corner {corner}"))
-            continue
         try:
             run = Table(path)
         except (OSError, ValueError, UnicodeDecodeError) as error:
@@ -89,17 +94,12 @@ def main():
             results.append((name, passed, text if text.startswith(path) else f"{path}: {text}"))
         runs[(stage, mode, corner)] = run
     ran = {stage for stage, _, _ in runs}
-    for stage in set(arguments.not_run) & ran:
-        results.append(("stages", False, f"{stage} is given both as run and as not run"))
     if "signoff" in ran:
-        if not arguments.signoff or not arguments.signoff_layout:
-            results.append(("sign-off figure", False, "the sign-off stage needs its report and the ECO stage's layout"))
-        else:
-            try:
-                results.extend(signoff_results(runs, arguments.signoff, arguments.signoff_layout,
-                                               dict(zip(("slow", "fast"), arguments.corners))))
-            except (OSError, ValueError, AttributeError) as error:
-                results.append(("sign-off figure", False, f"cannot read {arguments.signoff}: {error}"))
+        try:
+            results.extend(signoff_results(runs, arguments.signoff, arguments.signoff_layout,
+                                           dict(zip(("slow", "fast"), arguments.corners))))
+        except (OSError, ValueError, AttributeError) as error:
+            results.append(("sign-off figure", False, f"cannot read {arguments.signoff}: {error}"))
     for name, passed, text in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
     if not all(passed for _, passed, _ in results) or not results:
