@@ -42,10 +42,8 @@ def signoff_results(runs, report_path, layout, corners):
     results = []
     report = json.load(open(report_path))
     figures = report.get("figures", {})
-    digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
-    results.append(("sign-off layout", digest in report.get("inputs", {}).values(),
-                    f"{report_path} {'read' if digest in report.get('inputs', {}).values() else 'did not read'} "
-                    f"{layout}"))
+    read = hashlib.sha256(Path(layout).read_bytes()).hexdigest() in report.get("inputs", {}).values()
+    results.append(("sign-off layout", read, f"{report_path} {'read' if read else 'did not read'} {layout}"))
     for (stage, mode, corner), run in sorted(runs.items()):
         if stage != "signoff":
             continue
