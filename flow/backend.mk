@@ -38,7 +38,7 @@ $(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints
 $(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc flow/balance.tcl flow/read_clock.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc flow/global_route.tcl))
 $(eval $(call backend_stage,groute,groute,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc flow/global_route.tcl))
-$(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc))
+$(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc flow/balance.tcl flow/read_clock.tcl))
 $(eval $(call backend_stage,finish,final,$(BUILD)/eco_route/$(TOP).odb,constraints/func.sdc))
 
 spares: $(BUILD)/spares/$(TOP).odb
@@ -165,13 +165,14 @@ signoff-full: gds
 		status=$$?; tail -40 $(SIGNOFF_OUT).log; exit $$status
 
 # A failing step does not stop the others, so that one run lists every miss. Make runs the steps
-# one after another, so the three whole sign-off runs never overlap. B1 follows A0, since its ECO
-# starts from A0's routed database; C0 is built on its own; the hand-off collects the reports of
-# all three runs.
+# one after another, so the four whole sign-off runs never overlap. B1 follows A0, since its ECO
+# starts from A0's routed database; C0 and D0 are built on their own; the hand-off collects the
+# reports of all four runs.
 signoff:
 	$(MAKE) -k model-test gds backend-checks check-keep check-floorplan check-floorplan-case signoff-full \
 		b1-xor b1-xor-case b1-signoff b1-equivalence b1-equivalence-case \
 		sim-reset sim-reset-broken b1-sim-reset b1-sim-reset-broken \
 		c0-gds c0-backend-checks c0-check-floorplan c0-signoff-full \
 		c0-final-equivalence c0-final-equivalence-case \
+		d0-gds d0-routed-checks d0-signoff-full d0-groute d0-class-table d0-congestion-trace \
 		handoff handoff-cases NETLIST=build/b1/final/$(TOP).v

@@ -360,7 +360,7 @@ foreach {cell unit label} {
 # revision sets a lead window, each read clock pin moves up the tree to arrive early.
 if {[info exists sram_read_lead]} {
     source flow/read_clock.tcl
-    lead_read_clocks {*}$sram_read_lead
+    lead_read_clocks {*}$sram_read_lead $sram_read_routing_loss
 }
 
 # Repairs would split the trunk nets with small buffers, so the trunk, feeds, taps and delay

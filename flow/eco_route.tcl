@@ -111,6 +111,13 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 reroute $places $nets
 
+# D0's read clocks, trimmed to the middle of their window on the extracted wires
+if {[info exists sram_read_lead]} {
+    source flow/balance.tcl
+    source flow/read_clock.tcl
+    trim_read_clocks {*}$sram_read_lead $read_clock_chains {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
+}
+
 # Rerouted nets can leave new markers or break antenna rules again, so both repairs repeat, with
 # wider room around the cells at markers, up to three times.
 set antennas_after [check_antennas -report_file $build/eco_route/antenna.rpt]

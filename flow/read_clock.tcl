@@ -93,6 +93,23 @@ proc read_clock_chain {memory net cells} {
     $pin connect $feed
 }
 
+# chains of cells between a tree net and a read clock pin, with the delay of each from the net's
+# driver to the pin as run d0-r5 measured it on extracted wires, ns; single buffers of every drive
+# come within 0.035 ns of each other
+set read_clock_chains {
+    {} 0.0
+    {sg13g2_inv_16 sg13g2_inv_16} 0.10
+    {sg13g2_inv_8 sg13g2_inv_8} 0.12
+    {sg13g2_buf_1} 0.12
+    {sg13g2_inv_4 sg13g2_inv_4} 0.14
+    {sg13g2_buf_4} 0.145
+    {sg13g2_buf_2} 0.15
+    {sg13g2_buf_16} 0.15
+    {sg13g2_buf_8} 0.155
+    {sg13g2_buf_8 sg13g2_buf_8} 0.32
+    {sg13g2_buf_4 sg13g2_buf_4} 0.35
+}
+
 proc read_clock_cells {memory} {
     set cells {}
     set name clock_read_[string map {. _ / _} [$memory getName]]
@@ -103,28 +120,21 @@ proc read_clock_cells {memory} {
 }
 
 # A read clock pin is fed from a net of its leaf's tree, directly or through cells that take up
-# part of that net's lead: an inverter pair, one buffer or two. Each choice's lead is first
+# part of that net's lead: an inverter pair, one buffer or two, in steps of about 0.01 to 0.03 ns. Each choice's lead is first
 # estimated from the net's arrival and a nominal delay of its cells, and the choices are ranked by
 # it. A pin starts on the choice nearest the middle of the window and, while its measured lead is
 # outside the window, moves to the untried choice that the measured error puts nearest the middle.
 # One that no untried choice brings nearer keeps the choice that came nearest.
-proc lead_read_clocks {low high} {
+proc lead_read_clocks {low high routing_loss} {
     set block [ord::get_db_block]
-    set aim [expr {($low + $high) / 2}]
     # The leads move by up to 0.03 ns in the repairs and legalization that follow, so the pins are
-    # placed within the window's middle part.
-    set low [expr {$low + 0.015}]
-    set high [expr {$high - 0.015}]
-    set chains {
-        {} 0.0
-        {sg13g2_inv_8 sg13g2_inv_8} 0.12
-        {sg13g2_buf_16} 0.13
-        {sg13g2_buf_8} 0.14
-        {sg13g2_buf_4} 0.16
-        {sg13g2_buf_2} 0.19
-        {sg13g2_buf_8 sg13g2_buf_8} 0.27
-        {sg13g2_buf_4 sg13g2_buf_4} 0.31
-    }
+    # placed within the window's middle part. Extracted wires shorten each lead by about
+    # routing_loss against the global-route estimate, so that part is raised by it.
+    set low [expr {$low + 0.015 + $routing_loss}]
+    set high [expr {$high - 0.015 + $routing_loss}]
+    set aim [expr {($low + $high) / 2}]
+    global read_clock_chains
+    set chains $read_clock_chains
     set memories {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend memories $inst }
@@ -163,22 +173,30 @@ proc lead_read_clocks {low high} {
     }
     detailed_placement
 
+    # A pin that met the window, or kept its nearest choice, and was then moved by its neighbours'
+    # changes (they share tree nets) searches again from its present measurement.
     set tried {}
     set settled {}
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
         time_tree
         set changed 0
         foreach memory $memories {
             set name [$memory getName]
-            if {$name in $settled} continue
             set index [dict get $position $name]
             set options [dict get $ranking $name]
             set lead [read_clock_lead $memory]
-            dict set tried $name $index $lead
+            puts [format "%s: choice %d, %.3f ns by estimate, %.3f ns measured" $name $index \
+                [lindex $options $index 0] $lead]
             if {$lead >= $low && $lead <= $high} {
-                lappend settled $name
+                dict set settled $name $lead
                 continue
             }
+            if {[dict exists $settled $name]} {
+                if {abs($lead - [dict get $settled $name]) <= 0.005} continue
+                dict unset settled $name
+                dict set tried $name {}
+            }
+            dict set tried $name $index $lead
             # the next choice is the untried one that the measured error of this one, carried over,
             # puts nearest the middle
             set error [expr {$lead - [lindex $options $index 0]}]
@@ -193,7 +211,7 @@ proc lead_read_clocks {low high} {
                 dict for {other value} [dict get $tried $name] {
                     if {abs($value - $aim) < abs([dict get $tried $name $next] - $aim)} { set next $other }
                 }
-                lappend settled $name
+                dict set settled $name [dict get $tried $name $next]
             }
             if {$next != $index} {
                 dict set position $name $next
@@ -220,5 +238,114 @@ proc lead_read_clocks {low high} {
                 if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
             }
         }
+    }
+}
+
+# On the routed layout, with extracted wires, a read clock whose lead has come within 0.005 ns of
+# an end of its window moves to another choice of the tree stage (a tree net and the cells from
+# it). The measured error of its present choice is carried over to the others, as in the tree
+# stage, and a choice is taken only where it is expected nearer the middle. Pins under one clock
+# tap load the same nets as their neighbours' read registers, so only the farthest of them moves
+# in a round. Each round reroutes the changed nets and extracts again.
+proc trim_read_clocks {low high chains extract} {
+    set aim [expr {($low + $high) / 2}]
+    set low [expr {$low + 0.005}]
+    set high [expr {$high - 0.005}]
+    set block [ord::get_db_block]
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+    }
+    set tried {}
+    for {set round 1} {$round <= 4} {incr round} {
+        uplevel #0 $extract
+        set places [cell_places]
+        set changed 0
+        set farthest {}
+        foreach memory $memories {
+            set lead [read_clock_lead $memory]
+            if {$lead >= $low && $lead <= $high} continue
+            set source [[$memory findITerm A_CLK] getNet]
+            set cells [lsort -dictionary [lmap inst [read_clock_cells $memory] { $inst getName }]]
+            if {[llength $cells]} { set source [[[$block findInst [lindex $cells 0]] findITerm A] getNet] }
+            set tap [expr {[regexp {clock_tap_[0-9]+} [$source getName] tap] ? $tap : [$source getName]}]
+            if {![dict exists $farthest $tap] || abs($lead - $aim) > abs([lindex [dict get $farthest $tap] 1] - $aim)} {
+                dict set farthest $tap [list $memory $lead]
+            }
+        }
+        if {$round == 4 || ![dict size $farthest]} break
+        global_route -start_incremental
+        dict for {tap item} $farthest {
+            lassign $item memory lead
+            set name [$memory getName]
+
+            # the present choice: the net that feeds the chain, and its cells
+            set cells [lsort -dictionary [lmap inst [read_clock_cells $memory] { $inst getName }]]
+            set masters [lmap cell $cells { [[$block findInst $cell] getMaster] getName }]
+            set source [expr {[llength $cells] ? [[[$block findInst [lindex $cells 0]] findITerm A] getNet] \
+                : [[$memory findITerm A_CLK] getNet]}]
+            set mean [mean_arrival [read_register_clocks $memory]]
+            set driver [net_driver $source]
+            set nets [list [list $source [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
+            lappend nets {*}[tree_above $source]
+            set nominal [dict get $chains $masters]
+            set error [expr {$lead - ([mean_arrival [read_register_clocks $memory]] - [lindex $nets 0 1] - $nominal)}]
+            dict set tried $name [list [$source getName] $masters] 1
+
+            # a net that feeds another memory's read clock is left to it
+            set others {}
+            foreach other $memories {
+                if {$other eq $memory} continue
+                set feed [[$other findITerm A_CLK] getNet]
+                set chain [lsort -dictionary [lmap inst [read_clock_cells $other] { $inst getName }]]
+                if {[llength $chain]} { set feed [[[$block findInst [lindex $chain 0]] findITerm A] getNet] }
+                dict set others [$feed getName] 1
+            }
+            set best ""
+            foreach candidate $nets {
+                lassign $candidate net arrival
+                if {[load_count $net] >= 8 && $net ne $source} continue
+                if {[dict exists $others [$net getName]] && $net ne $source} continue
+                foreach {option delay} $chains {
+                    if {[dict exists $tried $name [list [$net getName] $option]]} continue
+                    set expected [expr {$mean - $arrival - $delay + $error}]
+                    if {$best eq "" || abs($expected - $aim) < abs([lindex $best 0] - $aim)} {
+                        set best [list $expected $net $option]
+                    }
+                }
+            }
+            if {$best eq "" || abs([lindex $best 0] - $aim) >= abs($lead - $aim)} {
+                puts [format "trim: %s/A_CLK leads by %.3f ns, no choice is expected nearer %.3f ns" $name $lead $aim]
+                continue
+            }
+            lassign $best expected net option
+            foreach inst [read_clock_cells $memory] {
+                $inst setDoNotTouch 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 0 }
+                }
+            }
+            read_clock_chain $memory $net $option
+            foreach inst [read_clock_cells $memory] {
+                $inst setDoNotTouch 1
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+                }
+            }
+            puts [format "trim: %s/A_CLK leads by %.3f ns from %s through {%s}, moves to %s through {%s}, %.3f ns expected" \
+                $name $lead [$source getName] $masters [$net getName] $option $expected]
+            incr changed
+        }
+        if {!$changed} {
+            global_route -end_incremental
+            break
+        }
+        detailed_placement
+        reroute $places {}
+    }
+    uplevel #0 $extract
+    foreach memory $memories {
+        puts [format "%s/A_CLK leads its read registers by %.3f ns on extracted wires" [$memory getName] \
+            [read_clock_lead $memory]]
     }
 }

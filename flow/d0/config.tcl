@@ -12,6 +12,10 @@ set ::clk_adc_period 6.25
 # since a balanced pin leaves the read path 0.11 ns for wire and skew at 6.25 ns; the 2P macros'
 # write clocks stay on their read registers' leaves, balanced with the update loop
 set sram_read_lead {0.15 0.20}
+# In run d0-r1 detailed routing and extraction shortened every lead by 0.008 to 0.019 ns against
+# the global-route estimate that the tree stage aims with, and two leads ended under 0.15 ns, so
+# the tree stage aims 0.012 ns higher.
+set sram_read_routing_loss 0.012
 
 # The layout times the test controls free, so that hold repair sees the shift paths. At 6.25 ns
 # the test-mode reset bypass then puts rst_adc_n straight onto every flop's reset within one
