@@ -174,5 +174,5 @@ signoff:
 		sim-reset sim-reset-broken b1-sim-reset b1-sim-reset-broken \
 		c0-gds c0-backend-checks c0-check-floorplan c0-signoff-full \
 		c0-final-equivalence c0-final-equivalence-case \
-		d0-gds d0-routed-checks d0-signoff-full d0-groute d0-class-table d0-congestion-trace \
+		d0-gds d0-routed-checks d0-signoff-full d0-groute d0-class-table d0-congestion-trace d0-congestion-trace-case \
 		handoff handoff-cases NETLIST=build/b1/final/$(TOP).v

@@ -104,7 +104,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
 repair_timing -hold -hold_margin 0.03
 repair_antennas sg13g2_antennanp -ratio_margin 20

@@ -8,7 +8,8 @@
 #   bank_spares  a spare group beside each histogram bank's write-enable gate
 # A0's settings predate the list, so it is empty unless the revision's settings fill it. Settings
 # that C0 added (channel faces on rows, even APB pins, spares by region) and D0 added (setup
-# repaired with the test controls held low, early SRAM read clocks, pins from a list) are off
+# repaired with the test controls held low, early SRAM read clocks, pins from a list, a setup
+# margin in the route ECO) are off
 # unless set.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
@@ -22,6 +23,7 @@ foreach {name value} {
     channel_faces_on_rows 0
     apb_pins_even 0
     spare_regions {}
+    eco_setup_margin 0.0
 } {
     if {![info exists $name]} { set $name $value }
 }

@@ -31,3 +31,9 @@ set pin_places flow/d0/pins.tcl
 # third channel); the column moves down 11.34 um into the south band, still above the
 # corrected-sample pins
 set histogram_channel 90.72
+
+# route ECO: setup is repaired to 0.1 ns on the flow's extracted wires. Sign-off takes 12% more
+# wire capacitance at the slow corner, and in run d0-s2 a register read path that the ECO left at
+# 0.00 ns missed by 0.084 ns there (a weak gate driving 122 fF from the histogram column to the
+# register file).
+set eco_setup_margin 0.1
