@@ -102,6 +102,7 @@ foreach inst $cells { dict unset places [$inst getName] }
 set antennas_before [check_antennas -report_file $build/eco_route/antenna_before.rpt]
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_max_transition]} { set_max_transition $eco_max_transition [current_design] }
 repair_design -slew_margin 10 -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin $eco_setup_margin
