@@ -44,3 +44,18 @@ adccal_c0,setup_slack_ns,0.648071
 adccal_c0,synth_cells,31752
 adccal_c0,timed_endpoints,22472
 adccal_c0,wire_length_um,2.49034e+06
+adccal_d0,bench_frame_cycles,1024
+adccal_d0,bench_latency_cycles,5
+adccal_d0,cell_area_um2,682142
+adccal_d0,core_area_um2,2.19207e+06
+adccal_d0,die_area_um2,2.28441e+06
+adccal_d0,excepted_endpoints,3342
+adccal_d0,exceptions,16
+adccal_d0,hold_slack_ns,0.061569
+adccal_d0,max_delays_ns,33.5227
+adccal_d0,period_ns,6.25
+adccal_d0,power_mw,107.829
+adccal_d0,setup_slack_ns,0.244276
+adccal_d0,synth_cells,32374
+adccal_d0,timed_endpoints,22476
+adccal_d0,wire_length_um,2.54799e+06
