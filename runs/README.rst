@@ -7,55 +7,68 @@ Before the clock tree, clocks are ideal, so hold figures show what hold repair m
 Overflow and DRC count are given once the design is routed. Area is the placed cell area with
 the fourteen memories (973,508 um2). Runs that decided something have a record of their own.
 
-=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
-Run      Date        Commit              Stage reached  WNS ns   TNS ns   Hold ns  Overflow  DRC    Area um2
-=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
-place-1  2026-12-22  before 25067e4      placement      -0.13    -0.19    -0.47    not run   n/a    not recorded
-place-2  2026-12-22  before 25067e4      placement      -0.71    -3.58    -0.45    not run   n/a    not recorded
-place-3  2026-12-22  25067e4             placement      0.00     0.00     -0.45    not run   n/a    not recorded
-place-4  2026-12-22  831a265             placement      0.00     0.00     -0.45    not run   n/a    1,513,649
-place-5  2026-12-22  52d443b             placement      0.00     0.00     -0.44    not run   n/a    1,570,351
-route-1  2026-12-22  before 283a6e4      routed         -0.02    -0.03    0.07     4,192     0      not recorded
-route-2  2026-12-22  before 29c69a3      routed         0.20     0.00     0.07     16        0      not recorded
-route-3  2026-12-22  before 29c69a3      routed         0.15     0.00     0.07     not read  0      not recorded
-route-4  2026-12-22  29c69a3             routed         0.62     0.00     0.10     0         0      1,644,478
-route-5  2026-12-22  9829791             GDS            0.62     0.00     0.10     0         0      1,644,478
-sign-1   2026-12-22  9829791             sign-off       0.92     0.00     0.09     0         0      1,644,478
-route-6  2026-12-22  1ab982c             GDS            0.32     0.00     0.10     0         0      1,641,254
-sign-2   2026-12-22  1ab982c             sign-off       0.51     0.00     0.08     0         0      1,641,254
-route-7  2026-12-22  a7cd7f1             GDS            0.31     0.00     0.10     0         5      1,641,475
-sign-3   2026-12-22  a7cd7f1             sign-off       0.52     0.00     0.09     0         5      1,641,475
-route-8  2026-12-22  90b1b62             GDS            0.31     0.00     0.10     0         0      1,641,475
-sign-4   2026-12-22  90b1b62             sign-off       0.52     0.00     0.09     0         0      1,641,475
-sign-5   2026-12-23  de53082             sign-off       0.52     0.00     0.09     0         0      1,641,475
-b1-1     2026-12-23  before a13377e      routed         -1.78    -18.95   0.10     not read  0      1,641,475
-b1-2     2026-12-23  a13377e             GDS            -1.71    -17.04   0.10     not read  0      1,641,475
-b1-s1    2026-12-23  d34a89c             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
-b1-s2    2026-12-23  2b325aa             sign-off       -1.97    -19.05   0.09     not read  0      1,641,475
-place-6  2026-12-23  11c2789             placement      0.00     0.00     -0.44    not run   n/a    1,575,996
-route-9  2026-12-23  3c0443f             GDS            0.34     0.00     0.10     2         0      1,645,961
-sign-6   2026-12-23  3c0443f             sign-off       0.32     0.00     0.11     0         0      1,645,961
-b1-3     2026-12-23  before b39db22      routed         not read not read not read not read  0      1,645,961
-b1-4     2026-12-23  before b39db22      GDS            0.06     0.00     0.10     not read  0      1,645,961
-b1-5     2026-12-23  b39db22             GDS            0.06     0.00     0.10     not read  0      1,645,961
-b1-s3    2026-12-23  b39db22             sign-off       0.32     0.00     0.11     0         0      1,645,961
-sign-7   2026-12-23  b39db22             sign-off       0.32     0.00     0.11     0         0      1,645,961
-sign-8   2026-12-23  6613db9             sign-off       0.32     0.00     0.11     0         0      1,645,961
-b1-s4    2026-12-23  6613db9             sign-off       0.32     0.00     0.11     0         0      1,645,961
-c0-1     2026-12-23  08d2f21             GDS            0.17     0.00     0.09     112       0      1,641,428
-c0-s0    2026-12-23  08d2f21             sign-off       0.32     0.00     0.10     0         0      1,641,428
-c0-2     2026-12-23  a1707ed             GDS            0.40     0.00     0.10     0         0      1,642,704
-c0-s1    2026-12-23  a1707ed             sign-off       0.65     0.00     0.09     0         0      1,642,704
-c0-s2    2026-12-23  1975c93             sign-off       0.65     0.00     0.09     0         0      1,642,704
-sign-9   2026-12-23  46df89d             sign-off       0.32     0.00     0.11     0         0      1,645,961
-b1-s5    2026-12-23  46df89d             sign-off       0.32     0.00     0.11     0         0      1,645,961
-c0-s3    2026-12-23  46df89d             sign-off       0.65     0.00     0.09     0         0      1,642,704
-c0-150   2026-12-23  35c06c1             timing only    0.04     0.00     0.09     not run   n/a    1,642,704
-sign-10  2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
-b1-s6    2026-12-23  eb0f3b7             sign-off       0.32     0.00     0.11     0         0      1,645,961
-c0-s4    2026-12-23  eb0f3b7             sign-off       0.65     0.00     0.09     0         0      1,642,704
-d0-t1    2026-12-23  a50a95c             global route   0.26     0.00     0.10     10        n/a    1,648,481
-=======  ==========  ==================  =============  =======  =======  =======  ========  =====  ==============
+=======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
+Run      Date        Commit          Stage reached  WNS ns    TNS ns    Hold ns   Overflow  DRC  Area um2
+=======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
+place-1  2026-12-22  before 25067e4  placement      -0.13     -0.19     -0.47     not run   n/a  not recorded
+place-2  2026-12-22  before 25067e4  placement      -0.71     -3.58     -0.45     not run   n/a  not recorded
+place-3  2026-12-22  25067e4         placement      0.00      0.00      -0.45     not run   n/a  not recorded
+place-4  2026-12-22  831a265         placement      0.00      0.00      -0.45     not run   n/a  1,513,649
+place-5  2026-12-22  52d443b         placement      0.00      0.00      -0.44     not run   n/a  1,570,351
+route-1  2026-12-22  before 283a6e4  routed         -0.02     -0.03     0.07      4,192     0    not recorded
+route-2  2026-12-22  before 29c69a3  routed         0.20      0.00      0.07      16        0    not recorded
+route-3  2026-12-22  before 29c69a3  routed         0.15      0.00      0.07      not read  0    not recorded
+route-4  2026-12-22  29c69a3         routed         0.62      0.00      0.10      0         0    1,644,478
+route-5  2026-12-22  9829791         GDS            0.62      0.00      0.10      0         0    1,644,478
+sign-1   2026-12-22  9829791         sign-off       0.92      0.00      0.09      0         0    1,644,478
+route-6  2026-12-22  1ab982c         GDS            0.32      0.00      0.10      0         0    1,641,254
+sign-2   2026-12-22  1ab982c         sign-off       0.51      0.00      0.08      0         0    1,641,254
+route-7  2026-12-22  a7cd7f1         GDS            0.31      0.00      0.10      0         5    1,641,475
+sign-3   2026-12-22  a7cd7f1         sign-off       0.52      0.00      0.09      0         5    1,641,475
+route-8  2026-12-22  90b1b62         GDS            0.31      0.00      0.10      0         0    1,641,475
+sign-4   2026-12-22  90b1b62         sign-off       0.52      0.00      0.09      0         0    1,641,475
+sign-5   2026-12-23  de53082         sign-off       0.52      0.00      0.09      0         0    1,641,475
+b1-1     2026-12-23  before a13377e  routed         -1.78     -18.95    0.10      not read  0    1,641,475
+b1-2     2026-12-23  a13377e         GDS            -1.71     -17.04    0.10      not read  0    1,641,475
+b1-s1    2026-12-23  d34a89c         sign-off       -1.97     -19.05    0.09      not read  0    1,641,475
+b1-s2    2026-12-23  2b325aa         sign-off       -1.97     -19.05    0.09      not read  0    1,641,475
+place-6  2026-12-23  11c2789         placement      0.00      0.00      -0.44     not run   n/a  1,575,996
+route-9  2026-12-23  3c0443f         GDS            0.34      0.00      0.10      2         0    1,645,961
+sign-6   2026-12-23  3c0443f         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-3     2026-12-23  before b39db22  routed         not read  not read  not read  not read  0    1,645,961
+b1-4     2026-12-23  before b39db22  GDS            0.06      0.00      0.10      not read  0    1,645,961
+b1-5     2026-12-23  b39db22         GDS            0.06      0.00      0.10      not read  0    1,645,961
+b1-s3    2026-12-23  b39db22         sign-off       0.32      0.00      0.11      0         0    1,645,961
+sign-7   2026-12-23  b39db22         sign-off       0.32      0.00      0.11      0         0    1,645,961
+sign-8   2026-12-23  6613db9         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s4    2026-12-23  6613db9         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-1     2026-12-23  08d2f21         GDS            0.17      0.00      0.09      112       0    1,641,428
+c0-s0    2026-12-23  08d2f21         sign-off       0.32      0.00      0.10      0         0    1,641,428
+c0-2     2026-12-23  a1707ed         GDS            0.40      0.00      0.10      0         0    1,642,704
+c0-s1    2026-12-23  a1707ed         sign-off       0.65      0.00      0.09      0         0    1,642,704
+c0-s2    2026-12-23  1975c93         sign-off       0.65      0.00      0.09      0         0    1,642,704
+sign-9   2026-12-23  46df89d         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s5    2026-12-23  46df89d         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-s3    2026-12-23  46df89d         sign-off       0.65      0.00      0.09      0         0    1,642,704
+c0-150   2026-12-23  35c06c1         timing only    0.04      0.00      0.09      not run   n/a  1,642,704
+sign-10  2026-12-23  eb0f3b7         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s6    2026-12-23  eb0f3b7         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-s4    2026-12-23  eb0f3b7         sign-off       0.65      0.00      0.09      0         0    1,642,704
+d0-t1    2026-12-23  a50a95c         global route   0.26      0.00      0.10      10        n/a  1,648,481
+d0-t2    2026-12-24  0c06953         global route   0.18      0.00      0.09      7         n/a  1,648,673
+d0-r1    2026-12-24  0c06953         GDS            0.01      0.00      0.09      7         0    not recorded
+d0-s1    2026-12-24  6fcade7         sign-off       0.19      0.00      0.10      0         0    1,651,645
+d0-r2    2026-12-24  before 7ffbb92  clock tree     not read  not read  not read  not run   n/a  not recorded
+d0-r3    2026-12-24  before 7ffbb92  GDS            not read  not read  not read  not read  0    not recorded
+d0-r4    2026-12-24  before 7ffbb92  GDS            not read  not read  not read  not read  0    not recorded
+d0-r5    2026-12-24  before 7ffbb92  GDS            not read  not read  not read  not read  0    not recorded
+d0-r6    2026-12-24  7ffbb92         GDS            0.00      0.00      0.03      1         0    not recorded
+d0-s2    2026-12-24  7ffbb92         sign-off       -0.08     -0.08     not read  0         0    not recorded
+d0-r7    2026-12-24  46c576d         GDS            0.10      0.00      0.03      1         0    not recorded
+d0-s3    2026-12-24  46c576d         sign-off       -0.05     -0.05     0.07      0         0    not recorded
+d0-r8    2026-12-24  4728860         GDS            0.11      0.00      0.03      1         0    not recorded
+d0-s4    2026-12-24  4728860         sign-off       0.24      0.00      0.06      0         0    1,655,650
+=======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
 -------
@@ -100,3 +113,20 @@ Records
   meets at the slow corner (worst +0.145 ns after the tree, +0.264 ns at global routing), so the
   trial names no class for D0's RTL changes. Hold is the flow's figure after repair; overflow is
   the global route's.
+* ``d0-route-1.rst``: D0 from the trial to sign-off: the global route's congestion traced and the
+  histogram channels widened to 24 rows (d0-t2), the first routed layout and its sign-off (d0-r1,
+  d0-s1), the read clocks brought inside their window on the routed layout (d0-r2 to d0-r6), and
+  the register read path that sign-off timed worse than the flow (d0-s2, d0-s3), closed in d0-r8
+  and signed off in d0-s4.
+
+D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
+(hold):
+
+=====  ===============  ==============  ===============  ==============
+Run    func setup       func hold       shift setup      shift hold
+=====  ===============  ==============  ===============  ==============
+d0-s1  +0.185           +0.101          +1.819           +0.104
+d0-s2  -0.084           not read        not read         not read
+d0-s3  -0.046           +0.070          +1.820           +0.069
+d0-s4  +0.244           +0.062          +1.787           +0.069
+=====  ===============  ==============  ===============  ==============
