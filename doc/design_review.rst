@@ -334,8 +334,9 @@ Review of revision D0
 ---------------------
 
 The plan's section on revision D0 was reviewed against the requirements,
-with D0's limits and the record of run c0-150. Runs that need D0's RTL
-changes or its sign-off are still open.
+with D0's limits and the record of run c0-150. D0 took no RTL change
+(trial d0-t1 met every path class), so the RTL fixes of DR-25 and DR-26
+are planned and not exercised.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +386,12 @@ changes or its sign-off are still open.
      - the clock check on D0's trial after the clock tree (each macro
        clock pin's offset against its read registers, ``B_CLK`` against
        the update loop's registers), and the SRAM read class in run
-       d0-t1. Open: the class in D0's sign-off.
+       d0-t1. On the routed layout the clock check (``make
+       d0-routed-checks``, run d0-r6) finds every ``A_CLK`` 0.151 to
+       0.192 ns ahead and every ``B_CLK`` within 0.034 ns; it failed two
+       pins of d0-r1 at 0.148 and 0.150 ns before the read clock fixes
+       of runs/d0-route-1.rst. The SRAM read class meets by +0.277 ns in
+       sign-off run d0-s4.
    * - DR-25
      - The plan formed the read word's all-ones flag a cycle ahead. The
        registered read data of an update first exists at the edge that
@@ -397,8 +403,11 @@ changes or its sign-off are still open.
        cycle that writes them. The read word's detect runs in the update
        cycle beside the increment.
      - the histogram update loop class in run d0-t1, which decides
-       whether the change is made. Open: B1's saturation runs
-       (``b1_status``) on D0's RTL, and the class in D0's sign-off.
+       whether the change is made. D0 took no RTL change, so the fix is
+       planned and not exercised. The class meets by +0.244 ns in
+       sign-off run d0-s4, and B1's saturation runs (``b1_status``) pass
+       on D0's RTL, which is B1's, at 6.25 ns (sign-off's bench check of
+       ``adccal_d0``).
    * - DR-26
      - The plan copied the correlator's load select once per group of
        four lags. C0 already has one copy per group, and its worst path
@@ -409,7 +418,9 @@ changes or its sign-off are still open.
        0.327 ns comes from the accumulate split into two 18-bit halves
        with a registered carry.
      - the correlator class in run d0-t1, which decides whether the
-       change is made. Open: the class in D0's sign-off.
+       change is made. D0 took no RTL change, so the fix is planned and
+       not exercised. The class meets by +0.338 ns in sign-off run
+       d0-s4.
 
 The review found no fault in the budgets of the period and the
 shortfall of each class, the bounds between the clocks (+0.10 ns) and

@@ -1042,6 +1042,48 @@ proved equivalent to D0's RTL. If three well-founded attempts miss
 160 MHz, the best routed database is kept on the pending list with its
 slack, its limiting class and the shortest period that it meets.
 
+Routed result
+~~~~~~~~~~~~~
+
+D0 took no RTL change. Its histogram channels have 24 rows instead of
+C0's 23, which cleared the west mouth of the third channel, where d0-t1's
+global route overflowed. The column moves down into the south band and
+stays above the corrected-sample pins. The die, the rows and every pin
+are C0's.
+
+Detailed routing and extraction shorten each read clock's lead by 0.008
+to 0.019 ns against the global-route estimate with which the tree stage
+sets it, so the tree stage aims 0.012 ns above the window's middle
+(``sram_read_routing_loss``). The route ECO moves a read clock that has
+come within 0.005 ns of an end of its window to another tree net or
+chain. The route ECO also repairs setup to a margin of 0.1 ns, because
+sign-off takes 12% more wire capacitance at the slow corner than the
+flow's extraction. The runs are recorded in runs/d0-route-1.rst.
+
+Worst setup slack at the slow corner by path class, in ns, from the
+class table of the final layout (run d0-r8) and its sign-off run d0-s4:
+
+=====================  =========  ========  ============  =========
+Class                  placement  tree      global route  sign-off
+=====================  =========  ========  ============  =========
+filter                 +0.320     +0.185    +0.276        +0.508
+gradient engine        +0.190     +0.277    +0.304        +0.247
+correlator             +0.233     +0.246    +0.262        +0.338
+SRAM read              +0.165     +0.274    +0.262        +0.277
+register read mux      +0.368     +0.506    +0.461        +0.503
+histogram update loop  +0.498     +0.005    +0.337        +0.244
+correction lanes       +0.304     +0.281    +0.276        +0.342
+all endpoints          +0.165     +0.005    +0.262        +0.244
+=====================  =========  ========  ============  =========
+
+D0 signs off at 6.25 ns with setup +0.244 ns and hold +0.062 ns in
+functional mode, +1.787 ns and +0.069 ns in shift mode, static IR drop
+0.26%, and 32,374 cells. On the routed layout the ``clk_adc`` tree has
+an insertion delay of 2.158 ns and a skew of 0.374 ns, each read clock
+leads its read registers by 0.151 to 0.193 ns, and each write clock is
+within 0.036 ns of its update registers. The release run repeats these
+figures (runs/release-1.3.rst).
+
 Sizing
 ------
 

@@ -1212,6 +1212,85 @@ first access reached it 21 cycles after that edge:
 At the ports such a lost reset is therefore equivalent under the reset
 rules, and only the check at the end of the reset pulse finds it.
 
+Checks of the routed layouts
+----------------------------
+
+Each routed layout is held to the targets that sign-off does not measure by the
+project's own checks. Each check has a bad case that it must fail, and a check that
+cannot read its input fails. For D0 they run as one target, ``make d0-routed-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Bad cases
+   * - scan shift simulation
+     - a pseudo-random stream shifted through every chain of the routed netlist
+       returns delayed by the chain's length, with no unknown bit
+     - a chain whose second flop shifts its own output
+   * - clock check, extracted at the slow corner
+     - ``clk_adc`` insertion delay at most 3.0 ns and skew at most 0.6 ns over every
+       register and memory clock pin; A0, B1 and C0 balance each memory clock with its
+       read registers within 0.1 ns; D0's read clocks lead the mean of their read
+       registers by 0.15 to 0.20 ns, and its write clocks are within 0.1 ns of the
+       registers that drive port B
+     - a memory clock 0.41 ns early (balanced rule), a balanced read clock and an
+       early write clock (D0), a tree of 3.08 ns with 0.66 ns of skew (D0)
+   * - spare cells
+     - 1.5 to 3% of the cell area, every cell within 150 um of a group, every spare
+       flop on a clock leaf and in a scan chain, every input tied
+     - a cell out of reach with the group over the share and its flops off the clock
+       and the chains, a bank without a group beside its enable gate, a tie cell over
+       its fanout
+   * - floorplan check, placed layout
+     - the floorplan and scan targets (outline, macros, channels, keep-outs,
+       utilization, pin sides, layers, scan flops)
+     - A0's and C0's bad floorplans
+   * - equivalence of the routed netlist
+     - the routed netlist equals the revision's RTL
+     - a histogram write enable gate with two pins swapped, and a changed gain load
+       enable gate, each of which must end with a difference
+   * - four-state reset simulation
+     - as in Four-state reset simulation, at the revision's ``clk_adc`` period
+     - the three broken copies
+
+The read clock window is a setting of D0's flow (``sram_read_lead``). The clock tree
+stage builds the leads to it, and make reads the same setting for the clock check, so
+the two cannot differ.
+
+D0's final routed layout (run d0-r8, runs/d0-route-1.rst) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation
+     - 8 chains and 4,879 flops shift with no wrong or unknown bit
+   * - ``clk_adc`` insertion delay and skew
+     - 2.158 ns and 0.374 ns over 4,809 sinks
+   * - read clock leads
+     - 0.151 to 0.193 ns
+   * - write clocks against their update registers
+     - -0.036 to -0.009 ns
+   * - spare cells
+     - 57 groups, 2.31%, farthest cell 139.2 um
+   * - floorplan, placed layout
+     - every rule passes, starting utilization 70.2%
+   * - equivalence, routed netlist
+     - equivalent; both faulty copies end with a difference
+   * - four-state reset at 6.25 ns
+     - ``RESET PASS``, the three broken copies fail
+
+The clock check failed D0's first routed layout (run d0-r1) on two read clocks, at
+0.148 and 0.150 ns. The flow's fix is in runs/d0-route-1.rst.
+
+In D0's netlist the gain load enable is an AND-OR-invert of two pairs
+(``sg13g2_a22oi_1``), for which the library has no OR-AND cell with the same pins, so
+D0's second faulty copy swaps one input of each pair instead of replacing the cell.
+
+
 Known misses
 ------------
 
