@@ -739,13 +739,13 @@ outline, pins and power grid of C0, with ``clk_adc`` at 6.25 ns, so the
 receiver takes D0 in C0's place without a change to its floorplan. It
 needs timing views of its own.
 
-The figures in this section come from run d0-h1 unless another run is
-named. Run d0-h1 is ``make d0-handoff``, without the report index, on
-D0's first routed layout (built from commit 16dbe74), with the project's
-clock and spare checks on the same database. D0 has not yet had a whole
-sign-off run. Its sign-off figures (setup and hold in both modes, sign-off's
-clock figures, power and static IR drop) will come from that run, ``make
-d0-signoff-full``, and are not given here.
+The figures in this section come from run d0-h2 unless another run is
+named. Run d0-h2 is ``make d0-handoff`` on D0's final routed layout
+(run d0-r8) with its sign-off run d0-s4, and the project's clock and
+spare checks on the same database (``make d0-routed-checks``). D0 signs
+off at 6.25 ns with setup +0.244 ns and hold +0.062 ns in functional
+mode, +1.787 ns and +0.069 ns in shift mode, and 0.26% static IR drop
+(3.1 mV on ``VSS``).
 
 What is the same as C0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -774,14 +774,14 @@ What is the same as C0
      - eight chains on the same ports, seven on ``clk_adc`` and one on
        ``pclk``, with shift at 40 ns
    * - spare cells
-     - 56 groups of the contents of C0's, 2.28% of the cell area, no cell
-       farther than 141.6 um from a group
+     - 57 groups of the contents of C0's, 2.31% of the cell area, no cell
+       farther than 139.2 um from a group
    * - metal fill
      - none, so the chip fills over D0 as over C0
 
 ``scripts/check_lef_match.py`` holds D0's abstract to C0's in size,
 origin and symmetry and in every pin's name, direction, use, layers and
-shapes. In run d0-h1 it passed on all 167 pins (211 rectangles). The
+shapes. In run d0-h2 it passed on all 167 pins (211 rectangles). The
 antenna figures differ in 464 lines, so the chip's antenna check must
 read D0's own LEF.
 
@@ -836,25 +836,23 @@ ideal clock, the SRAM read paths lose their lead of 0.15 to 0.20 ns.
    :header-rows: 1
 
    * - Figure, slow corner, routed layout
-     - D0 (run d0-h1)
+     - D0 (run d0-r8)
      - C0 (run c0-2)
-   * - ``clk_adc`` insertion delay and skew over its 4,807 sinks, the
+   * - ``clk_adc`` insertion delay and skew over its 4,809 sinks, the
        project's clock check
-     - 2.209 ns, 0.469 ns
+     - 2.158 ns, 0.374 ns
      - 1.936 ns, 0.250 ns
    * - ``pclk`` insertion delay and skew over its 90 sinks
-     - 0.316 ns, 0.011 ns
+     - 0.307 ns, 0.004 ns
      - 0.307 ns, 0.007 ns
    * - lead of each ``A_CLK`` on its read registers
-     - 0.1495 to 0.187 ns
+     - 0.151 to 0.193 ns
      - none, balanced
    * - lag of each ``B_CLK`` behind its update registers
-     - 0.006 to 0.050 ns
+     - 0.009 to 0.036 ns
      - balanced
 
-The skew includes the leads of the read clocks. The read clock of
-``u_capture.u_sram_f1_3`` leads by 0.1495 ns, 0.5 ps short of the
-window, so the clock check fails this layout on that pin.
+The skew includes the leads of the read clocks.
 
 Both port budgets count from the clock arrival at a reference register
 near the mean, which is later in D0 than in C0. The chip's tree must be
@@ -864,17 +862,18 @@ balanced with D0's own views:
    :header-rows: 1
 
    * - Reference arrival of ``clk_adc``, hand-off SDC
-     - D0 (run d0-h1)
+     - D0 (run d0-h2)
      - C0
    * - slow corner, early and late
-     - 1.947487, 2.152486 ns
+     - 1.937493, 2.141440 ns
      - 1.740477, 1.923685 ns
    * - fast corner, early and late
-     - 0.836720, 0.924796 ns
+     - 0.842417, 0.931092 ns
      - 0.757855, 0.837629 ns
 
-The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.753 to
-2.174 ns at the slow corner and 0.748 to 0.920 ns at the fast corner.
+The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.809 to
+2.614 ns at the slow corner and 0.775 to 1.190 ns at the fast corner,
+over the tables' input transitions.
 Timed with the hand-off SDC, netlist and SPEF, the views of D0 have
 these worst slacks, with the router's extraction (Hand-off views):
 
@@ -885,11 +884,11 @@ these worst slacks, with the router's extraction (Hand-off views):
      - Setup, slow corner
      - Hold, fast corner
    * - functional, ``clk_adc`` at 6.25 ns
-     - +0.156 ns
-     - +0.100 ns
+     - +0.167 ns
+     - +0.069 ns
    * - shift, 40 ns
-     - +1.724 ns
-     - +0.108 ns
+     - +1.703 ns
+     - +0.069 ns
 
 Figures on SRAM models
 ----------------------
