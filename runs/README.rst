@@ -68,6 +68,10 @@ d0-r7    2026-12-24  46c576d         GDS            0.10      0.00      0.03    
 d0-s3    2026-12-24  46c576d         sign-off       -0.05     -0.05     0.07      0         0    not recorded
 d0-r8    2026-12-24  4728860         GDS            0.11      0.00      0.03      1         0    not recorded
 d0-s4    2026-12-24  4728860         sign-off       0.24      0.00      0.06      0         0    1,655,650
+sign-11  2026-12-24  02ce9a3         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s7    2026-12-24  02ce9a3         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-s5    2026-12-24  02ce9a3         sign-off       0.65      0.00      0.09      0         0    1,642,704
+d0-s5    2026-12-24  02ce9a3         sign-off       0.24      0.00      0.06      0         0    1,655,650
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -118,6 +122,9 @@ Records
   d0-s1), the read clocks brought inside their window on the routed layout (d0-r2 to d0-r6), and
   the register read path that sign-off timed worse than the flow (d0-s2, d0-s3), closed in d0-r8
   and signed off in d0-s4.
+* ``release-1.3.rst``: release 1.3, A0, B1, C0 and D0 from a clean checkout with the release bars
+  (runs sign-11, b1-s7, c0-s5 and d0-s5), A0's, B1's and C0's layouts with release 1.1's content
+  stamps, and the hand-off views of all four.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):
@@ -129,4 +136,5 @@ d0-s1  +0.185           +0.101          +1.819           +0.104
 d0-s2  -0.084           not read        not read         not read
 d0-s3  -0.046           +0.070          +1.820           +0.069
 d0-s4  +0.244           +0.062          +1.787           +0.069
+d0-s5  +0.244           +0.062          +1.787           +0.069
 =====  ===============  ==============  ===============  ==============
