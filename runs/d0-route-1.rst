@@ -62,6 +62,25 @@ row of tracks and keep the column's bottom at 135.19 um, above the corrected-sam
 rows and pins are unchanged. The channels still end near 70% after the repairs, because the placer
 fills each to its density target whatever its width.
 
+Region densities of the final layout after the repairs (``make d0-congestion-trace`` on the
+global-route stage of d0-r8), beside the floorplan check's limit of 70%, which the check holds at
+placement, where every region passes:
+
+====================  ======  ====================  ======
+Region                After   Region                After
+====================  ======  ====================  ======
+south-west block      58.1%   histogram channel 1   70.4%
+south band            53.8%   histogram channel 2   69.7%
+corridor              57.2%   histogram channel 3   71.7%
+capture channel 1     62.9%   capture channel 2     71.0%
+====================  ======  ====================  ======
+
+Histogram channels 1 and 3 and capture channel 2 stand above 70%, by the hold buffers on the
+memories' write data and the read clock cells that come after placement. They route: the final
+layout's first global route has one edge over the router's adjusted capacity, at the third
+channel's mouth, the edges over it after the repairs all have free tracks, and the 35 markers that
+detailed routing leaves are cleared by the route ECO, with none left.
+
 Detailed routing and the first sign-off
 ---------------------------------------
 
