@@ -236,3 +236,4 @@ include doc/doc.mk
 include flow/handoff.mk
 include flow/survey.mk
 include flow/trial.mk
+include flow/transitions.mk
