@@ -451,6 +451,123 @@ generated again for B1. Activ and GatPoly filler over the block belong to
 the base layers, which B1 shares with A0, so that filler must be the same
 in both revisions.
 
+Signal transitions and crosstalk
+--------------------------------
+
+The constraints set no maximum transition of their own. Every revision is
+signed off to the limits of the Liberty views: 2.5074 ns
+(``default_max_transition``) on every standard-cell pin at the slow
+corner, and the SRAMs' own pin limits (0.5952 ns on their address, data
+and enable inputs). The flow repairs transitions against those limits with
+a 10% margin after global routing and again in the route ECO, so A0, B1
+and C0 were built and signed off to the library's limits. D0 was signed
+off to the same limits; its route ECO also repairs every net to 1.0 ns
+(with the same 10% margin) on the flow's extraction, before its setup and
+hold repair and the rerouting of the nets that the ECO changed. In run
+sign-2, when the flow repaired transitions only before the clock tree, one
+of A0's nets reached 2.541 ns at two pins, past the library's limit; the
+routing stages have repaired them since, and no released layout has a pin
+past a limit.
+
+The figures below are from run xt-1: one session of the open timer on
+each release 1.3 layout, with sign-off's own database and slow-corner SPEF
+from the release run's sign-off runs (sign-11, b1-s7, c0-s5 and d0-s5),
+functional mode, clocks propagated (``make transitions-all``; run record
+xt-1, Results). Sign-off's own reports give only the
+pin nearest its limit, not the worst transition, so they could not serve;
+where they name a pin (C0's ``_53912_/D`` at 2.462 ns), the session gives
+the same value. Nets that hold a constant in functional mode (tie cells,
+and the test controls held low) are counted apart: their transition
+carries no event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Slow corner, functional mode (run xt-1)
+     - A0
+     - B1
+     - C0
+     - D0
+   * - worst data transition
+     - 2.199 ns, ``_26156_`` (``sg13g2_nand4_1``, 881 um, 114 fF)
+     - 2.199 ns, ``_26156_``, as A0
+     - 2.462 ns, ``_26934_`` (``sg13g2_a22oi_1``, 1,053 um, 186 fF)
+     - 1.245 ns, ``net12999`` (``sg13g2_buf_1``, 1,137 um, 191 fF)
+   * - worst clock transition
+     - 0.230 ns, ``clock_trunk_west_0_clock``
+     - 0.233 ns, the same net
+     - 0.222 ns, ``clock_trunk_west_0_clock``
+     - 0.236 ns, ``clock_tap_20_clock``
+   * - data nets above 1.0 ns
+     - 227
+     - 232
+     - 245
+     - 13
+   * - clock nets above 1.0 ns
+     - 0
+     - 0
+     - 0
+     - 0
+   * - constant nets above 1.0 ns (worst)
+     - 2 (1.241 ns)
+     - 2 (1.241 ns)
+     - 25 (1.689 ns)
+     - 23 (1.829 ns)
+   * - nets past the library's limit
+     - 0
+     - 0
+     - 0
+     - 0
+
+The slowest data nets are the capture read multiplexers' weak gates
+(``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.2 mm into the
+next stage of the tree); they have 0.3 ns (A0, B1) and 1.7 ns (C0) of
+setup slack. C0's worst is 0.046 ns inside the library's limit.
+
+D0's route ECO did not hold every net to 1.0 ns: 13 data nets end between
+1.001 and 1.245 ns on sign-off's extraction, the worst a buffer that the
+repair placed (``load_slew13346``; 1.114 ns on the flow's own extraction
+of the same layout), with 1.1 to 4.1 ns of setup slack. Sign-off does not
+judge D0 against 1.0 ns, which is the flow's target and not a limit of the
+block.
+
+The constant nets above 1.0 ns are of two kinds. Most (21 of C0's 25 and
+22 of D0's 23) are tie-cell nets to the reset pins of flip-flops that have
+no reset, which timing repair had buffered through chains of buffers and
+inverters; the flow's timer gave the three of D0's that were probed about
+0.1 ns, so its repair does not see them. The rest are branches of the
+scan enable (A0's and B1's two, C0's four), which is held low in
+functional mode and switches only in shift mode, whose 40 ns period the
+shift-mode sign-off times; D0's 23rd lies behind more than 30 buffers
+and inverters and was not traced to its source.
+
+No step of the flow or of sign-off analyses crosstalk: neither the delay
+that coupling adds or takes away, nor glitches on quiet nets. Sign-off's
+SPEF holds the coupling capacitance, and the timers count it as
+capacitance to ground. The chip's signal-integrity analysis must
+therefore include the block, with the chip's own wires over it on
+TopMetal2, at both corners: coupling that speeds a path up takes from hold
+margin, which is thinnest in D0 (+0.062 ns at the fast corner). The most
+exposed nets for delay are:
+
+- the long buffered nets with the most coupling capacitance: 170 to
+  256 fF of coupling, 38 to 67% of their capacitance, on wires of 1.1 to
+  2.9 mm (A0 ``net10297``, 256 fF on 1.67 mm; C0 ``net6343``; D0
+  ``net3419``), with 1.3 ns of setup slack or more;
+- the nets within 1.0 ns of the clock with the most coupling: 2,521 such
+  nets in A0, 2,547 in B1, 2,013 in C0 and 16,242 in D0 at 6.25 ns. D0's
+  ten worst carry 159 to 197 fF of coupling, up to 75% of their
+  capacitance, with 0.71 to 0.95 ns of setup slack (``net6113``,
+  ``_04008_``, ``net9969``);
+- the slow weak-gate nets of the capture read multiplexers above, and the
+  register read path that sign-off timed short in run d0-s2: in the
+  released layout a buffer (``load_slew13425``) drives its 729 um wire
+  (``net13078``, 113 fF of which 23 fF coupling, 0.39 ns transition,
+  +0.82 ns of setup slack).
+
+The run record lists ten nets of each kind for each revision.
+
 Spare cells
 -----------
 

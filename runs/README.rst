@@ -72,6 +72,7 @@ sign-11  2026-12-24  02ce9a3         sign-off       0.32      0.00      0.11    
 b1-s7    2026-12-24  02ce9a3         sign-off       0.32      0.00      0.11      0         0    1,645,961
 c0-s5    2026-12-24  02ce9a3         sign-off       0.65      0.00      0.09      0         0    1,642,704
 d0-s5    2026-12-24  02ce9a3         sign-off       0.24      0.00      0.06      0         0    1,655,650
+xt-1     2026-12-24  740481e         timing only    0.24      0.00      not run   not run   n/a  not recorded
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -125,6 +126,10 @@ Records
 * ``release-1.3.rst``: release 1.3, A0, B1, C0 and D0 from a clean checkout with the release bars
   (runs sign-11, b1-s7, c0-s5 and d0-s5), A0's, B1's and C0's layouts with release 1.1's content
   stamps, and the hand-off views of all four.
+* ``transitions-1.rst``: run xt-1, the signal transitions and the nets most exposed to crosstalk
+  of the four release 1.3 layouts, timed on sign-off's own databases and slow-corner SPEF files
+  (``make transitions-all``). Its row gives D0's worst setup slack; the record has each
+  layout's.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):

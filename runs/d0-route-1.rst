@@ -174,6 +174,10 @@ d0-s4  d0-r8    SIGNOFF PASS, setup +0.244 ns, hold        the register read pat
                 +0.062 ns; shift +1.787 / +0.069 ns        +0.503 ns (class table below)
 =====  =======  =========================================  ========================================
 
+The route ECO's 1.0 ns transition repair runs before its setup and hold repair. Run xt-1 later
+found 13 data nets of the released layout between 1.001 and 1.245 ns on sign-off's extraction,
+and 23 constant nets above 1.0 ns (record xt-1, Results).
+
 The path of d0-s2, as sign-off timed it (slow corner)::
 
      3  128.7212    0.6759    0.7406    5.1623 v _29888_/Y (sg13g2_inv_1)
