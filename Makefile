@@ -19,6 +19,11 @@ NOT_FOUND := not found|matches nothing|STA-0366|STA-0367|STA-0368|STA-0369
 .DEFAULT_GOAL := all
 all: place
 
+# the list of make targets (doc/targets.rst)
+.PHONY: help
+help:
+	@cat doc/targets.rst
+
 FORCE:
 
 # synthesis

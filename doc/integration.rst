@@ -647,6 +647,11 @@ those of B1, and so are the rules for the chip: signals on Metal1 to
 Metal5, supply pins on TopMetal1 straps, and TopMetal2 left to the chip.
 It needs a place and views of its own.
 
+.. image:: layout_c0.png
+   :alt: C0's routed layout, run c0-2
+
+C0's routed layout (run c0-2, the layout of releases 1.1 to 1.3).
+
 .. list-table::
    :header-rows: 1
 
@@ -855,6 +860,11 @@ D0 is the 160 MHz speed grade of C0. It has the function of B1 and the
 outline, pins and power grid of C0, with ``clk_adc`` at 6.25 ns, so the
 receiver takes D0 in C0's place without a change to its floorplan. It
 needs timing views of its own.
+
+.. image:: layout_d0.png
+   :alt: D0's routed layout, run d0-r8
+
+D0's routed layout (run d0-r8, released in 1.3).
 
 The figures in this section come from run d0-h2 unless another run is
 named. Run d0-h2 is ``make d0-handoff`` on D0's final routed layout

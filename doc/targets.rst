@@ -1,0 +1,46 @@
+Make targets
+============
+
+``make help`` prints this list. The README gives the main ones (the test command, the build of
+each revision, ``make signoff`` and ``make handoff``). Every result is built into ``build/``.
+A target of C0 or D0 is the A0 target's name with ``c0-`` or ``d0-`` in front (``make
+d0-final``), or ``make REVISION=c0 TARGET``.
+
+Layout and revisions
+
+- ``make synth``, ``make place``, ``make final gds``: A0's synthesis, placement, routed layout
+  and GDS.
+- ``make b1-eco b1-gds``: B1's metal-only change on A0's routed database; it stops if any cell is
+  added, moved, resized or removed.
+- ``make d0-groute``: D0 to global routing only (with ``make d0-trial-classes``,
+  ``make d0-check-clock-trial`` and ``make d0-check-outline``).
+
+Checks
+
+- ``make check-tools``: the tools that the project needs are there.
+- ``make bench``: the testbench on the RTL with its coverage and mutants;
+  ``make d0-bench-only``: the bench at D0's 6.25 ns.
+- ``make sim-reset``, ``make b1-sim-reset``, ``make d0-sim-reset``: the four-state reset
+  simulation of each revision, with ``sim-reset-broken`` for its bad cases.
+- ``make equivalence``, ``make final-equivalence``: proofs of the placed and routed netlists
+  against the RTL (``c0-`` and ``d0-`` for the others).
+- ``make d0-routed-checks``: D0's project checks of its routed layout (clock, spares, scan,
+  floorplan, equivalence, reset).
+- ``make b1-xor``: the base-layer comparison of A0 and B1; ``make b1-xor-case`` sees it fail a
+  moved cell.
+- ``make handoff-cases``: the hand-off checks' bad cases.
+
+Reports
+
+- ``make d0-class-table``: D0's slack by path class at every stage, in both modes.
+- ``make d0-congestion-trace``: the global route's congested edges by floorplan region.
+- ``make transitions-all``: transitions and the nets most exposed to crosstalk of the four
+  signed-off layouts (``SIGNOFF_ROOT=DIR`` reads the sign-off runs kept in DIR); ``make
+  transitions`` for one revision.
+- ``make survey-c0``: C0's routed database timed with ``clk_adc`` at 150 MHz (run c0-150), after
+  ``make c0-signoff-full``.
+
+Pictures and maps
+
+- ``make b1-picture``: doc/b1_bank.png, B1 around one histogram bank.
+- ``make spare-map``: doc/spare_map.rst (``make c0-spare-map``: doc/spare_map_c0.rst).

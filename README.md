@@ -16,20 +16,14 @@ in an outline 24% smaller, for a receiver die with less room. Revision
 D0, configuration `adccal_d0`, is C0's 160 MHz speed grade (`clk_adc` at
 6.25 ns) with B1's function in C0's outline and pins.
 
-![Layout of A0](doc/layout.png) ![Layout of C0](doc/layout_c0.png) ![Layout of D0](doc/layout_d0.png)
+![A0's routed layout (run route-9)](doc/layout.png)
 
 ## Targets and results
 
-Release 1.3 is commit 02ce9a3. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it ran the model tests, rebuilt A0, B1, C0 and
-D0, ran the four whole sign-off runs with the release bars (sign-11,
-b1-s7, c0-s5, d0-s5), every project check with its bad case, the reset
-simulations, the equivalence proofs and the hand-off views of all four
-with their read-back, and gave SIGNOFF PASS for `adccal`, `adccal_b1`,
-`adccal_c0` and `adccal_d0` (runs/release-1.3.rst). A0's, B1's and C0's
-final layouts carry the DEF and GDS content stamps of release 1.1
-(commit 46df89d). Project-check figures come from the same run. Later
-commits change documents only. runs/README.rst lists every run.
+All figures come from release 1.3, commit 02ce9a3: one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with the
+whole sign-off runs sign-11 (A0), b1-s7 (B1), c0-s5 (C0) and d0-s5 (D0)
+and the project's checks in the same run.
 
 | Target | Limit | A0 | B1 | C0 | D0 | Source |
 |---|---|---|---|---|---|---|
@@ -55,126 +49,40 @@ commits change documents only. runs/README.rst lists every run.
 | mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 85% | 96.7% / 85% | 96.7% / 85% | sign-11, b1-s7, c0-s5, d0-s5 |
 
 Sign-off's own clock figures, the mean arrival at the port registers and
-its spread, are 1.97 ns and 0.20 ns for A0, 1.78 ns and 0.19 ns for C0,
-and 2.00 ns and 0.17 ns for D0.
+its spread, are 1.97 and 0.20 ns for A0, 1.78 and 0.19 ns for C0, and
+2.00 and 0.17 ns for D0.
 
 ## Status
 
-Closed: the specification, the RTL at full size, the reference model and
-the testbench, the flow from synthesis through placement, scan, spare
-cells, clock tree, routing and GDS, A0's sign-off, B1's layout change,
-its sign-off and the proof of its layout netlist against the patched RTL
-(runs/b1-equivalence.rst), revision C0 (its outline, two floorplans in
-runs/c0-floorplan-1.rst and runs/c0-floorplan-2.rst, its sign-off and
-the proof of its routed netlist against B1's RTL), revision D0 (below),
-and the hand-off views of all four, each read back by another tool
-(`make handoff`). The layout scripts read the settings of the revision
-being built (flow/settings.tcl); C0's values and the A0 steps that it
-skips stand in flow/c0/config.tcl, D0's in flow/d0/config.tcl, and A0's
-settings are unchanged. The review findings DR-1 to DR-26 and the second
-review's six cases each have a covering run in doc/design_review.rst;
-the RTL fixes of DR-25 and DR-26 are planned and not exercised, since D0
-took no RTL change.
+All four revisions signed off at release 1.3 (commit 02ce9a3) with
+SIGNOFF PASS, and nothing of the targets is open. Later commits change
+documents and reports only; they change no RTL, constraint, flow step or
+layout. The records of releases 1.2 and 1.3 (runs/release-1.2.rst,
+runs/release-1.3.rst) say what each release closed; runs/README.rst lists
+every run. Known limits, each with the section that states it (the
+integration notes unless another document is named):
 
-Closed in release 1.2, with the RTL and the three layouts unchanged:
-
-- B1's function is in the reference model as a revision option, with a
-  model test that fails with the option off. Under B1 the bench runs
-  `engine` and both convergence cases (a calm frame set that converges,
-  a clipping one that holds the gains) against vectors that the model
-  writes (`b1_steps`).
-- The discard that starts and ends inside one step is specified (the
-  interface document, Gain result) and tested on A0 and B1 (`meet`),
-  which also sweeps a host bin write cycle by cycle over the engine's
-  reads of that bank. The three former B1 and C0 survivors and A0's
-  seed-3 survivor are caught in deterministic runs.
-- The four-state reset simulation runs past three frame starts, a gain
-  load, a load that B1 blocks and a clear of every bank. B1's broken
-  cases without the clip flag reset and without the saturation status
-  reset fail.
-- The hand-off SDC files (one per mode and corner) stand alone. The
-  timer wrote them with the port budgets' clock reference resolved, and
-  they read back in a session where sign-off's procedure file cannot be
-  read, while the project's SDC fails to read there.
-- Run c0-150 timed C0's routed database of release 1.1 with `clk_adc`
-  at 6.6667 ns (150 MHz). It meets by 42 ps at the slow corner with no
-  failing endpoint (run record c0-150). That is a survey, not a
-  target.
-
-Closed in release 1.3, with the RTL unchanged and A0, B1 and C0 on
-release 1.1's layouts:
-
-- Revision D0 (runs/d0-trial-1.rst, runs/d0-route-1.rst): B1's RTL
-  synthesized at 6.25 ns (32,374 cells) and laid out in C0's die with
-  C0's pins; no path class needed its RTL change. The histogram channels
-  take 24 rows instead of 23, which relieved the third channel's mouth,
-  where the trial's global route overflowed (10 edges over the router's
-  adjusted capacity in d0-t1, 1 on the final layout). Each SRAM read clock leads its read
-  registers by 0.15 to 0.20 ns on the routed layout: the tree stage aims
-  above the window's middle by what routing takes, and the route ECO
-  moves a read clock that ends near an edge. The route ECO also repairs
-  setup to 0.1 ns and buffers every net slower than 1 ns, which closed
-  the one register read path that sign-off timed worse than the flow.
-  `make d0-routed-checks` holds the routed layout to the clock, spare,
-  scan, floorplan, equivalence and reset targets.
-- D0's hand-off views (`make d0-handoff`) with `clk_adc` at 6.25 ns,
-  and a check that D0's LEF equals C0's in size and every pin
-  (`scripts/check_lef_match.py`, with a bad case of one pin moved by a
-  track). The integration notes have a section on D0.
-- Slack by path class at every stage from placement to sign-off, in
-  functional and shift mode (`make d0-class-table`), and the global
-  route's congestion traced to the floorplan's regions
-  (`make d0-congestion-trace`). The flow's stage logs name each figure
-  by its mode; the timing with the test controls free is printed only
-  under that name.
-
-Open for A0, B1, C0 and D0: nothing of the targets. Known limits, stated in
-the integration notes and the records:
-
-- The hand-off SPEF comes from the router's extraction, which gives
-  about 6.5% more capacitance than sign-off's, so setup in the views
-  reads worse than sign-off at the slow corner (0.085 ns for A0 and B1,
-  0.140 ns for C0 in the release run). The hand-off SDC's resolved clock
-  arrivals come from the same extraction, about 0.05 ns later than
-  sign-off's at the slow corner.
-- The Liberty check compares the block model with the project's own
-  flat timing of the hand-off netlist and SPEF, not with sign-off's.
-- No revision carries metal fill; the chip must fill.
-- In C0, histogram channels 2 and 3 reach 70.2% and 71.2% of their rows
-  after hold repair, above the 70% that the floorplan check holds at
-  placement, where every region passes; the layout routes with no
-  overflow and no marker left. In D0, histogram channels 1 and 3 and
-  capture channel 2 reach 70.4 to 71.7% after the repairs; detailed
-  routing leaves markers that the route ECO clears to none.
-- D0's hold at the fast corner is +0.062 ns, the thinnest of the four
-  revisions, and its read clocks lead by as little as 0.151 ns, 1 ps
-  above the window.
-- The floorplan check's scan-chain rule is meant for the placed layout;
-  on a routed one it cannot trace chains through the added buffers, so
-  the chains of the routed layouts rest on the scan shift simulation.
-- A lost reset of B1's clip flag or saturation status cannot reach a
-  port or register, because a clear comes before each first use. The
-  four-state simulation finds it only by reading those flops inside the
-  design at the end of reset (Verification, Four-state reset
-  simulation).
-- The bin write sweep of `meet` covers one bank and was aimed from the
-  engine's read cycles in the RTL. Other bench limits are listed in
-  Verification, Known misses.
-
-## Documents
-
-- doc/specification.rst: architecture, floorplan, clocking, budgets
-- doc/interface.rst: ports, registers and behaviour
-- doc/integration.rst: integration notes
-- doc/spare_map.rst, doc/spare_map_c0.rst: spare groups and their free
-  cells of A0 and C0 (generated)
-- doc/b1_bank.png: B1 around one histogram bank, its spare gates in red
-- doc/verification.rst: model, testbench runs, mutants, coverage
-- doc/design_review.rst: review findings and what covers them
-- eco/README.rst: revision B1, its gates and the ECO
-- runs/README.rst: the table of runs and their records
-- tools/README.rst: the tools, their versions and which one runs each
-  step
+- No step of the flow or sign-off analyses crosstalk; the chip's analysis
+  must include the block (Signal transitions and crosstalk).
+- Transitions are held to the library's 2.507 ns (C0's worst 2.462 ns);
+  D0 has 13 data nets above its route ECO's 1.0 ns target (same section).
+- No metal fill; the chip fills over the block and times it again
+  (Metal density).
+- D0's margins are the thinnest: hold +0.062 ns, and SRAM read clocks
+  that lead by 0.151 ns, 1 ps inside their window (Revision D0).
+- The hand-off SPEF has about 6.5% more capacitance than sign-off's, and
+  the views are checked against the project's own timing (Hand-off views,
+  Hand-off SDC).
+- Two of C0's channels and three of D0's end at 70.2 to 71.7% of their
+  rows after repair, above the 70% that the floorplan check holds at
+  placement; they route with no marker left (Specification, Figures of
+  the C0 layout; record d0-route-1).
+- On a routed layout the floorplan check cannot trace the scan chains
+  through the added buffers, so the routed chains rest on the scan shift
+  simulation (Verification, Checks of the routed layouts).
+- A lost reset of B1's clip flag or saturation status shows only inside
+  the design, and the bench's other limits, among them the bin write
+  sweep of one bank, are listed (Verification, Known misses).
 
 ## Use
 
@@ -184,34 +92,27 @@ tools on the machine (OpenROAD, OpenSTA, KLayout, Verilator) and the IHP
 SG13G2 kit in `$PDK_ROOT`. Every result is rebuilt from the committed
 files into `build/`.
 
-    make ci            # the test command: model checks, A0, C0 and D0 through
-                       # placement with equivalence and early sign-off, the
-                       # bench with coverage and mutants, the bench at D0's
-                       # 6.25 ns, four-state reset
+    make ci            # the test command (model, A0, C0 and D0 to placement,
+                       # proofs, early sign-off, bench, reset simulation)
     make final gds     # A0's layout to GDS
     make b1-eco b1-gds # B1's metal-only change on A0's routed database
-    make c0-gds        # C0's layout to GDS (make c0-TARGET, or
-                       # make REVISION=c0 TARGET, runs any target for C0)
-    make d0-gds        # D0's layout to GDS (make d0-TARGET for D0)
-    make signoff       # the four layouts, the project's own checks, the
-                       # whole sign-off runs of A0, B1, C0 and D0, the
-                       # base-layer comparison, the equivalence proofs, the
-                       # reset simulations and the hand-off views
-                       # (SIGNOFF_FLAGS=--release for a release)
-    make handoff       # views and reports of the four revisions in build/handoff
-    make d0-routed-checks  # D0's project checks of its routed layout
-    make d0-class-table    # D0's slack by path class at every stage
-    make d0-congestion-trace  # global route congestion by floorplan region
-    make b1-picture    # doc/b1_bank.png, B1 around one histogram bank
-    make spare-map     # doc/spare_map.rst (c0-spare-map: doc/spare_map_c0.rst)
-    make d0-groute     # D0 to global routing only (make d0-trial-classes,
-                       # make d0-check-clock-trial, make d0-check-outline)
-    make survey-c0     # C0's routed database timed with clk_adc at 150 MHz
-                       # (run c0-150), after make c0-signoff-full
+    make c0-gds        # C0's layout to GDS
+    make d0-gds        # D0's layout to GDS
+    make signoff       # the four layouts, the project's checks, the four whole sign-off
+                       # runs and the hand-off views (SIGNOFF_FLAGS=--release)
+    make handoff       # the four revisions' views in build/handoff, after make signoff
+    make help          # every other target (doc/targets.rst)
 
-The hand-off SDC files, one per mode and corner, need no sign-off
-procedure file (Integration notes, Hand-off SDC). Hand-off items besides
-the views: the B1 ECO script (flow/eco_b1.tcl, run
-by `make b1-eco`, which stops if any cell is added, moved, resized or
-removed) and the base-layer comparison of A0 and B1 (`make b1-xor`, with
-`make b1-xor-case` to see it fail a moved cell).
+## Documents
+
+- doc/specification.rst: architecture, floorplan, clocking, budgets
+- doc/interface.rst: ports, registers and behaviour
+- doc/integration.rst: integration notes
+- doc/verification.rst: model, testbench runs, mutants, coverage
+- doc/design_review.rst: review findings and what covers them
+- doc/spare_map.rst, doc/spare_map_c0.rst: spare groups of A0 and C0 (generated)
+- doc/b1_bank.png: B1 around one histogram bank, its spare gates in red
+- doc/targets.rst: the make targets
+- eco/README.rst: revision B1, its gates and the ECO
+- runs/README.rst: the table of runs and their records
+- tools/README.rst: the tools, their versions and which one runs each step
