@@ -469,16 +469,15 @@ of A0's nets reached 2.541 ns at two pins, past the library's limit; the
 routing stages have repaired them since, and no released layout has a pin
 past a limit.
 
-The figures below are from run xt-1: one session of the open timer on
-each release 1.3 layout, with sign-off's own database and slow-corner SPEF
-from the release run's sign-off runs (sign-11, b1-s7, c0-s5 and d0-s5),
+The figures below are from run xt-1: one session of the open timer on each
+release 1.3 layout, with sign-off's own database and slow-corner SPEF from
+the release run's sign-off runs (sign-11, b1-s7, c0-s5 and d0-s5),
 functional mode, clocks propagated (``make transitions-all``; run record
-xt-1, Results). Sign-off's own reports give only the
-pin nearest its limit, not the worst transition, so they could not serve;
-where they name a pin (C0's ``_53912_/D`` at 2.462 ns), the session gives
-the same value. Nets that hold a constant in functional mode (tie cells,
-and the test controls held low) are counted apart: their transition
-carries no event.
+xt-1, Results). Sign-off's own reports give only the pin nearest its
+limit, not the worst transition, so they could not serve; where they name
+a pin (C0's ``_53912_/D`` at 2.462 ns), the session gives the same value.
+Nets that hold a constant in functional mode (tie cells, and the test
+controls held low) are counted apart: their transition carries no event.
 
 .. list-table::
    :header-rows: 1
@@ -521,16 +520,16 @@ carries no event.
      - 0
 
 The slowest data nets are the capture read multiplexers' weak gates
-(``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.2 mm into the
+(``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.3 mm into the
 next stage of the tree); they have 0.3 ns (A0, B1) and 1.7 ns (C0) of
 setup slack. C0's worst is 0.046 ns inside the library's limit.
 
 D0's route ECO did not hold every net to 1.0 ns: 13 data nets end between
-1.001 and 1.245 ns on sign-off's extraction, the worst a buffer that the
-repair placed (``load_slew13346``; 1.114 ns on the flow's own extraction
-of the same layout), with 1.1 to 4.1 ns of setup slack. Sign-off does not
-judge D0 against 1.0 ns, which is the flow's target and not a limit of the
-block.
+1.001 and 1.245 ns on sign-off's extraction, all with 1.1 ns of setup
+slack or more. The worst is the output of a buffer of the flow's
+transition repair (``load_slew13346``), at 1.114 ns on the flow's own
+extraction of the same layout. Sign-off does not judge D0 against
+1.0 ns, which is the flow's target and not a limit of the block.
 
 The constant nets above 1.0 ns are of two kinds. Most (21 of C0's 25 and
 22 of D0's 23) are tie-cell nets to the reset pins of flip-flops that have
