@@ -78,10 +78,10 @@ $(eval $(call stage,2_macros,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_pins,$(BUILD)/2_macros.odb))
 $(eval $(call stage,4_scan,$(BUILD)/3_pins.odb))
 $(eval $(call stage,5_pdn,$(BUILD)/4_scan.odb))
-$(eval $(call stage,6_place,$(BUILD)/5_pdn.odb,constraints/func.sdc flow/carry.tcl))
+$(eval $(call stage,6_place,$(BUILD)/5_pdn.odb,constraints/func.sdc $(REVISION_SDC) flow/carry.tcl flow/ties.tcl))
 
 $(BUILD)/stamps/7_timing: $(BUILD)/6_place.odb FORCE
-	@$(STAMP) $@ flow/7_timing.tcl $(FLOW_COMMON) $(BUILD)/6_place.odb constraints/func.sdc
+	@$(STAMP) $@ flow/7_timing.tcl $(FLOW_COMMON) $(BUILD)/6_place.odb constraints/func.sdc $(REVISION_SDC)
 
 $(BUILD)/reports/place_timing.rpt: $(BUILD)/stamps/7_timing
 	$(PNR_RUN) flow/7_timing.tcl > $(BUILD)/7_timing.log 2>&1 || { tail -20 $(BUILD)/7_timing.log; exit 1; }

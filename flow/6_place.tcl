@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 read_db $build/5_pdn.odb
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
@@ -17,19 +18,32 @@ if {[runs_step carry]} {
     fix_carry
     global_placement -timing_driven -density $place_density
     estimate_parasitics -placement
-    repair_design
+    repair_design {*}[slew_margin_option]
     repair_timing -setup
     size_carry
     detailed_placement
     check_placement
     fix_carry
 } else {
+    if {$tie_cluster ne ""} {
+        source flow/ties.tcl
+        remove_constant_chains
+        repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+        repair_tie_fanout -separation 1.0 [get_lib_pins */sg13g2_tielo/L_LO]
+        hold_ties
+    }
     global_placement -timing_driven -density $place_density
+    if {$tie_cluster ne ""} { cluster_ties {*}$tie_cluster }
     estimate_parasitics -placement
-    repair_design
+    repair_design {*}[slew_margin_option]
     repair_timing -setup
     detailed_placement
     check_placement
+}
+if {$slew_margin ne ""} {
+    source flow/slews.tcl
+    file mkdir $build/reports
+    report_slowest_nets $build/reports/slowest_nets_place.rpt 40 [slew_target] $slew_limit
 }
 
 # supplies of the cells that repair added

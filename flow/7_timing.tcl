@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 read_db $build/6_place.odb
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $build/stitch/$top.odb
 set ::test_ports_free 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock Metal3-Metal4
 set_dont_use $dont_use
@@ -377,9 +378,11 @@ foreach inst [$block getInsts] {
 # port budgets follow the tree, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 global_route
 estimate_parasitics -global_routing
+if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin 0.05
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }

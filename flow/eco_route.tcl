@@ -5,6 +5,7 @@ read_db $build/route/$top.odb
 set ::test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 if {[runs_step carry]} {
     source flow/carry.tcl
@@ -94,7 +95,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_modes "detailed route"
 
 # Slew and load repair, hold padding and setup repair on the extracted wires, then the diodes.
-# The slew margin keeps the nets that the routed wires slowed clear of the library's 2.507 ns limit.
+# The slew margin keeps the nets that the routed wires slowed clear of their limit.
 lassign [markers $build/route/drc.rpt] nets cells
 pad_cells $cells 1
 set places [cell_places]
@@ -102,15 +103,28 @@ foreach inst $cells { dict unset places [$inst getName] }
 set antennas_before [check_antennas -report_file $build/eco_route/antenna_before.rpt]
 remove_fillers
 global_route -start_incremental
-if {[info exists eco_max_transition]} { set_max_transition $eco_max_transition [current_design] }
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}[slew_margin_option 10] -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin $eco_setup_margin
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
 repair_timing -hold -hold_margin 0.03
+# setup and hold repair resize and add cells after the slew repair, so a revision with its own
+# margin repairs slews again behind them
+if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 reroute $places $nets
+
+# Rerouting lengthens some nets, so where the revision sets a margin the slews are repaired once
+# more on the new wires, and what that changes is routed again.
+if {$slew_margin ne ""} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set places [cell_places]
+    global_route -start_incremental
+    repair_design {*}[slew_margin_option] -cap_margin 10
+    detailed_placement
+    reroute $places {}
+}
 
 # D0's read clocks, trimmed to the middle of their window on the extracted wires
 if {[info exists sram_read_lead]} {

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $build/eco_route/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 file mkdir $build/final
@@ -25,6 +26,10 @@ report_design_area >> $report
 report_clock_skew >> $report
 report_clock_latency >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/electrical.rpt
+if {$slew_margin ne ""} {
+    source flow/slews.tcl
+    report_slowest_nets $build/final/slowest_nets.rpt 40 [slew_target] $slew_limit
+}
 check_placement
 
 write_db $build/final/$top.odb

@@ -11,7 +11,7 @@ global_route -congestion_iterations 50 -congestion_report_file $route_reports/co
 estimate_parasitics -global_routing
 file delete $route_reports/global_route_timing.rpt
 report_modes "global route" $route_reports/global_route_timing.rpt
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}[slew_margin_option 10] -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin 0.02
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
@@ -21,3 +21,7 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $route_reports/congestion.rpt
 estimate_parasitics -global_routing
 report_modes "global route, repaired" $route_reports/global_route_timing.rpt
+if {$slew_margin ne ""} {
+    source flow/slews.tcl
+    report_slowest_nets $route_reports/slowest_nets.rpt 40 [slew_target] $slew_limit
+}

@@ -5,6 +5,7 @@ read_db $build/cts/$top.odb
 set ::test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 if {[runs_step carry]} {
     source flow/carry.tcl

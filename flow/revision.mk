@@ -16,6 +16,7 @@ DIE_SETTINGS := flow/die.tcl
 DIE_UTILIZATION := 0.53
 SETTINGS_FILES := flow/config.tcl flow/die.tcl
 SIGNOFF_NAME := adccal
+REVISION_SDC :=
 SIGNOFF_OUT := build/signoff-full
 PICTURE := doc/layout.png
 RTL := $(FROZEN_RTL)
@@ -34,6 +35,8 @@ DIE_SETTINGS := flow/c0/die.tcl
 DIE_UTILIZATION := 0.70
 SETTINGS_FILES := flow/config.tcl flow/die.tcl flow/c0/config.tcl flow/c0/die.tcl
 SIGNOFF_NAME := adccal_c0
+# the all-layer revisions' 1.0 ns transition rule, read after each mode's constraints
+REVISION_SDC := constraints/transition.sdc
 SIGNOFF_OUT := build/signoff-c0-full
 PICTURE := doc/layout_c0.png
 # C0's RTL is B1's: the frozen RTL with eco/b1.patch applied
@@ -58,6 +61,7 @@ DIE_SETTINGS := flow/c0/die.tcl
 DIE_UTILIZATION := 0.70
 SETTINGS_FILES := flow/config.tcl flow/die.tcl flow/c0/config.tcl flow/c0/die.tcl flow/d0/config.tcl flow/d0/pins.tcl
 SIGNOFF_NAME := adccal_d0
+REVISION_SDC := constraints/transition.sdc
 SIGNOFF_OUT := build/signoff-d0-full
 PICTURE := doc/layout_d0.png
 # until D0's own timing changes, D0's RTL is B1's: the frozen RTL with eco/b1.patch applied

@@ -7,10 +7,10 @@
 #   carry        each histogram carry is timed with its B1 load and placed beside its enable gate
 #   bank_spares  a spare group beside each histogram bank's write-enable gate
 # A0's settings predate the list, so it is empty unless the revision's settings fill it. Settings
-# that C0 added (channel faces on rows, even APB pins, spares by region) and D0 added (setup
+# that C0 added (channel faces on rows, even APB pins, spares by region), that D0 added (setup
 # repaired with the test controls held low, early SRAM read clocks, pins from a list, a setup
-# margin in the route ECO) are off
-# unless set.
+# margin in the route ECO) and that both took in release 1.4 (a constraints file of their own, one
+# slew margin for every repair, tie cells beside their loads) are off unless set.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
@@ -24,6 +24,9 @@ foreach {name value} {
     apb_pins_even 0
     spare_regions {}
     eco_setup_margin 0.0
+    revision_sdc {}
+    slew_margin {}
+    tie_cluster {}
 } {
     if {![info exists $name]} { set $name $value }
 }
@@ -31,3 +34,11 @@ foreach {name value} {
 # sets its own distance
 if {![info exists macro_grid_halo]} { set macro_grid_halo $macro_halo }
 proc runs_step {step} { expr {$step ni $::skip_steps} }
+
+# The slew margin of a repair: the revision's own where it sets one, else the stage's.
+proc slew_target {} { expr {$::slew_limit * (1.0 - $::slew_margin / 100.0)} }
+proc slew_margin_option {{stage_margin {}}} {
+    set margin [expr {$::slew_margin ne "" ? $::slew_margin : $stage_margin}]
+    if {$margin eq ""} { return {} }
+    return [list -slew_margin $margin]
+}

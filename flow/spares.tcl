@@ -282,6 +282,7 @@ set points $kept
 
 # clock domain of each group from its nearest registers
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 set apb_registers {}
 foreach cell [all_registers -clock pclk -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]

@@ -4,6 +4,7 @@ source flow/open.tcl
 read_db $build/spares/$top.odb
 set ::test_ports_free 1
 read_sdc constraints/func.sdc
+foreach sdc $revision_sdc { read_sdc $sdc }
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -192,7 +193,22 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
             foreach other [$driver getITerms] {
                 if {[$other getNet] ne "NULL" && [$other isOutputSignal]} { set used 1 }
             }
-            if {!$used} { odb::dbInst_destroy $driver }
+            if {!$used} {
+                set feed [$driver findITerm A]
+                set feed [expr {$feed eq "NULL" ? "NULL" : [$feed getNet]}]
+                odb::dbInst_destroy $driver
+                # a tie cell that fed only this driver goes with it
+                if {$feed ne "NULL" && ![llength [$feed getBTerms]]
+                        && [llength [$feed getITerms]] == 1 && [[lindex [$feed getITerms] 0] isOutputSignal]} {
+                    set tie [[lindex [$feed getITerms] 0] getInst]
+                    if {[[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+                        $tie setDoNotTouch 0
+                        $feed setDoNotTouch 0
+                        odb::dbInst_destroy $tie
+                        odb::dbNet_destroy $feed
+                    }
+                }
+            }
         }
     }
     set tail [odb::dbInst_create $block $buffer scan_out_${k}_buffer]
@@ -270,7 +286,7 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}[slew_margin_option]
 global_connect
 detailed_placement
 check_placement

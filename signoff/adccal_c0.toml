@@ -15,11 +15,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/transition.sdc"]
 
 # Scan muxes, chains and port buffers come after synthesis; functional mode holds scan_en low.
 [[inserted]]

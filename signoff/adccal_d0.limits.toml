@@ -14,6 +14,12 @@ ir_drop_pct = 3.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+# design rule of the all-layer revisions: the slowest transition on any net, clock or data, in every
+# mode and corner, set by the SDC
+
+[timing]
+max_slew_ns = 1.0
+
 # functional mode
 
 [[timing.clock]]

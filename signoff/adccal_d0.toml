@@ -17,12 +17,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # variable
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/transition.sdc"]
 vars = { clk_adc_period = "6.25" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/transition.sdc"]
 
 # Scan muxes, chains and port buffers come after synthesis; functional mode holds scan_en low.
 [[inserted]]

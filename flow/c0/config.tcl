@@ -45,3 +45,20 @@ set place_density 0.55
 # corridor, along the band and over the south-west block at about 280 um, and the lattice takes the
 # rest of the 2% share
 set spare_regions {histogram_channel 3 capture_channel 3 corridor 280 band 280 south_west 280}
+
+# design rule of the all-layer revisions: every net, clock and data, at or under 1.0 ns in both modes
+# and at both corners (constraints/transition.sdc, which sign-off reads too)
+set revision_sdc {constraints/transition.sdc}
+set slew_limit 1.0
+
+# Every repair, from placement to the route ECO, keeps 39% of the limit in hand (a target of 0.61 ns).
+# On release 1.3's final layouts sign-off's extraction gives data nets slewing 0.6 ns or more up to
+# 1.634 times the transition of the flow's own extraction of the same wires (run xt-2, D0; C0 1.542),
+# and 1 - 1/1.634 is 0.39. The largest ratios are strong drivers on long wires, where the two
+# extractions' wire resistance differs most.
+set slew_margin 39
+
+# constant pins: one tie cell per load before global placement, then loads of one value within
+# 20 um of each other share one tie cell, at most eight (the fanout limit); the tie cells and their
+# nets are held from there on
+set tie_cluster {20 8}

@@ -39,6 +39,5 @@ set histogram_channel 90.72
 set eco_setup_margin 0.1
 # A weak gate driving a long wire is where the flow's extraction and sign-off's differ most: in
 # run d0-s3 a sg13g2_nand3_1 driving 109 fF (1.48 ns slew) on the register read path met by
-# 0.103 ns in the flow and missed by 0.046 ns in sign-off. The route ECO buffers every net slower
-# than 1 ns.
-set eco_max_transition 1.0
+# 0.103 ns in the flow and missed by 0.046 ns in sign-off. Release 1.4 holds every net of C0 and
+# D0 under the 1.0 ns design rule with a slew margin taken from that difference (C0's settings).
