@@ -37,6 +37,9 @@ if {[runs_step carry]} {
     estimate_parasitics -placement
     repair_design {*}[slew_margin_option]
     repair_timing -setup
+    # setup repair downsizes cells after the slew repair, so a revision with its own margin
+    # repairs slews again behind it
+    if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] }
     detailed_placement
     check_placement
 }

@@ -1,5 +1,5 @@
-# The slowest nets of a stage, for reading before the next one: each net's slowest transition at any
-# of its pins on the current parasitics, its driver, loads and the span of its pins.
+# The slowest data nets of a stage, for reading before the next one: each net's slowest transition
+# at any of its pins on the current parasitics, its driver, loads and the span of its pins.
 proc report_slowest_nets {path count target limit} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
@@ -12,9 +12,11 @@ proc report_slowest_nets {path count target limit} {
         set slew 0
         set driver port
         set loads 0
+        set clock 0
         set xs {}
         set ys {}
         foreach pin [get_pins -quiet -of_objects $net] {
+            if {[llength [get_property $pin clocks]]} { set clock 1 }
             set value [get_property $pin slew_max]
             if {$value ne "" && $value > $slew} { set slew $value }
             if {[get_property $pin direction] eq "output"} {
@@ -36,6 +38,8 @@ proc report_slowest_nets {path count target limit} {
             set ys [lsort -integer $ys]
             set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $unit}]
         }
+        # clock nets are the tree stage's, and before it they are ideal
+        if {$clock} continue
         if {$slew > $target} { incr over_target }
         if {$slew > $limit} { incr over_limit }
         lappend rows [list $slew [get_full_name $net] $driver $loads $span]

@@ -194,18 +194,22 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
                 if {[$other getNet] ne "NULL" && [$other isOutputSignal]} { set used 1 }
             }
             if {!$used} {
+                # a held tie cell that fed only this driver goes with it
                 set feed [$driver findITerm A]
                 set feed [expr {$feed eq "NULL" ? "NULL" : [$feed getNet]}]
+                set held [expr {$feed ne "NULL" && [$feed isDoNotTouch]}]
+                if {$held} { $feed setDoNotTouch 0 }
                 odb::dbInst_destroy $driver
-                # a tie cell that fed only this driver goes with it
-                if {$feed ne "NULL" && ![llength [$feed getBTerms]]
-                        && [llength [$feed getITerms]] == 1 && [[lindex [$feed getITerms] 0] isOutputSignal]} {
-                    set tie [[lindex [$feed getITerms] 0] getInst]
-                    if {[[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+                if {$held} {
+                    set terms [$feed getITerms]
+                    set tie [[lindex $terms 0] getInst]
+                    if {[llength $terms] == 1 && ![llength [$feed getBTerms]]
+                            && [[$tie getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
                         $tie setDoNotTouch 0
-                        $feed setDoNotTouch 0
                         odb::dbInst_destroy $tie
                         odb::dbNet_destroy $feed
+                    } else {
+                        $feed setDoNotTouch 1
                     }
                 }
             }
