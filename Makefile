@@ -242,3 +242,4 @@ include flow/handoff.mk
 include flow/survey.mk
 include flow/trial.mk
 include flow/transitions.mk
+include flow/constants.mk
