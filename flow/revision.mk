@@ -49,6 +49,10 @@ SPARE_BANKS :=
 # from AND-OR-invert to OR-AND-invert
 FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --cell u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
+# The next layout drives every constant pin from a tie cell beside it, so the constant census
+# fails on any buffer or inverter on a tie-rooted net (make constants).
+CONSTANT_CHECK = --no-constant-buffers $(if $(CONSTANT_TIE_DISTANCE),--max-tie-distance $(CONSTANT_TIE_DISTANCE)) \
+	$(if $(CONSTANT_TIE_LOADS),--max-tie-loads $(CONSTANT_TIE_LOADS))
 else ifeq ($(REVISION),d0)
 REVISION_NAME := D0
 BUILD := build/d0
@@ -81,6 +85,10 @@ SPARE_BANKS :=
 # which has no OR-AND counterpart in the library, so its faulty copy swaps one input of each pair.
 FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --swap u_gains.gain_load_en A1 B1
+# The next layout drives every constant pin from a tie cell beside it, so the constant census
+# fails on any buffer or inverter on a tie-rooted net (make constants).
+CONSTANT_CHECK = --no-constant-buffers $(if $(CONSTANT_TIE_DISTANCE),--max-tie-distance $(CONSTANT_TIE_DISTANCE)) \
+	$(if $(CONSTANT_TIE_LOADS),--max-tie-loads $(CONSTANT_TIE_LOADS))
 else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
 endif
