@@ -160,9 +160,10 @@ if {[catch {
                     if {![$iterm isInputSignal]} continue
                     set load [$iterm getInst]
                     set master [$load getMaster]
-                    if {[is_repeater [$master getName]]} {
-                        set load_output [output_of $load]
-                        if {$load_output ne "NULL"} { lappend next [list [$load_output getNet] [expr {$depth + 1}]] }
+                    # spare inverters have no output net, so their inputs are listed as loads
+                    set load_output [output_of $load]
+                    if {[is_repeater [$master getName]] && $load_output ne "NULL"} {
+                        lappend next [list [$load_output getNet] [expr {$depth + 1}]]
                         continue
                     }
                     set pin_name [[$iterm getMTerm] getName]
