@@ -243,3 +243,4 @@ include flow/survey.mk
 include flow/trial.mk
 include flow/transitions.mk
 include flow/slew_ratio.mk
+include flow/constants.mk
