@@ -37,10 +37,15 @@ if {[runs_step carry]} {
     estimate_parasitics -placement
     repair_design {*}[slew_margin_option]
     repair_timing -setup
-    # setup repair downsizes cells after the slew repair, so a revision with its own margin
-    # repairs slews again behind it
-    if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] }
     detailed_placement
+    # Setup repair downsizes cells after the slew repair, and legalizing moves some of its cells
+    # over 100 um out of full rows, so a revision with its own margin repairs slews again on the
+    # legal places.
+    if {$slew_margin ne ""} {
+        estimate_parasitics -placement
+        repair_design {*}[slew_margin_option]
+        detailed_placement
+    }
     check_placement
 }
 if {$slew_margin ne ""} {

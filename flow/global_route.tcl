@@ -25,4 +25,8 @@ report_modes "global route, repaired" $route_reports/global_route_timing.rpt
 if {$slew_margin ne ""} {
     source flow/slews.tcl
     report_slowest_nets $route_reports/slowest_nets.rpt 40 [slew_target] $slew_limit
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 \
+        > $route_reports/worst_setup.rpt
+    unset_case_analysis [get_ports {test_mode scan_en}]
 }

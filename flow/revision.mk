@@ -23,7 +23,7 @@ RTL := $(FROZEN_RTL)
 RTL_READY :=
 # A0 keeps the nets and the carries of its B1 change
 CLK_ADC_PERIOD :=
-REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case
+REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case constants-case
 CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS := check-carry-routed check-carry-case
 SPARE_BANKS := --banks u_hist_s1_l0 u_hist_s1_l1 u_hist_s2_l0 u_hist_s2_l1 u_hist_s3_l0 u_hist_s3_l1
@@ -52,10 +52,13 @@ SPARE_BANKS :=
 # from AND-OR-invert to OR-AND-invert
 FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --cell u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
-# The next layout drives every constant pin from a tie cell beside it, so the constant census
-# fails on any buffer or inverter on a tie-rooted net (make constants).
-CONSTANT_CHECK = --no-constant-buffers $(if $(CONSTANT_TIE_DISTANCE),--max-tie-distance $(CONSTANT_TIE_DISTANCE)) \
-	$(if $(CONSTANT_TIE_LOADS),--max-tie-loads $(CONSTANT_TIE_LOADS))
+# the all-layer revisions' rules on the signed-off layout: every net at or under 1.0 ns (make
+# transitions), no buffer or inverter on a constant net, and each tie cell within CONSTANT_TIE_DISTANCE
+# um of its loads with at most eight of them (make constants)
+TRANSITION_LIMIT := 1.0
+CONSTANT_TIE_DISTANCE := 30
+CONSTANT_TIE_LOADS := 8
+CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
 else ifeq ($(REVISION),d0)
 REVISION_NAME := D0
 BUILD := build/d0
@@ -89,10 +92,13 @@ SPARE_BANKS :=
 # which has no OR-AND counterpart in the library, so its faulty copy swaps one input of each pair.
 FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --swap u_gains.gain_load_en A1 B1
-# The next layout drives every constant pin from a tie cell beside it, so the constant census
-# fails on any buffer or inverter on a tie-rooted net (make constants).
-CONSTANT_CHECK = --no-constant-buffers $(if $(CONSTANT_TIE_DISTANCE),--max-tie-distance $(CONSTANT_TIE_DISTANCE)) \
-	$(if $(CONSTANT_TIE_LOADS),--max-tie-loads $(CONSTANT_TIE_LOADS))
+# the all-layer revisions' rules on the signed-off layout: every net at or under 1.0 ns (make
+# transitions), no buffer or inverter on a constant net, and each tie cell within CONSTANT_TIE_DISTANCE
+# um of its loads with at most eight of them (make constants)
+TRANSITION_LIMIT := 1.0
+CONSTANT_TIE_DISTANCE := 30
+CONSTANT_TIE_LOADS := 8
+CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
 else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
 endif

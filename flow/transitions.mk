@@ -39,6 +39,7 @@ transitions:
 	python3 scripts/transition_summary.py $(TRANSITION_OUT)/nets.tsv --lengths $(TRANSITION_OUT)/lengths.txt \
 		--spef $(TRANSITION_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef --liberty $(TRANSITION_LIBERTY) \
 		--label "$(TRANSITION_LABEL), $(TRANSITION_SIGNOFF)" $(addprefix --net ,$(TRANSITION_NETS)) \
+		$(if $(TRANSITION_LIMIT),--limit $(TRANSITION_LIMIT)) \
 		> $(TRANSITION_OUT)/summary.txt.new; \
 		status=$$?; cat $(TRANSITION_OUT)/summary.txt.new; [ $$status -eq 0 ] \
 		&& mv $(TRANSITION_OUT)/summary.txt.new $(TRANSITION_OUT)/summary.txt
@@ -72,3 +73,10 @@ transitions-case:
 		--liberty $(TRANSITION_LIBERTY) --label case > $(BUILD)/transitions_good.log 2>&1 \
 		|| { cat $(BUILD)/transitions_good.log; echo "the transition summary refused the sound table"; exit 1; }
 	@echo "the transition summary reads the sound table"
+	@python3 scripts/transition_summary.py $(TRANSITION_CASE)/good.tsv \
+		--lengths $(TRANSITION_CASE)/lengths.txt --spef $(TRANSITION_CASE)/tiny.spef \
+		--liberty $(TRANSITION_LIBERTY) --label case --limit 0.001 > $(BUILD)/transitions_rule.log 2>&1; \
+		status=$$?; grep '^FAIL' $(BUILD)/transitions_rule.log; \
+		if [ $$status -ne 1 ] || ! grep -q '^FAIL rule: ' $(BUILD)/transitions_rule.log; then \
+			echo "the transition summary passed nets above a 0.001 ns rule (exit $$status)"; exit 1; fi
+	@echo "the transition summary fails the nets above a 0.001 ns rule, as it must"

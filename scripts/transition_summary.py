@@ -184,6 +184,8 @@ def main():
                         help="setup slack, ns, within which a net counts as near the clock")
     parser.add_argument("--top", type=int, default=10)
     parser.add_argument("--net", action="append", default=[], help="a net to report by name")
+    parser.add_argument("--limit", type=float,
+                        help="design rule, ns: every timed net, clock, data or constant, at or under it")
     args = parser.parse_args()
 
     try:
@@ -280,6 +282,13 @@ def main():
             print(f"  {name}: slew {number(net['slew'], 3)} ns, wire {number(net['length'])} um, "
                   f"{number(net['total'])} fF of which {coupling} fF coupling, setup slack "
                   f"{signed(net['slack'])}, driver {net['driver']} ({net['cell']})")
+    if args.limit is not None:
+        broken = sorted((net for net in timed if net["slew"] > args.limit), key=lambda net: -net["slew"])
+        print(f"\ndesign rule {args.limit:.3f} ns: {len(broken)} nets above it, of {len(timed)} timed")
+        for net in broken:
+            print(f"FAIL rule: {line(net)}")
+        if broken:
+            return 1
     return 0
 
 
