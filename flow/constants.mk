@@ -7,7 +7,7 @@
 #   make constants SIGNOFF_ROOT=D       the same from the sign-off runs kept in folder D
 #   make constants CONSTANT_DB=F        any database F
 
-.PHONY: constants constants-case
+.PHONY: constants constants-case tie-trial
 
 CONSTANT_DB ?= $(SIGNOFF_ROOT)/$(notdir $(SIGNOFF_OUT))/layout/final.odb
 CONSTANT_OUT ?= $(BUILD)/reports/constants
@@ -52,3 +52,16 @@ constants-case:
 		--max-tie-distance 20 --max-tie-loads 2 > $(BUILD)/constants_good.log 2>&1 \
 		|| { cat $(BUILD)/constants_good.log; echo "the constant summary refused the sound table"; exit 1; }
 	@echo "the constant summary reads the sound table"
+
+# The tie-cell scheme on the revision's power-grid database at each reach of TIE_RADII (0 is one tie
+# cell for each load), one global placement each and no repair, for choosing the reach
+# (make c0-tie-trial).
+TIE_RADII ?= 0 10 20 40
+
+tie-trial: $(BUILD)/5_pdn.odb
+	mkdir -p $(BUILD)/reports/tie_trial
+	@for radius in $(TIE_RADII); do \
+		TIE_RADIUS=$$radius $(PNR_RUN) scripts/tie_trial.tcl > $(BUILD)/reports/tie_trial/reach_$$radius.log 2>&1 \
+			|| { tail -20 $(BUILD)/reports/tie_trial/reach_$$radius.log; exit 1; }; \
+		grep '^trial reach' $(BUILD)/reports/tie_trial/reach_$$radius.log || exit 1; \
+	done

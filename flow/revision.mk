@@ -54,9 +54,10 @@ FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --cell u_gains.gain_load_en sg13g2_a21oi_1 sg13g2_o21ai_1
 # the all-layer revisions' rules on the signed-off layout: every net at or under 1.0 ns (make
 # transitions), no buffer or inverter on a constant net, and each tie cell within CONSTANT_TIE_DISTANCE
-# um of its loads with at most eight of them (make constants)
+# um of its loads with at most eight of them (make constants). Loads share a tie within 20 um of
+# each other at global placement; legalizing moves flops and ties apart by up to about 25 um more.
 TRANSITION_LIMIT := 1.0
-CONSTANT_TIE_DISTANCE := 30
+CONSTANT_TIE_DISTANCE := 50
 CONSTANT_TIE_LOADS := 8
 CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
 else ifeq ($(REVISION),d0)
@@ -94,9 +95,10 @@ FINAL_CASE_ENABLE := --swap u_hist_s1_l0.upd_wen A B_N
 FINAL_CASE_LOAD := --swap u_gains.gain_load_en A1 B1
 # the all-layer revisions' rules on the signed-off layout: every net at or under 1.0 ns (make
 # transitions), no buffer or inverter on a constant net, and each tie cell within CONSTANT_TIE_DISTANCE
-# um of its loads with at most eight of them (make constants)
+# um of its loads with at most eight of them (make constants). Loads share a tie within 20 um of
+# each other at global placement; legalizing moves flops and ties apart by up to about 25 um more.
 TRANSITION_LIMIT := 1.0
-CONSTANT_TIE_DISTANCE := 30
+CONSTANT_TIE_DISTANCE := 50
 CONSTANT_TIE_LOADS := 8
 CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
 else
