@@ -41,14 +41,15 @@ HANDOFF_CAP_fast := 0.88
 
 # A mode's SDC at one corner that stands alone: the project's constraints read with the routed
 # netlist and its parasitics at that corner, and each port budget's reference register replaced by
-# its clock arrival there. Arguments: revision, mode, corner, and the revision's clk_adc period
-# where it has its own.
+# its clock arrival there. Arguments: revision, mode, corner, the revision's clk_adc period where it
+# has its own, and the constraint files that the revision reads after the mode's own.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(2).sdc \
+$(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(2).sdc $(5) \
 		scripts/write_handoff_sdc.tcl
 	mkdir -p $(HANDOFF)/$(1)/work
 	SDC_CORNER=$(3) SDC_LIBS="$(HANDOFF_LIBS_$(3))" SDC_NETLIST=$(HANDOFF)/$(1)/$(TOP).v SDC_TOP=$(TOP) \
-		SDC_CLK_ADC_PERIOD=$(4) SDC_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_CONSTRAINTS=constraints/$(2).sdc SDC_OUT=$$@ \
+		SDC_CLK_ADC_PERIOD=$(4) SDC_SPEF=$(HANDOFF)/$(1)/$(TOP)_$(3).spef SDC_CONSTRAINTS=constraints/$(2).sdc \
+		SDC_REVISION="$(5)" SDC_OUT=$$@ \
 		SDC_TABLE=$(HANDOFF)/$(1)/work/references_$(2)_$(3).tsv \
 		$(STA_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log 2>&1 \
 		|| { tail -20 $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log; rm -f $$@ $$@.raw; exit 1; }
@@ -104,9 +105,10 @@ $(HANDOFF)/$(1)/checks/liberty_$(2).txt: $(HANDOFF)/$(1)/$(TOP)_$(2).lib $(HANDO
 endef
 
 # One revision: its name, the folder of its routed database, its last whole sign-off run, its
-# settings file and its clk_adc period where it has its own. The databases and runs are named by absolute path, so that make takes them as they
-# stand and never rebuilds the layout or runs sign-off for the hand-off. The router sessions read
-# the revision's own settings, whichever revision the make call builds.
+# settings file, its clk_adc period where it has its own and the constraint files that it reads
+# after each mode's own. The databases and runs are named by absolute path, so that make takes them
+# as they stand and never rebuilds the layout or runs sign-off for the hand-off. The router sessions
+# read the revision's own settings, whichever revision the make call builds.
 define handoff_revision
 $(1)_FINAL := $(abspath $(2))
 $(1)_SIGNOFF := $(abspath $(3))
@@ -124,11 +126,12 @@ $(HANDOFF)/$(1)/$(TOP).v: $$($(1)_FINAL)/$(TOP).v
 	cp $$< $$@
 
 # A revision with its own clk_adc period names it at the top, so that every session that reads this
-# file takes it.
-$(HANDOFF)/$(1)/work/views.sdc: constraints/func.sdc
+# file takes it. The revision's own rules follow the functional constraints.
+$(HANDOFF)/$(1)/work/views.sdc: constraints/func.sdc $(6)
 	mkdir -p $$(@D)
 	$(if $(5),echo 'set ::clk_adc_period $(5)' > $$@,rm -f $$@)
 	grep -v set_driving_cell $$< >> $$@
+	$(if $(6),cat $(6) >> $$@)
 
 $(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_%.spef: $$($(1)_FINAL)/$(TOP).odb $(HANDOFF)/$(1)/work/views.sdc \
 		$$($(1)_SETTINGS)
@@ -164,7 +167,7 @@ $(HANDOFF)/$(1)/reports/index.txt: $$($(1)_SIGNOFF)/report.json $$($(1)_FINAL)/$
 			--views-timing $(mode) $(SIGNOFF_CORNER_$(corner)) $(HANDOFF)/$(1)/work/sta_$(mode)_$(corner).tsv)) \
 		--views $$($(1)_INTERFACES) --out $$(@D)
 
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner),$(5)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(1),$(mode),$(corner),$(5),$(6)))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(1),$(mode),$(corner),$(5)))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(1),$(corner),$(5))))
 
@@ -175,11 +178,18 @@ $(1)_CHECKS := $(addprefix $(HANDOFF)/$(1)/checks/,lef.txt $(addprefix liberty_,
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sta_$(mode)_$(corner).txt sdc_$(mode)_$(corner).txt)))
 endef
 
+# Each revision's constraints after the mode's own, as its sign-off configuration lists them.
+# REVISION_SDC holds those of the make call's revision only, and this call builds all four.
+REVISION_SDC_a0 :=
+REVISION_SDC_b1 :=
+REVISION_SDC_c0 := constraints/transition.sdc
+REVISION_SDC_d0 := constraints/transition.sdc
+
 # A0's build folder is named as it stands, since BUILD follows the revision of the make call.
-$(eval $(call handoff_revision,a0,build/flow/final,build/signoff-full,flow/config.tcl))
-$(eval $(call handoff_revision,b1,$(B1)/final,build/signoff-b1-full,flow/config.tcl))
-$(eval $(call handoff_revision,c0,build/c0/final,build/signoff-c0-full,flow/c0/config.tcl))
-$(eval $(call handoff_revision,d0,build/d0/final,build/signoff-d0-full,flow/d0/config.tcl,$(D0_CLK_ADC_PERIOD)))
+$(eval $(call handoff_revision,a0,build/flow/final,build/signoff-full,flow/config.tcl,,$(REVISION_SDC_a0)))
+$(eval $(call handoff_revision,b1,$(B1)/final,build/signoff-b1-full,flow/config.tcl,,$(REVISION_SDC_b1)))
+$(eval $(call handoff_revision,c0,build/c0/final,build/signoff-c0-full,flow/c0/config.tcl,,$(REVISION_SDC_c0)))
+$(eval $(call handoff_revision,d0,build/d0/final,build/signoff-d0-full,flow/d0/config.tcl,$(D0_CLK_ADC_PERIOD),$(REVISION_SDC_d0)))
 
 # D0 takes C0's place in the receiver's floorplan, so its abstract must have C0's outline and pins.
 $(HANDOFF)/d0/checks/lef_match.txt: $(HANDOFF)/d0/$(TOP).lef $(HANDOFF)/c0/$(TOP).lef scripts/check_lef_match.py

@@ -29,12 +29,15 @@ if {[catch {
     read_spef $::env(SDC_SPEF)
 
     # the project's constraints as sign-off reads them, after the tree, at the revision's own
-    # clk_adc period where it has one
+    # clk_adc period where it has one, and then the revision's own rules
     if {[info exists ::env(SDC_CLK_ADC_PERIOD)] && $::env(SDC_CLK_ADC_PERIOD) ne ""} {
         set ::clk_adc_period $::env(SDC_CLK_ADC_PERIOD)
     }
     set ::clock_tree_built 1
     read_sdc $::env(SDC_CONSTRAINTS)
+    foreach constraints $::env(SDC_REVISION) {
+        read_sdc $constraints
+    }
     set_propagated_clock [all_clocks]
     # The SDC asks for clock arrivals while it is read, before its loads are timed. Reading the
     # parasitics again brings the nets' reduced models up to date, as in the views' timing.
