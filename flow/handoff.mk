@@ -42,7 +42,8 @@ HANDOFF_CAP_fast := 0.88
 # A mode's SDC at one corner that stands alone: the project's constraints read with the routed
 # netlist and its parasitics at that corner, and each port budget's reference register replaced by
 # its clock arrival there. Arguments: revision, mode, corner, the revision's clk_adc period where it
-# has its own, and the constraint files that the revision reads after the mode's own.
+# has its own, and the constraint files that the revision reads after the mode's own, whose rules
+# the check then requires of the file and of its read-back.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$(3).spef constraints/$(2).sdc $(5) \
 		scripts/write_handoff_sdc.tcl
@@ -56,10 +57,10 @@ $(HANDOFF)/$(1)/$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(TOP).v $(HANDOFF)/$(1)/$(TOP)_$
 	@if grep -E '$(NOT_FOUND)' $(HANDOFF)/$(1)/work/sdc_$(2)_$(3).log; then \
 		echo "a constraint matched nothing in the $(2) SDC at the $(3) corner"; rm -f $$@; exit 1; fi
 
-$(HANDOFF)/$(1)/checks/sdc_$(2)_$(3).txt: $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv scripts/check_handoff_sdc.py
+$(HANDOFF)/$(1)/checks/sdc_$(2)_$(3).txt: $(HANDOFF)/$(1)/work/sta_$(2)_$(3).tsv scripts/check_handoff_sdc.py $(5)
 	mkdir -p $(HANDOFF)/$(1)/checks
 	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/$(1)/$(2)_$(3).sdc \
-		--read $(HANDOFF)/$(1)/work/read_$(2)_$(3).sdc --table $$< > $$@.new; \
+		--read $(HANDOFF)/$(1)/work/read_$(2)_$(3).sdc --table $$< $(if $(5),--rules $(5)) > $$@.new; \
 		status=$$$$?; cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 endef
 
@@ -279,6 +280,27 @@ handoff-cases:
 	@log=$(HANDOFF)/cases/sdc.txt; check="the hand-off SDC check"; count=2; faults='^FAIL (resolved|budgets):'; \
 	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF_CASES)/sdc_bad/tiny.sdc --read $(HANDOFF)/cases/sdc_read.sdc \
 		--table $(HANDOFF)/cases/sdc.tsv > $$log 2>&1; $(EXPECT_FAILURE)
+	STA_LIBS="$(firstword $(HANDOFF_LIBS_slow))" STA_NETLIST=$(HANDOFF_CASES)/sta_bad/tiny.v STA_TOP=tiny \
+		STA_SPEF=$(HANDOFF_CASES)/sta_bad/tiny.spef STA_SDC=$(HANDOFF_CASES)/sdc_no_transition/tiny.sdc \
+		STA_HIDDEN=$(SIGNOFF_PROCS) STA_SDC_READ=$(HANDOFF)/cases/sdc_no_transition_read.sdc \
+		STA_TABLE=$(HANDOFF)/cases/sdc_no_transition.tsv \
+		$(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/cases/sdc_no_transition.log 2>&1 || true
+	@log=$(HANDOFF)/cases/sdc_no_transition.txt; check="the hand-off SDC check"; count=1; faults='^FAIL design rules:'; \
+	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF_CASES)/sdc_no_transition/tiny.sdc \
+		--read $(HANDOFF)/cases/sdc_no_transition_read.sdc --table $(HANDOFF)/cases/sdc_no_transition.tsv \
+		--rules $(REVISION_SDC_c0) > $$log 2>&1; $(EXPECT_FAILURE)
+	cat $(HANDOFF_CASES)/sdc_no_transition/tiny.sdc $(REVISION_SDC_c0) > $(HANDOFF)/cases/sdc_transition_added.sdc
+	STA_LIBS="$(firstword $(HANDOFF_LIBS_slow))" STA_NETLIST=$(HANDOFF_CASES)/sta_bad/tiny.v STA_TOP=tiny \
+		STA_SPEF=$(HANDOFF_CASES)/sta_bad/tiny.spef STA_SDC=$(HANDOFF)/cases/sdc_transition_added.sdc \
+		STA_HIDDEN=$(SIGNOFF_PROCS) STA_SDC_READ=$(HANDOFF)/cases/sdc_transition_added_read.sdc \
+		STA_TABLE=$(HANDOFF)/cases/sdc_transition_added.tsv \
+		$(STA_HIDDEN_RUN) scripts/handoff_sta.tcl > $(HANDOFF)/cases/sdc_transition_added.log 2>&1 || true
+	@log=$(HANDOFF)/cases/sdc_transition_added.txt; \
+	python3 scripts/check_handoff_sdc.py --sdc $(HANDOFF)/cases/sdc_transition_added.sdc \
+		--read $(HANDOFF)/cases/sdc_transition_added_read.sdc --table $(HANDOFF)/cases/sdc_transition_added.tsv \
+		--rules $(REVISION_SDC_c0) > $$log 2>&1 \
+		|| { cat $$log; echo "the hand-off SDC check failed the case with its transition rule added"; exit 1; }; \
+	grep '^PASS design rules:' $$log; echo "the hand-off SDC check passed the case with its transition rule added"
 	@log=$(HANDOFF)/cases/reports.txt; check="the report collection"; count=3; \
 	faults='^MISSING .*(another version of .*tiny.def|no hold report for func|no static IR report for VSS)'; \
 	python3 scripts/collect_reports.py --run $(HANDOFF_CASES)/signoff_partial --def $(HANDOFF_CASES)/lef_bad/tiny.def \

@@ -2,8 +2,11 @@
 """Judge a hand-off SDC by its read-back: a timer session in which sign-off's procedure file cannot
 be read has timed the netlist with it and written back the constraints that it holds.
 
-Every rule prints PASS or FAIL, and the script exits 1 if any rule fails. A file that cannot be
-read, or a port delay line that cannot be parsed, ends it with exit 2.
+A revision that reads constraint files of its own after each mode's (--rules) must find their
+design rules in the SDC and in its read-back at the same values. Every rule prints PASS or FAIL,
+and the script exits 1 if any rule fails. A file that cannot be read, a port delay line that cannot
+be parsed, or a command of a rules file that is not a design rule on the whole design ends it with
+exit 2.
 """
 import argparse
 import re
@@ -33,6 +36,8 @@ DELAY = re.compile(
     r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^}]+)\}\]"
     r"((?: -rise| -fall| -min| -max| -add_delay| -reference_pin \[get_pins \{[^}]+\}\])*)"
     r" \[get_ports \{([^}]+)\}\]$")
+
+DESIGN_RULE = re.compile(r"^(set_max_(?:transition|capacitance|fanout)) (-?[0-9.]+) \[current_design\]$")
 
 
 def stop(message):
@@ -74,6 +79,18 @@ def port_delays(path, commands):
     return delays
 
 
+def design_rules(path, commands, only_rules):
+    """{command: value} of the design rules that apply to the whole design."""
+    rules = {}
+    for command in commands:
+        found = DESIGN_RULE.match(" ".join(command.split()))
+        if found:
+            rules[found.group(1)] = float(found.group(2))
+        elif only_rules:
+            stop(f"cannot judge in {path}: {command}")
+    return rules
+
+
 def ports_of(commands, command_name):
     names = set()
     for command in commands:
@@ -88,6 +105,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the hand-off SDC")
     parser.add_argument("--read", required=True, help="the constraints that the read-back session wrote back")
     parser.add_argument("--table", required=True, help="table of the read-back session, scripts/handoff_sta.tcl")
+    parser.add_argument("--rules", nargs="+", default=[],
+                        help="constraint files that the revision reads after the mode's own")
     args = parser.parse_args()
 
     try:
@@ -98,6 +117,11 @@ def main():
         stop(f"{args.table} stops before its end")
     handed = read_commands(args.sdc)
     held = read_commands(args.read)
+    wanted = {}
+    for path in args.rules:
+        wanted.update(design_rules(path, read_commands(path), True))
+    if args.rules and not wanted:
+        stop(f"no design rule in {', '.join(args.rules)}")
     failed = 0
 
     def rule(name, ok, detail):
@@ -147,6 +171,21 @@ def main():
          f"the timer holds each of the {len({key[:3] for key in delays})} port delays as written" if not changed else
          f"{len(changed)} port delays differ from the file, such as "
          + ", ".join(" ".join(key) for key in sorted(changed)[:3]))
+
+    if wanted:
+        in_file = design_rules(args.sdc, handed, False)
+        in_timer = design_rules(args.read, held, False)
+        wrong = []
+        for name, value in sorted(wanted.items()):
+            for where, found in (("the file", in_file), ("the timer", in_timer)):
+                if name not in found:
+                    wrong.append(f"{name} {value:g} missing from {where}")
+                elif abs(found[name] - value) > ROUNDING_NS:
+                    wrong.append(f"{name} {found[name]:g} in {where}, {value:g} required")
+        rule("design rules", not wrong,
+             ", ".join(f"{name} {value:g}" for name, value in sorted(wanted.items()))
+             + f" on the design as {', '.join(args.rules)} sets it, in the file and held by the timer"
+             if not wrong else "; ".join(wrong))
 
     if failed:
         print(f"{failed} rules failed")
