@@ -95,7 +95,10 @@ proc read_clock_chain {memory net cells} {
 
 # chains of cells between a tree net and a read clock pin, with the delay of each from the net's
 # driver to the pin as run d0-r5 measured it on extracted wires, ns; single buffers of every drive
-# come within 0.035 ns of each other
+# come within 0.035 ns of each other. The inverter pairs led by a drive-1 inverter and the chains
+# of two and three weak buffers came in release 1.4, when D0's capture memories found no choice
+# between 0.155 and 0.32 ns. Their delays are the cells' own at the slow corner times 1.3, the
+# ratio of the measured pairs, and the drive-1 pair's is as the tree stage measured it.
 set read_clock_chains {
     {} 0.0
     {sg13g2_inv_16 sg13g2_inv_16} 0.10
@@ -106,8 +109,16 @@ set read_clock_chains {
     {sg13g2_buf_2} 0.15
     {sg13g2_buf_16} 0.15
     {sg13g2_buf_8} 0.155
+    {sg13g2_inv_1 sg13g2_inv_1} 0.15
+    {sg13g2_inv_1 sg13g2_inv_4} 0.19
+    {sg13g2_inv_1 sg13g2_inv_8} 0.27
+    {sg13g2_buf_1 sg13g2_buf_1} 0.28
+    {sg13g2_buf_2 sg13g2_buf_2} 0.30
     {sg13g2_buf_8 sg13g2_buf_8} 0.32
     {sg13g2_buf_4 sg13g2_buf_4} 0.35
+    {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1} 0.40
+    {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2} 0.43
+    {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4} 0.51
 }
 
 proc read_clock_cells {memory} {
@@ -120,7 +131,8 @@ proc read_clock_cells {memory} {
 }
 
 # A read clock pin is fed from a net of its leaf's tree, directly or through cells that take up
-# part of that net's lead: an inverter pair, one buffer or two, in steps of about 0.01 to 0.03 ns. Each choice's lead is first
+# part of that net's lead: an inverter pair or one to three buffers, in steps of about 0.01 to
+# 0.08 ns. Each choice's lead is first
 # estimated from the net's arrival and a nominal delay of its cells, and the choices are ranked by
 # it. A pin starts on the choice nearest the middle of the window and, while its measured lead is
 # outside the window, moves to the untried choice that the measured error puts nearest the middle.
