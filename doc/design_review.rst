@@ -275,8 +275,8 @@ requirements.
      - A0 and B1 rebuilt with the revision scripts, whose final DEF and
        GDS content stamps (``scripts/layout_stamp.py``) equal those of
        release 1.0, as recorded with commit 09fb97f and in
-       ``runs/release-1.1.rst``, with sign-off figures within
-       ``runs/signoff.csv``
+       the run record release-1.1, with sign-off figures within
+       the sign-off record of figures
    * - DR-19
      - A cell in the middle of a 70 um histogram channel is about 350 um
        from the corridor and 290 um from the next channel, so no lattice
@@ -314,7 +314,7 @@ requirements.
      - The first C0 floorplan is taken through the clock tree and hold
        repair before it is judged, and congestion is read on that
        database.
-     - ``runs/c0-floorplan-1.rst`` and ``runs/c0-floorplan-2.rst``
+     - run records c0-1 and c0-2
        (channel densities and overflow after hold repair)
    * - DR-22
      - At 1.4:1, 332 rows give a die of 1,788.0 x 1,285.2 um
@@ -390,7 +390,7 @@ are planned and not exercised.
        d0-routed-checks``, run d0-r6) finds every ``A_CLK`` 0.151 to
        0.192 ns ahead and every ``B_CLK`` within 0.034 ns; it failed two
        pins of d0-r1 at 0.148 and 0.150 ns before the read clock fixes
-       of runs/d0-route-1.rst. The SRAM read class meets by +0.277 ns in
+       of run record d0-route-1. The SRAM read class meets by +0.277 ns in
        sign-off run d0-s4.
    * - DR-25
      - The plan formed the read word's all-ones flag a cycle ahead. The

@@ -786,9 +786,11 @@ The interface document (Interface and behaviour) holds for D0 as
 written, its cycle windows included. Every window there is counted in
 ``clk_adc`` cycles, and the changes below keep within them.
 
-A0's RTL, the B1 patch and the settings of A0, B1 and C0 are not edited,
-so the three released layouts rebuild to their content stamps. The
-values of D0 stand in settings files that only the D0 build reads.
+A0's RTL, the B1 patch and the settings of A0 and B1 are not edited, so
+their released layouts rebuild to their content stamps. The values of D0
+stand in settings files that only the D0 build reads. Release 1.4 added
+the transition rule and the tie cells to C0's settings, which D0 takes
+as well (section Transition rule and constant pins).
 
 Budgets at 6.25 ns
 ~~~~~~~~~~~~~~~~~~
@@ -1058,7 +1060,7 @@ sets it, so the tree stage aims 0.012 ns above the window's middle
 come within 0.005 ns of an end of its window to another tree net or
 chain. The route ECO also repairs setup to a margin of 0.1 ns, because
 sign-off takes 12% more wire capacitance at the slow corner than the
-flow's extraction. The runs are recorded in runs/d0-route-1.rst.
+flow's extraction. The runs are recorded in run record d0-route-1.
 
 Worst setup slack at the slow corner by path class, in ns, from the
 class table of the final layout (run d0-r8) and its sign-off run d0-s4:
@@ -1076,13 +1078,156 @@ correction lanes       +0.304     +0.281    +0.276        +0.342
 all endpoints          +0.165     +0.005    +0.262        +0.244
 =====================  =========  ========  ============  =========
 
-D0 signs off at 6.25 ns with setup +0.244 ns and hold +0.062 ns in
-functional mode, +1.787 ns and +0.069 ns in shift mode, static IR drop
-0.26%, and 32,374 cells. On the routed layout the ``clk_adc`` tree has
-an insertion delay of 2.158 ns and a skew of 0.374 ns, each read clock
-leads its read registers by 0.151 to 0.193 ns, and each write clock is
-within 0.036 ns of its update registers. The release run repeats these
-figures (runs/release-1.3.rst).
+In release 1.3 D0 signed off at 6.25 ns with setup +0.244 ns and hold
++0.062 ns in functional mode, +1.787 ns and +0.069 ns in shift mode,
+static IR drop 0.26%, and 32,374 cells. On that routed layout the
+``clk_adc`` tree had an insertion delay of 2.158 ns and a skew of
+0.374 ns, each read clock led its read registers by 0.151 to 0.193 ns,
+and each write clock was within 0.036 ns of its update registers. The
+layout of release 1.4, rebuilt to the transition rule, has its figures
+in section Transition rule and constant pins.
+
+Transition rule and constant pins
+---------------------------------
+
+C0 and D0 carry a design rule that A0 and B1 do not: every net, clock
+and data, constants included, switches in 1.0 ns or less, in both modes
+and at both corners, on sign-off's extraction. The rule stands in its own
+constraints file, ``constraints/transition.sdc``
+(``set_max_transition 1.0``), which the sign-off configurations of C0 and
+D0 and every layout stage of their builds read after the mode's own
+constraints. A0 and B1 read the functional and shift constraints as
+released, so their nets stay held to the library's 2.507 ns and their
+layouts rebuild to their release stamps. The rule changes no function,
+outline, pin, grid or spare plan.
+
+Repair target
+~~~~~~~~~~~~~
+
+The flow repairs transitions on its own estimates and extraction, which
+read faster than sign-off's. Run xt-2 compared both, net by net, on the
+release 1.3 layouts (record xt-2). For data nets that reach 0.6 ns in
+sign-off, sign-off's transition is 1.10 times the flow's extracted one at
+the median, and at most 1.634 times (D0; 1.542 in C0). The largest
+ratios belong to strong drivers on long wires, whose transition follows
+the wire's resistance, on which the two extractions differ most. The
+flow's repairs therefore keep 1 - 1/1.634, rounded up to 39%, of the
+1.0 ns in hand, a target of 0.61 ns (``slew_margin`` in C0's settings,
+which D0 inherits).
+
+The target holds at every repair of C0 and D0: at placement, after
+setup repair and again after legalizing, since the legalizer moved setup
+repair's cells by up to 135 um; after the clock tree, before and after
+its setup and hold repair; at global routing, likewise; and in the route
+ECO before setup repair, after hold repair, and once more on the
+extracted wires of the nets that the ECO rerouted. The placement and
+global-route stages each report their slowest data nets
+(``reports/slowest_nets_place.rpt`` and ``slowest_nets.rpt`` of the
+route stage), and so does the final extraction.
+
+Read after placement in run c0-3, the nets still above the target were
+six single-load outputs of weak gates in the gradient engine
+(``sg13g2_nand3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_2``) whose inputs
+come from rows 300 um apart, so one of their wires is long wherever they
+stand. The repair had sized or buffered them; legalizing then moved
+their cells. The repair after legalizing clears them, and from run c0-4
+on no data net is above the target after placement. At global routing
+up to 19 nets remain above it on the estimate, weak buffers and gates
+whose pins span 250 to 650 um. The route ECO repairs them on the
+extracted wires, and in the
+final layouts no net is above 0.61 ns on the flow's extraction.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis leaves one tie-high and one tie-low cell. In release 1.3 the
+layout gave each tied SRAM pin a tie cell of its own, but the 3,568 tied
+resets of the flip-flops without reset hung on one tie-high cell behind
+a tree that setup repair had rebuilt as chains of up to 32 buffers and
+inverters (775 of them in C0, 759 in D0), up to 2.7 mm from their tie
+(run ct-1). The flow's timer gives a constant net no transition, so no
+repair weighed those chains; sign-off timed them at up to 1.83 ns.
+
+C0 and D0 drive every constant pin from a tie cell beside it
+(``flow/ties.tcl``). Before global placement every buffer, inverter or
+delay cell behind a tie cell is removed, and each constant pin gets a
+tie cell of its own. After global placement, pins of one value within
+20 um of a first pin share its tie cell, up to eight, the library's and
+the constraints' fanout limit. The tie cells and their nets are then held,
+so that no repair buffers, sizes or moves them. Run ct-2 chose the reach
+on C0's floorplan:
+
+=============  =========  ==========
+Reach          Tie cells  Area
+=============  =========  ==========
+one each       5,985      43,437 um2
+10 um          4,324      31,382 um2
+20 um          2,096      15,212 um2
+40 um          993        7,207 um2
+=============  =========  ==========
+
+A tie cell for each pin would cost 7.8% of C0's cell area, most of it
+in the channels beside the tied SRAM pins. At 20 um the tie cells take
+less area than release 1.3's ties and chains together, and each tie net
+stays within a few rows; at 40 um most carry eight pins across 80 um.
+Legalizing moves some pins and their tie cells apart, so the project's
+check (``make constants``) allows 50 um from a tie cell to each of its
+pins. The spare groups keep their own tie cells. The scan enable
+switches in shift mode and keeps its buffer tree, which the repairs hold
+to the same rule with the test controls free.
+
+In the final layouts no buffer or inverter drives a constant net:
+
+===============================================  ==============  ==============
+Constant pins (runs ct-1 and c0-s7, d0-s8)       C0              D0
+===============================================  ==============  ==============
+tie cells outside the spare groups, release 1.3  2,406           2,406
+buffers and inverters behind them, release 1.3   775, 5,242 um2  759, 5,208 um2
+tie cells outside the spare groups, release 1.4  2,095           2,068
+buffers and inverters behind them, release 1.4   0               0
+cells recovered                                  1,086           1,097
+area recovered                                   7,499 um2       7,661 um2
+farthest pin from its tie cell                   43.4 um         46.3 um
+===============================================  ==============  ==============
+
+D0's read clocks
+~~~~~~~~~~~~~~~~
+
+The tree stage feeds each SRAM read clock from a tree net through a
+chain of cells chosen by its delay. After the repairs at the new target
+moved the capture memories' read registers, four of D0's read clocks
+found no chain between one buffer (about 0.155 ns) and two (0.32 ns) and
+ended 0.203 to 0.214 ns early (run d0-r10). The chains now include an
+inverter of drive 1 before one of drive 1, 4 or 8 and two or three weak
+buffers, and every read clock leads by 0.155 to 0.191 ns on the routed
+layout (run d0-r12).
+
+Figures
+~~~~~~~
+
+Whole sign-off runs of release 1.3 (c0-s5, d0-s5) and of the rebuilt
+layouts (c0-s7, d0-s8). Utilization of a region is the placed layout's,
+from the floorplan check.
+
+=================================  ===============  ===============  ===============  ===============
+Figure                             C0 c0-s5 (PASS)  C0 c0-s7 (PASS)  D0 d0-s5 (PASS)  D0 d0-s8 (PASS)
+=================================  ===============  ===============  ===============  ===============
+placed cells                       42,313           42,893           43,756           43,345
+cell area, um2                     669,196          675,282          682,142          679,525
+utilization, %                     74.9             75.2             75.5             75.4
+setup, func, slow, ns              +0.648           +0.589           +0.244           +0.145
+hold, func, fast, ns               +0.090           +0.077           +0.062           +0.070
+setup, shift, slow, ns             +1.127           +1.214           +1.787           +1.892
+hold, shift, fast, ns              +0.090           +0.077           +0.069           +0.070
+clk_adc insertion delay, slow, ns  1.784            1.739            2.000            1.859
+clk_adc skew, slow, ns             0.190            0.182            0.165            0.195
+clock pin slew, typical, ps        62               56               58               54
+IR drop, worse rail, %             0.20             0.17             0.26             0.23
+power, typical, mW                 91.5             92.0             107.8            107.5
+wire length, um                    2,490,336        2,473,255        2,547,990        2,545,083
+router violations                  0                0                0                0
+DRC violations                     0                0                0                0
+=================================  ===============  ===============  ===============  ===============
 
 Sizing
 ------

@@ -28,7 +28,15 @@ Checks
   floorplan, equivalence, reset).
 - ``make b1-xor``: the base-layer comparison of A0 and B1; ``make b1-xor-case`` sees it fail a
   moved cell.
-- ``make handoff-cases``: the hand-off checks' bad cases.
+- ``make handoff-cases``: the hand-off checks' bad cases, C0's and D0's hand-off SDC without
+  its transition rule among them.
+- ``make c0-transitions``, ``make d0-transitions``: also fail on any net above C0's and D0's
+  1.0 ns rule on sign-off's extraction; ``make transitions-case`` sees the summary refuse bad
+  tables and fail a broken rule.
+- ``make c0-constants``, ``make d0-constants``: constant pins of the signed-off layout; they fail
+  on a buffer or inverter on a constant net, and on a tie cell with more than eight loads or
+  farther than 50 um from one (``make constants`` reports A0's); ``make constants-case`` sees the
+  check fail its bad tables.
 
 Reports
 
@@ -37,6 +45,10 @@ Reports
 - ``make transitions-all``: transitions and the nets most exposed to crosstalk of the four
   signed-off layouts (``SIGNOFF_ROOT=DIR`` reads the sign-off runs kept in DIR); ``make
   transitions`` for one revision.
+- ``make slew-ratio``: the flow's transitions of a final layout against sign-off's, net by net,
+  and the repair target that follows (``c0-``, ``d0-``; run xt-2); ``make slew-ratio-case`` its
+  bad case.
+- ``make c0-tie-trial``: the tie-cell scheme on C0's floorplan at several reaches (run ct-2).
 - ``make survey-c0``: C0's routed database timed with ``clk_adc`` at 150 MHz (run c0-150), after
   ``make c0-signoff-full``.
 

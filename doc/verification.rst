@@ -1254,12 +1254,27 @@ cannot read its input fails. For D0 they run as one target, ``make d0-routed-che
    * - four-state reset simulation
      - as in Four-state reset simulation, at the revision's ``clk_adc`` period
      - the three broken copies
+   * - transitions on sign-off's extraction (C0 and D0)
+     - every net, clock, data and constant, at or under 1.0 ns at the slow corner, read
+       from sign-off's own database and SPEF; a table cut short, a line that cannot be
+       read, a wrong count or a loaded driver without parasitics is refused
+     - tables with each of those faults, and a sound table under a 0.001 ns rule
+   * - constant pins (C0 and D0)
+     - no buffer, inverter or delay cell on a net held by a tie cell; every tie cell
+       outside the spare groups within 50 um of each of its pins and with at most eight
+     - a buffer on a tied net, a tie cell too far and one with too many pins, and tables
+       cut short, unreadable or miscounted
+   * - hand-off SDC of C0 and D0
+     - the hand-off constraints and the constraints that the read-back timer holds carry
+       the 1.0 ns transition rule
+     - a hand-off SDC with the rule taken out
 
 The read clock window is a setting of D0's flow (``sram_read_lead``). The clock tree
 stage builds the leads to it, and make reads the same setting for the clock check, so
 the two cannot differ.
 
-D0's final routed layout (run d0-r8, runs/d0-route-1.rst) gave these figures:
+D0's routed layout of release 1.4 (run d0-r12, run record rules-1) gave these figures,
+and that of release 1.3 (run d0-r8, run record d0-route-1) those in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -1267,24 +1282,24 @@ D0's final routed layout (run d0-r8, runs/d0-route-1.rst) gave these figures:
    * - Check
      - Result
    * - scan shift simulation
-     - 8 chains and 4,879 flops shift with no wrong or unknown bit
+     - 8 chains shift with no wrong or unknown bit
    * - ``clk_adc`` insertion delay and skew
-     - 2.158 ns and 0.374 ns over 4,809 sinks
+     - 2.061 ns and 0.450 ns over 4,807 sinks (2.158 and 0.374 ns over 4,809)
    * - read clock leads
-     - 0.151 to 0.193 ns
+     - 0.155 to 0.191 ns (0.151 to 0.193 ns)
    * - write clocks against their update registers
-     - -0.036 to -0.009 ns
+     - -0.067 to -0.020 ns (-0.036 to -0.009 ns)
    * - spare cells
-     - 57 groups, 2.31%, farthest cell 139.2 um
+     - 56 groups, 2.27%, farthest cell 141.0 um (57 groups, 2.31%, 139.2 um)
    * - floorplan, placed layout
-     - every rule passes, starting utilization 70.2%
+     - every rule passes, starting utilization 70.2%, regions 49.4 to 56.0%
    * - equivalence, routed netlist
      - equivalent; both faulty copies end with a difference
    * - four-state reset at 6.25 ns
      - ``RESET PASS``, the three broken copies fail
 
 The clock check failed D0's first routed layout (run d0-r1) on two read clocks, at
-0.148 and 0.150 ns. The flow's fix is in runs/d0-route-1.rst.
+0.148 and 0.150 ns. The flow's fix is in run record d0-route-1.
 
 In D0's netlist the gain load enable is an AND-OR-invert of two pairs
 (``sg13g2_a22oi_1``), for which the library has no OR-AND cell with the same pins, so

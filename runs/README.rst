@@ -73,6 +73,21 @@ b1-s7    2026-12-24  02ce9a3         sign-off       0.32      0.00      0.11    
 c0-s5    2026-12-24  02ce9a3         sign-off       0.65      0.00      0.09      0         0    1,642,704
 d0-s5    2026-12-24  02ce9a3         sign-off       0.24      0.00      0.06      0         0    1,655,650
 xt-1     2026-12-24  740481e         timing only    0.24      0.00      not run   not run   n/a  not recorded
+ct-1     2026-12-24  02ec41c         counts only    not run   not run   not run   not run   n/a  not recorded
+xt-2     2026-12-24  02ec41c         timing only    not run   not run   not run   not run   n/a  not recorded
+ct-2     2026-12-24  d2b1271         placement      not read  not read  not read  not run   n/a  not recorded
+c0-3     2026-12-24  0976a19         routed         0.33      0.00      0.06      0         0    not recorded
+d0-r9    2026-12-24  0976a19         global route   -0.47     -0.64     -0.01     0         n/a  not recorded
+c0-4     2026-12-24  e34c35e         GDS            0.47      0.00      0.08      0         0    1,648,790
+c0-s6    2026-12-24  e34c35e         sign-off       0.59      0.00      0.08      0         0    1,648,790
+c0-s7    2026-12-24  e34c35e         sign-off       0.59      0.00      0.08      0         0    1,648,790
+d0-r10   2026-12-24  e34c35e         GDS            0.15      0.00      0.05      0         0    not recorded
+d0-s6    2026-12-24  e34c35e         sign-off       0.28      0.00      0.07      0         0    not recorded
+d0-r11   2026-12-24  before ed3c70b  clock tree     not read  not read  not read  not run   n/a  not recorded
+d0-r12   2026-12-24  ed3c70b         GDS            0.08      0.00      0.01      0         0    1,653,033
+d0-s7    2026-12-24  ed3c70b         sign-off       0.15      0.00      0.07      0         0    1,653,033
+d0-s8    2026-12-24  ed3c70b         sign-off       0.15      0.00      0.07      0         0    1,653,033
+id-1     2026-12-24  ed3c70b         GDS            not read  not read  not read  not read  0    1,645,961
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -130,6 +145,14 @@ Records
   of the four release 1.3 layouts, timed on sign-off's own databases and slow-corner SPEF files
   (``make transitions-all``). Its row gives D0's worst setup slack; the record has each
   layout's.
+* ``constants-1.rst``: runs ct-1 and ct-2, the constant nets, tie cells and tied resets of the
+  release 1.3 layouts, and the reach of a shared tie cell (20 um, at most eight pins).
+* ``slew-ratio-1.rst``: run xt-2, sign-off's transitions against the flow's, net by net, on the
+  release 1.3 layouts, and the 39% repair margin of C0 and D0.
+* ``rules-1.rst``: C0 and D0 rebuilt to the 1.0 ns transition rule and local tie cells (runs
+  c0-3 to d0-s8): the repair after legalizing, D0's read clock chains, and the figures against
+  release 1.3. Row id-1 is A0 and B1 rebuilt from a clean clone of the same scripts, with
+  release 1.3's content stamps.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):
