@@ -454,92 +454,63 @@ in both revisions.
 Signal transitions and crosstalk
 --------------------------------
 
-The constraints set no maximum transition of their own. Every revision is
-signed off to the limits of the Liberty views: 2.5074 ns
-(``default_max_transition``) on every standard-cell pin at the slow
-corner, and the SRAMs' own pin limits (0.5952 ns on their address, data
-and enable inputs). The flow repairs transitions against those limits with
-a 10% margin after global routing and again in the route ECO, so A0, B1
-and C0 were built and signed off to the library's limits. D0 was signed
-off to the same limits; its route ECO also repairs every net to 1.0 ns
-(with the same 10% margin) on the flow's extraction, before its setup and
-hold repair and the rerouting of the nets that the ECO changed. In run
-sign-2, when the flow repaired transitions only before the clock tree, one
-of A0's nets reached 2.541 ns at two pins, past the library's limit; the
-routing stages have repaired them since, and no released layout has a pin
-past a limit.
+C0 and D0 hold every net, clock, data and constant, at or under 1.0 ns in
+both modes and at both corners. Their constraints carry the rule
+(``set_max_transition 1.0``, also in their hand-off SDC and Liberty
+views), and sign-off judges it. A0 and B1 are as released: their
+constraints set no maximum transition, and they are signed off to the
+Liberty limits, 2.5074 ns on standard-cell pins at the slow corner and
+0.5952 ns on the SRAMs' address, data and enable inputs. How C0's and
+D0's flow meets the rule is in the specification (Transition rule and
+constant pins).
 
-The figures below are from run xt-1: one session of the open timer on each
-release 1.3 layout, with sign-off's own database and slow-corner SPEF from
-the release run's sign-off runs (sign-11, b1-s7, c0-s5 and d0-s5),
-functional mode, clocks propagated (``make transitions-all``; run record
-xt-1, Results). Sign-off's own reports give only the pin nearest its
-limit, not the worst transition, so they could not serve; where they name
-a pin (C0's ``_53912_/D`` at 2.462 ns), the session gives the same value.
-Nets that hold a constant in functional mode (tie cells, and the test
-controls held low) are counted apart: their transition carries no event.
+The figures below are from run xt-3, at the end of the release 1.4 run:
+one session of the open timer on each layout, with sign-off's own
+database and slow-corner SPEF, functional mode, clocks propagated
+(``make transitions-all``; run record release-1.4). Nets that hold a
+constant in functional mode (tie cells, and the test controls held low)
+are counted apart.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Slow corner, functional mode (run xt-1)
+   * - Slow corner, functional mode (run xt-3)
      - A0
      - B1
      - C0
      - D0
+   * - limit
+     - 2.507 ns
+     - 2.507 ns
+     - 1.0 ns
+     - 1.0 ns
    * - worst data transition
      - 2.199 ns, ``_26156_`` (``sg13g2_nand4_1``, 881 um, 114 fF)
      - 2.199 ns, ``_26156_``, as A0
-     - 2.462 ns, ``_26934_`` (``sg13g2_a22oi_1``, 1,053 um, 186 fF)
-     - 1.245 ns, ``net12999`` (``sg13g2_buf_1``, 1,137 um, 191 fF)
+     - 0.700 ns, ``net9353`` (``sg13g2_buf_2``, 1,015 um, 209 fF)
+     - 0.749 ns, ``net13742`` (``sg13g2_buf_4``, 2,122 um, 343 fF)
    * - worst clock transition
-     - 0.230 ns, ``clock_trunk_west_0_clock``
-     - 0.233 ns, the same net
-     - 0.222 ns, ``clock_trunk_west_0_clock``
-     - 0.236 ns, ``clock_tap_20_clock``
-   * - data nets above 1.0 ns
-     - 227
-     - 232
-     - 245
-     - 13
-   * - clock nets above 1.0 ns
-     - 0
-     - 0
-     - 0
-     - 0
-   * - constant nets above 1.0 ns (worst)
-     - 2 (1.241 ns)
-     - 2 (1.241 ns)
-     - 25 (1.689 ns)
-     - 23 (1.829 ns)
-   * - nets past the library's limit
-     - 0
-     - 0
-     - 0
-     - 0
+     - 0.230 ns
+     - 0.233 ns
+     - 0.194 ns
+     - 0.202 ns
+   * - worst constant net (the scan enable)
+     - 1.241 ns
+     - 1.241 ns
+     - 0.627 ns
+     - 0.712 ns
+   * - nets above 1.0 ns
+     - 227 data, 2 constant
+     - 232 data, 2 constant
+     - none
+     - none
 
-The slowest data nets are the capture read multiplexers' weak gates
-(``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.3 mm into the
-next stage of the tree); they have 0.3 ns (A0, B1) and 1.7 ns (C0) of
-setup slack. C0's worst is 0.046 ns inside the library's limit.
-
-D0's route ECO did not hold every net to 1.0 ns: 13 data nets end between
-1.001 and 1.245 ns on sign-off's extraction, all with 1.1 ns of setup
-slack or more. The worst is the output of a buffer of the flow's
-transition repair (``load_slew13346``), at 1.114 ns on the flow's own
-extraction of the same layout. Sign-off does not judge D0 against
-1.0 ns, which is the flow's target and not a limit of the block.
-
-The constant nets above 1.0 ns are of two kinds. Most (21 of C0's 25 and
-22 of D0's 23) are tie-cell nets to the reset pins of flip-flops that have
-no reset, which timing repair had buffered through chains of buffers and
-inverters; the flow's timer gave the three of D0's that were probed about
-0.1 ns, so its repair does not see them. The rest are branches of the
-scan enable (A0's and B1's two, C0's four), which is held low in
-functional mode and switches only in shift mode, whose 40 ns period the
-shift-mode sign-off times; D0's 23rd lies behind more than 30 buffers
-and inverters and was not traced to its source.
+A0's and B1's slowest data nets are the capture read multiplexers' weak
+gates (``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.3 mm),
+with 0.3 ns of setup slack. In C0 and D0 no buffer or inverter drives a
+constant net: every constant pin has a tie cell within 50 um, shared by
+at most eight pins.
 
 No step of the flow or of sign-off analyses crosstalk: neither the delay
 that coupling adds or takes away, nor glitches on quiet nets. Sign-off's
@@ -547,8 +518,9 @@ SPEF holds the coupling capacitance, and the timers count it as
 capacitance to ground. The chip's signal-integrity analysis must
 therefore include the block, with the chip's own wires over it on
 TopMetal2, at both corners: coupling that speeds a path up takes from hold
-margin, which is thinnest in D0 (+0.062 ns at the fast corner). The most
-exposed nets for delay are:
+margin, which is thinnest in D0 (+0.070 ns at the fast corner). The most
+exposed nets for delay, from run xt-1 on the release 1.3 layouts (C0's and
+D0's net names are those of release 1.3; xt-3 lists release 1.4's), are:
 
 - the long buffered nets with the most coupling capacitance: 170 to
   256 fF of coupling, 38 to 67% of their capacitance, on wires of 1.1 to
@@ -560,10 +532,9 @@ exposed nets for delay are:
   capacitance, with 0.71 to 0.95 ns of setup slack (``net6113``,
   ``_04008_``, ``net9969``);
 - the slow weak-gate nets of the capture read multiplexers above, and the
-  register read path that sign-off timed short in run d0-s2: in the
-  released layout a buffer (``load_slew13425``) drives its 729 um wire
-  (``net13078``, 113 fF of which 23 fF coupling, 0.39 ns transition,
-  +0.82 ns of setup slack).
+  register read path that sign-off timed short in run d0-s2: in release
+  1.4 a buffer (``rebuffer12464``) drives its wire (``net12464``, 0.34 ns
+  transition, +1.24 ns of setup slack).
 
 The run record lists ten nets of each kind for each revision.
 

@@ -88,6 +88,11 @@ d0-r12   2026-12-24  ed3c70b         GDS            0.08      0.00      0.01    
 d0-s7    2026-12-24  ed3c70b         sign-off       0.15      0.00      0.07      0         0    1,653,033
 d0-s8    2026-12-24  ed3c70b         sign-off       0.15      0.00      0.07      0         0    1,653,033
 id-1     2026-12-24  ed3c70b         GDS            not read  not read  not read  not read  0    1,645,961
+sign-12  2026-12-24  d8cadf9         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s8    2026-12-24  d8cadf9         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-s8    2026-12-24  d8cadf9         sign-off       0.59      0.00      0.08      0         0    1,648,790
+d0-s9    2026-12-24  d8cadf9         sign-off       0.15      0.00      0.07      0         0    1,653,033
+xt-3     2026-12-24  d8cadf9         timing only    0.15      0.00      not run   not run   n/a  not recorded
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -153,6 +158,9 @@ Records
   c0-3 to d0-s8): the repair after legalizing, D0's read clock chains, and the figures against
   release 1.3. Row id-1 is A0 and B1 rebuilt from a clean clone of the same scripts, with
   release 1.3's content stamps.
+* ``release-1.4.rst``: release 1.4, all four revisions from a clean checkout with the release
+  bars (runs sign-12, b1-s8, c0-s8 and d0-s9), and run xt-3, the transitions and constant pins
+  of the four released layouts at the end of the same run.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):

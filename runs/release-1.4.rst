@@ -4,7 +4,7 @@ release-1.4: C0 and D0 to the 1.0 ns transition rule, A0 and B1 unchanged
 Release 1.4 is commit d8cadf9. C0 and D0 are rebuilt to the all-layer revisions' design rule
 (every net at or under 1.0 ns) with constant pins driven by local tie cells (run record
 rules-1). A0 and B1 are as released. A fresh clone of the commit, with an empty build folder,
-ran one command::
+ran one command, whose whole sign-off runs are sign-12 (A0), b1-s8, c0-s8 and d0-s9::
 
    make signoff SIGNOFF_FLAGS=--release B1_CPUS=8-14 BACKEND_CPUS=8-14
 
@@ -40,7 +40,7 @@ d0-s8's (the record check passed within 2%).
 Transitions and constant pins
 -----------------------------
 
-From ``make transitions-all`` and ``make constants``, ``c0-constants`` and ``d0-constants`` at
+Run xt-3: ``make transitions-all`` and ``make constants``, ``c0-constants`` and ``d0-constants`` at
 the end of the run (slow corner, functional mode, sign-off's own database and SPEF):
 
 =================================  ========  ========  ========  ========

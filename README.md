@@ -20,56 +20,61 @@ D0, configuration `adccal_d0`, is C0's 160 MHz speed grade (`clk_adc` at
 
 ## Targets and results
 
-All figures come from release 1.3, commit 02ce9a3: one
+All figures come from release 1.4, commit d8cadf9: one
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with the
-whole sign-off runs sign-11 (A0), b1-s7 (B1), c0-s5 (C0) and d0-s5 (D0)
-and the project's checks in the same run.
+whole sign-off runs sign-12 (A0), b1-s8 (B1), c0-s8 (C0) and d0-s9 (D0)
+and the project's checks in the same run. A0's and B1's layouts are
+release 1.3's, byte for byte.
 
 | Target | Limit | A0 | B1 | C0 | D0 | Source |
 |---|---|---|---|---|---|---|
-| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns (D0: 6.25 ns) | +0.320 ns | +0.321 ns | +0.648 ns | +0.244 ns | sign-11, b1-s7, c0-s5, d0-s5 |
-| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.108 ns | +0.108 ns | +0.090 ns | +0.062 ns | sign-11, b1-s7, c0-s5, d0-s5 |
-| shift mode, 40 ns, setup (slow) / hold (fast) | slack >= 0 | +1.305 / +0.108 ns | +1.305 / +0.108 ns | +1.127 / +0.090 ns | +1.787 / +0.069 ns | sign-11, b1-s7, c0-s5, d0-s5 |
-| clock insertion delay, slow, all clk_adc sinks | <= 3.0 ns | 2.178 ns | same tree | 1.936 ns | 2.158 ns | `make check-clock` in the release run |
-| clock skew, slow, all clk_adc sinks | <= 0.6 ns | 0.355 ns | same tree | 0.250 ns | 0.374 ns | `make check-clock` in the release run |
-| D0 SRAM read clocks ahead of their read registers / write clocks against the update registers | 0.15 to 0.20 ns / within 0.1 ns | n/a | n/a | n/a | 0.151 to 0.193 ns / -0.036 to -0.009 ns | `make d0-check-clock` in the release run |
-| static IR drop per rail | <= 3% | 0.14% (1.7 mV) | 0.14% (1.7 mV) | 0.20% (2.4 mV) | 0.26% (3.1 mV) | sign-11, b1-s7, c0-s5, d0-s5 |
+| clk_adc, func, setup at slow 1.08 V 125 C, 5% OCV | slack >= 0 at 7.2727 ns (D0: 6.25 ns) | +0.320 ns | +0.321 ns | +0.589 ns | +0.145 ns | sign-12, b1-s8, c0-s8, d0-s9 |
+| hold, func, fast 1.32 V -40 C | slack >= 0 | +0.108 ns | +0.108 ns | +0.077 ns | +0.070 ns | sign-12, b1-s8, c0-s8, d0-s9 |
+| shift mode, 40 ns, setup (slow) / hold (fast) | slack >= 0 | +1.305 / +0.108 ns | +1.305 / +0.108 ns | +1.214 / +0.077 ns | +1.892 / +0.070 ns | sign-12, b1-s8, c0-s8, d0-s9 |
+| clock insertion delay, slow, all clk_adc sinks | <= 3.0 ns | 2.178 ns | same tree | 1.906 ns | 2.061 ns | `make check-clock` in the release run |
+| clock skew, slow, all clk_adc sinks | <= 0.6 ns | 0.355 ns | same tree | 0.255 ns | 0.450 ns | `make check-clock` in the release run |
+| D0 SRAM read clocks ahead of their read registers / write clocks against the update registers | 0.15 to 0.20 ns / within 0.1 ns | n/a | n/a | n/a | 0.155 to 0.191 ns / -0.067 to -0.020 ns | `make d0-check-clock` in the release run |
+| static IR drop per rail | <= 3% | 0.14% (1.7 mV) | 0.14% (1.7 mV) | 0.17% (2.1 mV) | 0.23% (2.7 mV) | sign-12, b1-s8, c0-s8, d0-s9 |
 | raw code to corrected sample | <= 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench run workload |
 | frame evaluation | <= 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles | 1,024 cycles | bench run workload |
-| die area | A0 frozen; C0 <= 2,300,000 um2; D0 C0's | 2,994,762 um2 (2041.92 x 1466.64 um) | same | 2,284,413 um2 (1782.72 x 1281.42 um), 23.7% less | C0's die, rows and 167 pins; LEF equal to C0's | sign-11, c0-s5, d0-s5, `make d0-check-outline`, LEF match check |
+| die area | A0 frozen; C0 <= 2,300,000 um2; D0 C0's | 2,994,762 um2 (2041.92 x 1466.64 um) | same | 2,284,413 um2 (1782.72 x 1281.42 um), 23.7% less | C0's die, rows and 167 pins; LEF equal to C0's | sign-12, c0-s8, d0-s9, `make d0-check-outline`, LEF match check |
 | starting utilization, cells after scan plus memories | A0 53%, C0 and D0 70% | 53.0% (558,200 um2 after scan) | same layout | 69.9% (558,296 um2 after scan) | 70.2% (565,001 um2 after scan) | floorplan check in the release run |
 | outline | 1.4:1 rectangle | core 1.400:1 | same | core 1.400:1, 331 rows | C0's | floorplan check |
-| cells after synthesis | about 32,000 | 31,751 (4,761 flip-flops) | 31,752 (4,765 flip-flops) | 31,752 (4,765 flip-flops) | 32,374 (4,765 flip-flops) | sign-11, b1-s7, c0-s5, d0-s5 |
-| spare groups | about 2% of cell area, every cell within 150 um | 60 groups, 2.46%, farthest 140 um | 19 groups in use | 56 groups, 2.31%, farthest 140.8 um | 57 groups, 2.31%, farthest 139.2 um | `make check-spares` in the release run |
+| cells after synthesis | about 32,000 | 31,751 (4,761 flip-flops) | 31,752 (4,765 flip-flops) | 31,752 (4,765 flip-flops) | 32,374 (4,765 flip-flops) | sign-12, b1-s8, c0-s8, d0-s9 |
+| spare groups | about 2% of cell area, every cell within 150 um | 60 groups, 2.46%, farthest 140 um | 19 groups in use | 57 groups, 2.33%, farthest 140.8 um | 56 groups, 2.27%, farthest 141.0 um | `make check-spares` in the release run |
 | B1 change | metal only, each change under 30 gates | n/a | 18 spare gates and 6 rewired (saturation), 16 gates and 4 flops (clip) | n/a (all layers) | n/a (all layers) | b1-5, b1-s7 frozen check |
 | base layers against A0 | no difference | n/a | none | n/a | n/a | b1-xor in the release run |
 | netlist against RTL | equivalent | sign-off equiv and rtl | proof of the layout netlist | proof of the routed netlist against B1's RTL | proof of the routed netlist against B1's RTL | release run |
-| DRC, LVS, router markers | none | none | none | none | none | sign-11, b1-s7, c0-s5, d0-s5 |
-| coverage, lines and branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-11, b1-s7, c0-s5, d0-s5 |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 85% | 96.7% / 85% | 96.7% / 85% | sign-11, b1-s7, c0-s5, d0-s5 |
+| DRC, LVS, router markers | none | none | none | none | none | sign-12, b1-s8, c0-s8, d0-s9 |
+| coverage, lines and branches | >= 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | sign-12, b1-s8, c0-s8, d0-s9 |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 80% | 96.7% / 85% | 96.7% / 85% | 96.7% / 85% | sign-12, b1-s8, c0-s8, d0-s9 |
+| transitions, every net, sign-off's extraction at slow | C0 and D0 <= 1.0 ns; A0 and B1 the library's 2.507 ns | 2.199 ns | 2.199 ns | 0.700 ns | 0.749 ns | `make transitions-all` in the release run |
+| buffers or inverters on constant nets | C0 and D0 none | 828 | not counted | 0 | 0 | `make constants`, `c0-constants`, `d0-constants` in the release run |
 
 Sign-off's own clock figures, the mean arrival at the port registers and
-its spread, are 1.97 and 0.20 ns for A0, 1.78 and 0.19 ns for C0, and
-2.00 and 0.17 ns for D0.
+its spread, are 1.97 and 0.20 ns for A0, 1.74 and 0.18 ns for C0, and
+1.86 and 0.20 ns for D0.
 
 ## Status
 
-All four revisions signed off at release 1.3 (commit 02ce9a3) with
-SIGNOFF PASS, and nothing of the targets is open. Later commits change
-documents and reports only; they change no RTL, constraint, flow step or
-layout. The records of releases 1.2 and 1.3 (runs/release-1.2.rst,
-runs/release-1.3.rst) say what each release closed; runs/README.rst lists
-every run. Known limits, each with the section that states it (the
-integration notes unless another document is named):
+All four revisions signed off at release 1.4 (commit d8cadf9) with
+SIGNOFF PASS, and nothing of the targets is open. Release 1.4 rebuilt C0
+and D0 to the all-layer revisions' 1.0 ns transition rule with tie cells
+beside their loads (specification, Transition rule and constant pins);
+A0 and B1 are unchanged. The run records release-1.4 and rules-1 say what
+the release closed, and the runs table lists every run. Known limits, each
+with the section that states it (the integration notes unless another
+document is named):
 
 - No step of the flow or sign-off analyses crosstalk; the chip's analysis
   must include the block (Signal transitions and crosstalk).
-- Transitions are held to the library's 2.507 ns (C0's worst 2.462 ns);
-  D0 has 13 data nets above its route ECO's 1.0 ns target (same section).
+- A0 and B1 keep the library's 2.507 ns transition limit (worst
+  2.199 ns); C0 and D0 are held to 1.0 ns (same section).
 - No metal fill; the chip fills over the block and times it again
   (Metal density).
-- D0's margins are the thinnest: hold +0.062 ns, and SRAM read clocks
-  that lead by 0.151 ns, 1 ps inside their window (Revision D0).
+- D0's margins are the thinnest: setup +0.145 ns (the histogram update
+  loop), hold +0.070 ns, and SRAM read clocks that lead by 0.155 ns, 5 ps
+  inside their window (specification, Transition rule and constant pins).
 - The hand-off SPEF has about 6.5% more capacitance than sign-off's, and
   the views are checked against the project's own timing (Hand-off views,
   Hand-off SDC).
