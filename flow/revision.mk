@@ -23,7 +23,8 @@ RTL := $(FROZEN_RTL)
 RTL_READY :=
 # A0 keeps the nets and the carries of its B1 change
 CLK_ADC_PERIOD :=
-REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case constants-case
+REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case constants-case \
+	census-case
 CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS := check-carry-routed check-carry-case
 SPARE_BANKS := --banks u_hist_s1_l0 u_hist_s1_l1 u_hist_s2_l0 u_hist_s2_l1 u_hist_s3_l0 u_hist_s3_l1
