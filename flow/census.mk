@@ -15,6 +15,7 @@ CENSUS_STAGES := synthesis 6_place spares stitch cts route eco_route final
 CENSUS_STAGE ?= final
 CENSUS_BUILD ?= $(BUILD)
 census_db = $(CENSUS_BUILD)/$(if $(filter synthesis,$(1)),5_pdn.odb,$(if $(filter 6_place,$(1)),6_place.odb,$(1)/$(TOP).odb))
+census_log = $(CENSUS_BUILD)/$(if $(filter 6_place,$(1)),6_place.log,$(if $(filter final,$(1)),final/finish.log,$(1)/$(1).log))
 CENSUS_EARLIER := $(shell stages="$(CENSUS_STAGES)"; for stage in $$stages; do \
 	[ "$$stage" = "$(CENSUS_STAGE)" ] && break; echo $$stage; done)
 CENSUS_DB ?= $(call census_db,$(CENSUS_STAGE))
@@ -40,6 +41,7 @@ census:
 		|| { tail -20 $(CENSUS_OUT)/session.log; exit 1; }
 	python3 scripts/cell_census.py $(CENSUS_OUT)/cells.tsv --layout-stage $(CENSUS_STAGE) \
 		$(foreach stage,$(CENSUS_EARLIER),--stage $(stage)=$(CENSUS_OUT)/stages/$(stage).tsv) \
+		$(foreach stage,$(filter-out synthesis,$(CENSUS_EARLIER) $(CENSUS_STAGE)),--log $(stage)=$(call census_log,$(stage))) \
 		$(if $(CENSUS_POWER),--power $(CENSUS_POWER)) --label "$(REVISION_NAME), $(CENSUS_DB)" \
 		--cells $(CENSUS_OUT)/classes.tsv > $(CENSUS_OUT)/summary.txt; \
 		status=$$?; cat $(CENSUS_OUT)/summary.txt; exit $$status
@@ -51,7 +53,7 @@ CENSUS_CASE := tests/cases/census_bad
 
 census-case:
 	mkdir -p $(BUILD)
-	python3 scripts/cell_census.py $(CENSUS_CASE)/good.tsv --stage synthesis=$(CENSUS_CASE)/synthesis.tsv \
+	python3 scripts/cell_census.py $(CENSUS_CASE)/good.tsv --stage synthesis=$(CENSUS_CASE)/synthesis.tsv --log final=$(CENSUS_CASE)/final.log \
 		--power $(CENSUS_CASE)/power.tsv --power-report $(CENSUS_CASE)/report.json \
 		> $(BUILD)/census_good.log 2>&1 \
 		|| { cat $(BUILD)/census_good.log; echo "the census refused the sound tables"; exit 1; }
@@ -60,7 +62,7 @@ census-case:
 		power:good.tsv:power_cut.tsv; do \
 		name=$${fault%%:*}; rest=$${fault#*:}; table=$${rest%%:*}; power=$${rest#*:}; \
 		log=$(BUILD)/census_$$name.log; \
-		python3 scripts/cell_census.py $(CENSUS_CASE)/$$table --stage synthesis=$(CENSUS_CASE)/synthesis.tsv \
+		python3 scripts/cell_census.py $(CENSUS_CASE)/$$table --stage synthesis=$(CENSUS_CASE)/synthesis.tsv --log final=$(CENSUS_CASE)/final.log \
 			--power $(CENSUS_CASE)/$$power --power-report $(CENSUS_CASE)/report.json > $$log 2>&1; \
 		status=$$?; grep '^REFUSED' $$log; \
 		if [ $$status -ne 2 ] || ! grep -q '^REFUSED' $$log; then \

@@ -23,16 +23,16 @@ the first class below that takes it:
                      net or reaching output ports only
   hold repair        hold* cells
   setup repair       rebuffer*, remap*, clone* and split* cells, and the repair buffers (fanout*,
-                     load_slew*, wire*, max_cap*, max_length*) that a stage made within its setup
-                     repair
+                     load_slew*, wire*, max_cap*, max_length*) that a stage's setup repair made
   transition repair  the other repair buffers, and the stitch stage's fanout trees of kept nets
   synthesis logic    every other cell that the first table holds
 
-Setup repair runs after a stage's slew, capacitance and fanout repair and before its hold repair,
-and names its own buffers like theirs. Names carry one serial count for the whole stage, so the
-repair buffers of a stage that lie between the start of its last run of setup names before its
-first hold cell, and that hold cell, are taken as setup repair. A cell that no class takes is
-refused, as is a table without its end row, with a line that cannot be read, or whose end row
+Setup repair names most of its buffers as the slew, capacitance and fanout repair (the design
+repair) does. Names carry one serial count through a stage, so the stage's log (--log NAME=LOG)
+tells them apart: the buffers that its design repairs inserted before its first setup repair are
+its first repair buffers by serial, and those inserted after its last setup repair are its last.
+Buffers that a repair inserted and a later one of the same stage removed shift this split by up to
+their number. A cell that no class takes is refused, as is a table without its end row, with a line that cannot be read, or whose end row
 counts other rows. The power table (--power, sign-off's instances.tsv) has no end row of its own,
 so its sum must equal the total of sign-off's report (--power-report); a cell missing from it is
 counted unknown. Refusals exit with code 2.
@@ -136,26 +136,38 @@ def serial(name):
     return (match.group(1), int(match.group(2))) if match else (None, None)
 
 
-def setup_window(names):
-    """Serials of a stage's setup repair: from the start of its last run of setup names before
-    its first hold cell up to that hold cell."""
-    numbered = sorted((number, prefix) for prefix, number in map(serial, names) if prefix)
-    holds = [number for number, prefix in numbered if prefix == "hold"]
-    first_hold = min(holds) if holds else float("inf")
-    start = None
-    previous_setup = False
-    for number, prefix in numbered:
-        if number >= first_hold:
-            break
-        is_setup = prefix in SETUP_NAMES
-        if is_setup and not previous_setup:
-            start = number
-        if prefix != "hold":
-            previous_setup = is_setup
-    return (start, first_hold) if start is not None else None
+def repair_runs(path):
+    """The stage's repairs in the order its log gives them: (kind, buffers inserted)."""
+    runs = []
+    patterns = [("design", re.compile(r"\[INFO RSZ-0038\] Inserted (\d+) buffers in \d+ nets")),
+                ("setup", re.compile(r"\[INFO RSZ-0040\] Inserted (\d+) buffers")),
+                ("hold", re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers"))]
+    with open(path) as handle:
+        for line in handle:
+            for kind, pattern in patterns:
+                match = pattern.search(line)
+                if match:
+                    runs.append((kind, int(match.group(1))))
+    return runs
 
 
-def classify(name, cell, origin, windows, first_stage, tree_stages):
+def setup_buffers(names, runs):
+    """The repair buffers of one stage that its setup repair made. The design repairs that the log
+    gives before the stage's first setup repair made its first buffers by serial, and those after
+    its last setup repair made its last."""
+    numbered = sorted((number, name) for name in names
+                      for prefix, number in [serial(name)] if prefix in DESIGN_NAMES)
+    kinds = [kind for kind, _ in runs]
+    if "setup" not in kinds:
+        return set()
+    first = kinds.index("setup")
+    last = len(kinds) - 1 - kinds[::-1].index("setup")
+    before = sum(count for kind, count in runs[:first] if kind == "design")
+    after = sum(count for kind, count in runs[last + 1:] if kind == "design")
+    return {name for _, name in numbered[before:max(before, len(numbered) - after)]}
+
+
+def classify(name, cell, origin, setup_made, first_design, first_stage, tree_stages):
     master = cell["master"]
     kinds = set(cell["ends"])
     prefix, number = serial(name)
@@ -189,10 +201,11 @@ def classify(name, cell, origin, windows, first_stage, tree_stages):
     if prefix == "hold":
         return "hold repair", None
     if prefix in SETUP_NAMES:
+        if number < first_design.get(origin, 0):
+            return "setup repair", "made ahead of their stage's first design repair (at 6_place, by timing-driven placement)"
         return "setup repair", None
     if prefix in DESIGN_NAMES:
-        window = windows.get(origin)
-        if window and window[0] < number < window[1]:
+        if name in setup_made:
             return "setup repair", None
         return "transition repair", None
     if origin == "stitch" and re.fullmatch(r".+_fanout_\d+_\d+_buffer", name):
@@ -207,6 +220,8 @@ def main():
     parser.add_argument("table")
     parser.add_argument("--stage", action="append", default=[], metavar="NAME=TABLE",
                         help="an earlier stage's table, in flow order")
+    parser.add_argument("--log", action="append", default=[], metavar="NAME=LOG",
+                        help="a stage's log, for the order of its repairs")
     parser.add_argument("--layout-stage", default="final", help="the stage of the layout's table")
     parser.add_argument("--power", help="sign-off's per-instance power table")
     parser.add_argument("--power-report", help="sign-off's report.json (default: two folders up from --power)")
@@ -237,18 +252,30 @@ def main():
     for name in cells:
         origin[name] = next((stage for stage, table in stages if name in table), args.layout_stage)
 
-    # each stage's own new cells, for its setup window
-    windows = {}
+    # the repair buffers that each stage's setup repair made, from the stage's own new cells
+    logs = dict(item.partition("=")[::2] for item in args.log)
+    setup_made = set()
+    first_design = {}
     tables = [table for _, table in stages] + [cells]
-    for index in range(1, len(order)):
-        new = [name for name in tables[index] if name not in tables[index - 1]]
-        windows[order[index]] = setup_window(new)
+    try:
+        for index in range(1, len(order)):
+            new = [name for name in tables[index] if name not in tables[index - 1]]
+            design = [serial(name)[1] for name in new if serial(name)[0] in DESIGN_NAMES]
+            if not design:
+                continue
+            first_design[order[index]] = min(design)
+            if not logs.get(order[index]):
+                raise Refused(f"stage {order[index]} made repair buffers and has no log (--log)")
+            setup_made |= setup_buffers(new, repair_runs(logs[order[index]]))
+    except (Refused, OSError) as error:
+        print(f"REFUSED {error}")
+        return 2
 
     classes = {}
     notes = defaultdict(Counter)
     unknown = []
     for name, cell in cells.items():
-        group, note = classify(name, cell, origin[name], windows, first_stage, tree_stages)
+        group, note = classify(name, cell, origin[name], setup_made, first_design, first_stage, tree_stages)
         if group is None:
             unknown.append(name)
             continue
