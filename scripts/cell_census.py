@@ -76,7 +76,7 @@ def read_census(path):
             try:
                 if fields[0] == "session" and len(fields) == 2:
                     session = fields[1]
-                elif fields[0] == "cell" and len(fields) == 7:
+                elif fields[0] == "cell" and len(fields) == 8:
                     if fields[6] not in ("0", "1"):
                         raise ValueError
                     ends = {}
@@ -86,7 +86,8 @@ def read_census(path):
                             ends[kind] = int(count)
                     cells[fields[1]] = {"master": fields[2], "type": fields[3],
                                         "area": float(fields[4]), "ends": ends,
-                                        "repeater": fields[5] != "-", "port": fields[6] == "1"}
+                                        "repeater": fields[5] != "-", "port": fields[6] == "1",
+                                        "pins": [] if fields[7] == "-" else fields[7].split(",")}
                 elif fields[0] == "end" and len(fields) == 3:
                     end = (int(fields[1]), float(fields[2]))
                 else:
@@ -365,6 +366,8 @@ def main():
         print("Hold cells by the endpoints that their output reaches")
         kinds = Counter()
         pins = Counter()
+        distinct = defaultdict(set)
+        unnamed = Counter()
         for name in holds:
             ends = {kind: count for kind, count in cells[name]["ends"].items() if kind != "antenna"}
             key = ", ".join(label for kind, label in HOLD_ENDS if kind in ends)
@@ -373,10 +376,15 @@ def main():
                 key = ", ".join(filter(None, [key] + unknown_kinds))
             kinds[key] += 1
             pins[key] += sum(ends.values())
-        print("| endpoints | hold cells | endpoint pins |")
-        print("|---|---|---|")
+            if cells[name]["pins"]:
+                distinct[key].update(cells[name]["pins"])
+            else:
+                unnamed[key] += 1
+        print("| endpoints | hold cells | pins reached, each cell counted | distinct pins |")
+        print("|---|---|---|---|")
         for key, count in kinds.most_common():
-            print(f"| {key} | {count} | {pins[key]} |")
+            named = f"{len(distinct[key])}" + (f" (and {unnamed[key]} cells of over four)" if unnamed[key] else "")
+            print(f"| {key} | {count} | {pins[key]} | {named} |")
 
     if args.cells:
         with open(args.cells, "w") as handle:

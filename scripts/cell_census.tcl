@@ -1,6 +1,7 @@
 # Every instance of one layout database with the facts that scripts/cell_census.py classifies it
 # by: its master, LEF class and area, and for each buffer, inverter and delay cell the kinds of pin
-# that its output reaches through other such cells. The table (CENSUS_TABLE) ends with a row that
+# that its output reaches through other such cells, and those pins by name where there are at most
+# four. The table (CENSUS_TABLE) ends with a row that
 # counts the instances and sums their area.
 foreach name {CENSUS_DB CENSUS_TABLE CENSUS_THREADS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,6 +56,29 @@ proc pin_kind {iterm} {
     }
 }
 
+# Pins reached from a net, as instance/pin, through buffers, inverters and delay cells, up to five
+proc net_pins {net} {
+    global pin_memo
+    set key [$net getId]
+    if {[info exists pin_memo($key)]} { return $pin_memo($key) }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [llength $pins] > 4} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        if {[is_repeater [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+            lappend pins {*}[net_pins [output_net $inst]]
+            continue
+        }
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend pins [$bterm getName] }
+    }
+    set pin_memo($key) [lrange $pins 0 4]
+    return $pin_memo($key)
+}
+
 # Kinds reached from a net, with the number of pins of each, through buffers, inverters and delay
 # cells. Antenna diodes are listed but do not make a net a load of anything.
 proc net_ends {net} {
@@ -96,6 +120,7 @@ if {[catch {
         set name [$master getName]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set ends -
+        set pins -
         set port 0
         if {[is_repeater $name]} {
             set output [output_net $inst]
@@ -103,6 +128,10 @@ if {[catch {
             if {$output ne "NULL"} { set kinds [net_ends $output] }
             set ends [join [lmap kind [lsort [dict keys $kinds]] { format %s:%d $kind [dict get $kinds $kind] }] ,]
             if {$ends eq ""} { set ends none }
+            if {$output ne "NULL"} {
+                set reached [net_pins $output]
+                if {[llength $reached] && [llength $reached] <= 4} { set pins [join $reached ,] }
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
                 foreach bterm [[$iterm getNet] getBTerms] {
@@ -111,7 +140,7 @@ if {[catch {
                 }
             }
         }
-        row cell [$inst getName] $name [string tolower [$master getType]] [format %.4f $area] $ends $port
+        row cell [$inst getName] $name [string tolower [$master getType]] [format %.4f $area] $ends $port $pins
         incr count
         set total [expr {$total + $area}]
     }
