@@ -41,6 +41,12 @@ Checks
 Reports
 
 - ``make d0-class-table``: D0's slack by path class at every stage, in both modes.
+- ``make census``, ``make c0-census``, ``make d0-census``: every cell of the final layout by class
+  (synthesis logic, clock tree, scan enable, ties, spares, hold, setup and transition repair,
+  port buffers, other, memories, physical-only), with area and sign-off's typical power;
+  ``CENSUS_STAGE=cts`` (or ``stitch``, ``route``, ...) counts an earlier stage's database and
+  ``CENSUS_BUILD=DIR`` reads the stage databases kept in DIR (run ce-1). ``make census-case``
+  sees it refuse cut and unreadable tables and a cell that fits no class.
 - ``make d0-congestion-trace``: the global route's congested edges by floorplan region.
 - ``make transitions-all``: transitions and the nets most exposed to crosstalk of the four
   signed-off layouts (``SIGNOFF_ROOT=DIR`` reads the sign-off runs kept in DIR); ``make

@@ -93,6 +93,7 @@ b1-s8    2026-12-24  d8cadf9         sign-off       0.32      0.00      0.11    
 c0-s8    2026-12-24  d8cadf9         sign-off       0.59      0.00      0.08      0         0    1,648,790
 d0-s9    2026-12-24  d8cadf9         sign-off       0.15      0.00      0.07      0         0    1,653,033
 xt-3     2026-12-24  d8cadf9         timing only    0.15      0.00      not run   not run   n/a  not recorded
+ce-1     2026-12-24  3b9fd9e         counts only    not run   not run   not run   not run   n/a  not recorded
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -161,6 +162,9 @@ Records
 * ``release-1.4.rst``: release 1.4, all four revisions from a clean checkout with the release
   bars (runs sign-12, b1-s8, c0-s8 and d0-s9), and run xt-3, the transitions and constant pins
   of the four released layouts at the end of the same run.
+* ``census-1.rst``: run ce-1, every cell of the release 1.4 layouts of A0, C0 and D0 by class
+  with its area and typical power, the growth of each class through C0's and D0's stages, the
+  hold cells by endpoint, and the order of work that follows.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):
