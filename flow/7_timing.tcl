@@ -4,6 +4,7 @@ read_db $build/6_place.odb
 read_sdc constraints/func.sdc
 foreach sdc $revision_sdc { read_sdc $sdc }
 source $platform/setRC.tcl
+read_rc_values
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -6,6 +6,7 @@ set ::test_ports_free 1
 read_sdc constraints/func.sdc
 foreach sdc $revision_sdc { read_sdc $sdc }
 source $platform/setRC.tcl
+read_rc_values
 set_routing_layers -signal $signal_layers -clock Metal3-Metal4
 set_dont_use $dont_use
 if {[runs_step carry]} {

@@ -12,6 +12,7 @@ if {[runs_step carry]} {
     constrain_carry $carry_budget
 }
 source $platform/setRC.tcl
+read_rc_values
 set_routing_layers -signal $signal_layers -clock Metal3-Metal4
 set_dont_use $dont_use
 file mkdir $build/eco_route

@@ -7,6 +7,7 @@ read_sdc constraints/func.sdc
 foreach sdc $revision_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+read_rc_values
 file mkdir $build/final
 
 # extracted timing, functional mode

@@ -12,6 +12,7 @@ if {[runs_step carry]} {
     constrain_carry $carry_budget
 }
 source $platform/setRC.tcl
+read_rc_values
 set_dont_use $dont_use
 file mkdir $build/groute
 

@@ -10,7 +10,8 @@
 # that C0 added (channel faces on rows, even APB pins, spares by region), that D0 added (setup
 # repaired with the test controls held low, early SRAM read clocks, pins from a list, a setup
 # margin in the route ECO) and that both took in release 1.4 (a constraints file of their own, one
-# slew margin for every repair, tie cells beside their loads) are off unless set.
+# slew margin for every repair, tie cells beside their loads) are off unless set, and so is C0's
+# file of wire and via values read behind the platform's (rc_values).
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
@@ -27,6 +28,7 @@ foreach {name value} {
     revision_sdc {}
     slew_margin {}
     tie_cluster {}
+    rc_values {}
 } {
     if {![info exists $name]} { set $name $value }
 }
@@ -41,4 +43,9 @@ proc slew_margin_option {{stage_margin {}}} {
     set margin [expr {$::slew_margin ne "" ? $::slew_margin : $stage_margin}]
     if {$margin eq ""} { return {} }
     return [list -slew_margin $margin]
+}
+
+# The revision's own wire and via values, after every source of the platform's setRC.tcl.
+proc read_rc_values {} {
+    if {$::rc_values ne ""} { uplevel #0 [list source $::rc_values] }
 }

@@ -388,6 +388,7 @@ if {[runs_step bank_spares] && $bank_groups != [llength $histogram_order]} {
 
 global_connect
 source $platform/setRC.tcl
+read_rc_values
 set_dont_use $dont_use
 detailed_placement
 check_placement

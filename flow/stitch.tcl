@@ -286,6 +286,7 @@ global_connect
 
 # port buffers, then legalize and repair, with the test ports free so that the shift paths count
 source $platform/setRC.tcl
+read_rc_values
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 estimate_parasitics -placement

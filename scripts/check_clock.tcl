@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+read_rc_values
 
 # A routed database is extracted. One before routing takes the estimate from its global routes or
 # from placement, with the clock on the layers that the tree is routed on.

@@ -37,6 +37,7 @@ if {[catch {
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
+    read_rc_values
 
     # nets, their drivers and loads
     set block [ord::get_db_block]

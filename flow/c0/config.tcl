@@ -58,6 +58,10 @@ set slew_limit 1.0
 # extractions' wire resistance differs most.
 set slew_margin 39
 
+# wire and via values behind the platform's: vias at the technology LEF's resistance, as sign-off
+# extracts them
+set rc_values flow/rc.tcl
+
 # constant pins: one tie cell per load before global placement, then loads of one value within
 # 20 um of each other share one tie cell, at most eight (the fanout limit); the tie cells and their
 # nets are held from there on
