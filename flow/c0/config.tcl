@@ -51,12 +51,13 @@ set spare_regions {histogram_channel 3 capture_channel 3 corridor 280 band 280 s
 set revision_sdc {constraints/transition.sdc}
 set slew_limit 1.0
 
-# Every repair, from placement to the route ECO, keeps 39% of the limit in hand (a target of 0.61 ns).
-# On release 1.3's final layouts sign-off's extraction gives data nets slewing 0.6 ns or more up to
-# 1.634 times the transition of the flow's own extraction of the same wires (run xt-2, D0; C0 1.542),
-# and 1 - 1/1.634 is 0.39. The largest ratios are strong drivers on long wires, where the two
-# extractions' wire resistance differs most.
-set slew_margin 39
+# Every repair, from placement to the route ECO, keeps 13% of the limit in hand (a target of 0.87 ns).
+# On release 1.4's final layouts, with vias at the LEF's resistance, sign-off's extraction gives data
+# nets slewing 0.6 ns or more up to 1.139 times the transition of the flow's own extraction of the
+# same wires (C0, net9353; D0 1.137), and 1 - 1/1.139 is 0.122. Most of what is left is capacitance:
+# sign-off scales its slow-corner SPEF by 1.12, and the flow's extraction holds 8% less in total.
+# With vias at 2 ohm the ratio reached 1.634 (run xt-2, D0) and the margin was 39%.
+set slew_margin 13
 
 # wire and via values behind the platform's: vias at the technology LEF's resistance, as sign-off
 # extracts them
