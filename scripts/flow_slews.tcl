@@ -1,6 +1,6 @@
-# Each net's slowest transition as the flow itself times a layout: the flow's extraction as the route
-# ECO runs it, then the placement estimate and, where the database keeps its global routes, the
-# global-route estimate, all on the same database in functional mode with the clock tree propagated.
+# Each net's slowest transition as the flow itself times a layout: the placement estimate, where the
+# database keeps its global routes the global-route estimate, and the flow's extraction as the route
+# ECO runs it, all on the same database in functional mode with the clock tree propagated.
 # One row for each signal net (SLEW_TABLE), ending with a row of the counts.
 source flow/settings.tcl
 
@@ -74,11 +74,6 @@ if {[catch {
         lappend nets [list $name $objects $clock $constant $cell $loads]
     }
 
-    # the flow's extraction, as the route ECO and the finish stage time the routed layout
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    set extracted {}
-    foreach item $nets { lappend extracted [slowest [lindex $item 1]] }
-
     estimate_parasitics -placement
     set placed {}
     foreach item $nets { lappend placed [lindex [slowest [lindex $item 1]] 0] }
@@ -92,6 +87,13 @@ if {[catch {
     } else {
         foreach item $nets { lappend global - }
     }
+
+    # The flow's extraction, as the route ECO and the finish stage time the routed layout. It comes
+    # last because estimates after an extraction follow its rules file, not the wire values that the
+    # stages estimate with.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    set extracted {}
+    foreach item $nets { lappend extracted [slowest [lindex $item 1]] }
 
     set table [open $::env(SLEW_TABLE) w]
     puts $table [join [list session $::env(SLEW_DB) $routed] \t]
