@@ -55,3 +55,24 @@ slew-ratio-case:
 	@grep -q "the flow's extraction .* 1.125 .* 0.889 .* 12  n1" $(BUILD)/slew_ratio_good.log \
 		|| { cat $(BUILD)/slew_ratio_good.log; echo "the slew ratio gave the wrong target"; exit 1; }
 	@echo "the slew ratio reads the sound tables and gives 12% on the extraction"
+
+# The values of flow/rc.tcl: sign-off's slow-corner SPEF of the revision's final layout, fitted per
+# layer and per via to the routed DEF, and per um to the flow's placement estimate.
+#
+#   make c0-rc-fit                        from the sign-off run in build/
+#   make c0-rc-fit SIGNOFF_ROOT=D         from the sign-off run kept in folder D
+RC_OUT ?= $(BUILD)/reports/rc_fit
+
+.PHONY: rc-fit
+
+rc-fit:
+	@test -f $(TRANSITION_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+		|| { echo "$(TRANSITION_SIGNOFF) holds no sign-off extraction of $(REVISION_NAME)"; exit 1; }
+	@test -f $(BUILD)/final/$(TOP).odb || { echo "no final layout of $(REVISION_NAME)"; exit 1; }
+	mkdir -p $(RC_OUT)
+	RC_DB=$(BUILD)/final/$(TOP).odb RC_SPEF=$(RC_OUT)/placement.spef RC_THREADS=$(SLEW_THREADS) \
+		taskset -c $(SLEW_CPUS) $(PNR_RUN) scripts/rc_estimate.tcl > $(RC_OUT)/session.log 2>&1 \
+		|| { tail -20 $(RC_OUT)/session.log; exit 1; }
+	python3 scripts/rc_fit.py $(TRANSITION_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+		$(BUILD)/final/$(TOP).def $(RC_OUT)/placement.spef --platform $(PLATFORM)/setRC.tcl \
+		> $(RC_OUT)/fit.txt; status=$$?; cat $(RC_OUT)/fit.txt; exit $$status
