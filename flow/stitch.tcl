@@ -268,7 +268,14 @@ proc buffer_tree {net prefix} {
     puts "$prefix: [$net getName] drives $total buffers in $level levels"
 }
 
-buffer_tree $scan_enable scan_en
+# A revision with its own scan-enable tree builds it from the placement and holds it.
+if {[llength $scan_enable_tree]} {
+    source flow/scan_enable.tcl
+    source $platform/setRC.tcl
+    build_scan_enable_tree scan_en {*}$scan_enable_tree
+} else {
+    buffer_tree $scan_enable scan_en
+}
 
 # kept nets, which repair leaves alone, get their trees here
 if {[runs_step keep_nets]} {

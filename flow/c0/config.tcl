@@ -62,3 +62,11 @@ set slew_margin 39
 # 20 um of each other share one tie cell, at most eight (the fanout limit); the tie cells and their
 # nets are held from there on
 set tie_cluster {20 8}
+
+# scan enable: a tree built from the placement in the stitch stage and held from there on, since
+# buffer_tree's 700 buffers, left to the repairs, grew to over 1,600 in chains up to 29 deep. Its
+# drivers are sized to 0.45 ns on wires of twice the placement estimate's resistance (2.07 ohm/um).
+# Sign-off's extraction of release 1.4's C0 layout gives about 0.9 ohm/um of routed wire over the
+# nets longer than 600 um (1.3 at the 90th percentile), so the doubled estimate holds about four
+# times sign-off's resistance.
+set scan_enable_tree {2.0 0.45}
