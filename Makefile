@@ -244,3 +244,4 @@ include flow/trial.mk
 include flow/transitions.mk
 include flow/slew_ratio.mk
 include flow/constants.mk
+include flow/scan_enable.mk

@@ -23,7 +23,8 @@ RTL := $(FROZEN_RTL)
 RTL_READY :=
 # A0 keeps the nets and the carries of its B1 change
 CLK_ADC_PERIOD :=
-REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case constants-case
+REVISION_CHECKS := check-keep check-carry check-carry-case transitions-case slew-ratio-case constants-case \
+	check-scan-enable-case
 CLOCK_CHECK_OPTIONS :=
 ROUTED_CHECKS := check-carry-routed check-carry-case
 SPARE_BANKS := --banks u_hist_s1_l0 u_hist_s1_l1 u_hist_s2_l0 u_hist_s2_l1 u_hist_s3_l0 u_hist_s3_l1
@@ -60,6 +61,9 @@ TRANSITION_LIMIT := 1.0
 CONSTANT_TIE_DISTANCE := 50
 CONSTANT_TIE_LOADS := 8
 CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
+# the scan-enable tree that the stitch stage builds and holds: at most 850 buffers and inverters, six
+# of them from the port to any pin, and every net of it at or under the transition rule
+SCAN_ENABLE_LIMITS = --max-cells 850 --max-levels 6 --max-transition $(TRANSITION_LIMIT) --held
 else ifeq ($(REVISION),d0)
 REVISION_NAME := D0
 BUILD := build/d0
@@ -101,6 +105,9 @@ TRANSITION_LIMIT := 1.0
 CONSTANT_TIE_DISTANCE := 50
 CONSTANT_TIE_LOADS := 8
 CONSTANT_CHECK = --no-constant-buffers --max-tie-distance $(CONSTANT_TIE_DISTANCE) --max-tie-loads $(CONSTANT_TIE_LOADS)
+# the scan-enable tree that the stitch stage builds and holds: at most 850 buffers and inverters, six
+# of them from the port to any pin, and every net of it at or under the transition rule
+SCAN_ENABLE_LIMITS = --max-cells 850 --max-levels 6 --max-transition $(TRANSITION_LIMIT) --held
 else
 $(error REVISION is a0, c0 or d0, not $(REVISION))
 endif
