@@ -179,10 +179,24 @@ proc build_scan_enable_tree {port_name resistance_factor slew_goal} {
         }
     }
 
-    # Drivers that landed on a memory or its keep-out are legalized before they are sized.
-    set places [lmap inst [dict keys $drivers] { centre $inst }]
-    detailed_placement
-    report_moves [dict keys $drivers] $places
+    # Every driver moves to the nearest point of a row, off the memories and the channels' keep-outs,
+    # so that the legalizer leaves it near where it is sized.
+    set rows [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    dict for {inst entry} $drivers {
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach row $rows {
+            lassign $row left bottom right top
+            set rx [expr {min(max($x, $left), $right - $width)}]
+            set distance [expr {abs($rx - $x) + abs($bottom - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $rx $bottom] }
+        }
+        place_near $inst {*}[lrange $nearest 1 2]
+    }
 
     # Sizes from the leaves up, each driver the smallest that meets the goal on wires of
     # resistance_factor times the flow's resistance, so that a driver's size follows from its loads'

@@ -272,7 +272,8 @@ proc buffer_tree {net prefix} {
 if {[llength $scan_enable_tree]} {
     source flow/scan_enable.tcl
     source $platform/setRC.tcl
-    build_scan_enable_tree scan_en {*}$scan_enable_tree
+    set scan_enable_cells [build_scan_enable_tree scan_en {*}$scan_enable_tree]
+    set scan_enable_places [lmap inst $scan_enable_cells { centre $inst }]
 } else {
     buffer_tree $scan_enable scan_en
 }
@@ -301,6 +302,7 @@ repair_design {*}[slew_margin_option]
 global_connect
 detailed_placement
 check_placement
+if {[llength $scan_enable_tree]} { report_moves $scan_enable_cells $scan_enable_places }
 
 write_db $build/stitch/$top.odb
 write_verilog $build/stitch/$top.v
