@@ -245,3 +245,4 @@ include flow/transitions.mk
 include flow/slew_ratio.mk
 include flow/constants.mk
 include flow/census.mk
+include flow/scan_enable.mk

@@ -268,7 +268,15 @@ proc buffer_tree {net prefix} {
     puts "$prefix: [$net getName] drives $total buffers in $level levels"
 }
 
-buffer_tree $scan_enable scan_en
+# A revision with its own scan-enable tree builds it from the placement and holds it.
+if {[llength $scan_enable_tree]} {
+    source flow/scan_enable.tcl
+    source $platform/setRC.tcl
+    set scan_enable_cells [build_scan_enable_tree scan_en {*}$scan_enable_tree]
+    set scan_enable_places [lmap inst $scan_enable_cells { centre $inst }]
+} else {
+    buffer_tree $scan_enable scan_en
+}
 
 # kept nets, which repair leaves alone, get their trees here
 if {[runs_step keep_nets]} {
@@ -295,6 +303,7 @@ repair_design {*}[slew_margin_option]
 global_connect
 detailed_placement
 check_placement
+if {[llength $scan_enable_tree]} { report_moves $scan_enable_cells $scan_enable_places }
 
 write_db $build/stitch/$top.odb
 write_verilog $build/stitch/$top.v

@@ -67,3 +67,10 @@ set rc_values flow/rc.tcl
 # 20 um of each other share one tie cell, at most eight (the fanout limit); the tie cells and their
 # nets are held from there on
 set tie_cluster {20 8}
+
+# scan enable: a tree built from the placement in the stitch stage and held from there on, since
+# buffer_tree's 700 buffers, left to the repairs, grew to over 1,600 in chains up to 29 deep. Its
+# drivers are sized to 0.45 ns on wires of twice the placement estimate's resistance. With the
+# fitted values of flow/rc.tcl (1.07 ohm/um) that is about twice sign-off's routed wire, which
+# covers the long nets of the upper levels that the estimate reads as straight lines.
+set scan_enable_tree {2.0 0.45}
