@@ -94,6 +94,10 @@ c0-s8    2026-12-24  d8cadf9         sign-off       0.59      0.00      0.08    
 d0-s9    2026-12-24  d8cadf9         sign-off       0.15      0.00      0.07      0         0    1,653,033
 xt-3     2026-12-24  d8cadf9         timing only    0.15      0.00      not run   not run   n/a  not recorded
 ce-1     2026-12-24  3b9fd9e         counts only    not run   not run   not run   not run   n/a  not recorded
+rc-1     2026-12-24  1075c1a         parasitics     not run   not run   not run   not run   n/a  not recorded
+xt-4     2026-12-24  1075c1a         timing only    not run   not run   not run   not run   n/a  not recorded
+se-1     2026-12-24  f26f08a         GDS            0.19      0.00      0.07      not read       1,636,885
+se-2     2026-12-24  40a75c0         GDS            0.44      0.00      0.07      not read  0    1,635,272
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -165,6 +169,17 @@ Records
 * ``census-1.rst``: run ce-1, every cell of the release 1.4 layouts of A0, C0 and D0 by class
   with its area and typical power, the growth of each class through C0's and D0's stages, the
   hold cells by endpoint, and the order of work that follows.
+* ``parasitics-1.rst``: runs rc-1 and xt-4, the flow's extraction and estimates against
+  sign-off's SPEF of release 1.4's C0 layout, per layer and per via. The platform's 2 ohm vias,
+  written into the database, gave the flow's extraction a quarter of sign-off's resistance.
+  Vias at the LEF's resistance and fitted wire values for the estimates bring the largest ratio
+  of sign-off's transitions to the flow's to 1.139 (C0) and 1.137 (D0), and the repair margin
+  of C0 and D0 to 13%.
+* ``scan-enable-1.rst``: runs se-1 and se-2, C0's and D0's scan-enable tree built from the
+  placement (721 and 720 cells in six levels, against 2,094 and 1,857 in release 1.4), on
+  release 1.4's parasitic model and margin. Their rows give C0's figures, and D0's are in the
+  record with its open parasitics failure on a spare tie net. The router's violations of se-1
+  were not read.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):
