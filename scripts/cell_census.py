@@ -18,7 +18,8 @@ the first class below that takes it:
                      balance delay cells
   scan enable        buffers and inverters whose output reaches scan-enable pins only (SCE of scan
                      flops, spare flops and clock gates), whatever made them, and the scan-enable tree
-                     that the stitch stage builds (scan_en_*)
+                     that the stitch stage builds (scan_en_* in A0, scan_enable_* in C0 and D0, whose
+                     leaves also feed the logic gates that read scan_en)
   port buffers       the stitch stage's input*, output*, scan_in_* and scan_out_* buffers, on a port
                      net or reaching output ports only
   hold repair        hold* cells
@@ -193,7 +194,7 @@ def classify(name, cell, origin, setup_made, first_design, first_stage, tree_sta
     buffer = re.match(r"sg13g2_(buf|inv)_", master)
     if buffer and kinds - {"antenna"} == {"scan_enable"}:
         return "scan enable", None
-    if origin == "stitch" and re.fullmatch(r"scan_en_\d+_\d+_buffer", name):
+    if origin == "stitch" and re.fullmatch(r"scan_en(able)?_(\d+_\d+|invert_\d+)_(buffer|inverter)", name):
         return "scan enable", None
     if origin == "stitch" and re.fullmatch(r"(input|output)\d+|scan_(in|out)_\d+_buffer", name):
         if cell["port"] or kinds - {"antenna"} == {"output"}:
