@@ -386,6 +386,13 @@ if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin 0.05
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
+if {[llength $sram_hold_cells]} {
+    source flow/sram_hold.tcl
+    add_memory_hold_chains $sram_hold_cells 0.1 $sram_hold_setup_keep $setup_in_func_mode
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin 0.1
 if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 detailed_placement

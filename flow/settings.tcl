@@ -10,7 +10,8 @@
 # that C0 added (channel faces on rows, even APB pins, spares by region), that D0 added (setup
 # repaired with the test controls held low, early SRAM read clocks, pins from a list, a setup
 # margin in the route ECO) and that both took in release 1.4 (a constraints file of their own, one
-# slew margin for every repair, tie cells beside their loads) are off unless set.
+# slew margin for every repair, tie cells beside their loads) and later (delay chains at the memory
+# inputs before hold repair) are off unless set.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
@@ -27,6 +28,8 @@ foreach {name value} {
     revision_sdc {}
     slew_margin {}
     tie_cluster {}
+    sram_hold_cells {}
+    sram_hold_setup_keep 0.5
 } {
     if {![info exists $name]} { set $name $value }
 }

@@ -62,3 +62,14 @@ set slew_margin 39
 # 20 um of each other share one tie cell, at most eight (the fanout limit); the tie cells and their
 # nets are held from there on
 set tie_cluster {20 8}
+
+# hold at the memory inputs: before the tree stage's hold repair, each memory input that misses hold
+# gets a chain of delay cells beside its pin, the chain of least area that covers the miss at both
+# corners, and the repair mends what is left. Each cell with its delay at the fast and the slow
+# corner, ns, the smaller of rise and fall from the Liberty tables at 0.05 ns input slew and 5 fF.
+# sg13g2_dlygate4sd1_1 is left out, since it has the area of sg13g2_dlygate4sd2_1 and less delay.
+set sram_hold_cells {
+    sg13g2_dlygate4sd3_1 0.263 0.579
+    sg13g2_dlygate4sd2_1 0.135 0.294
+    sg13g2_buf_1 0.053 0.109
+}
