@@ -388,12 +388,9 @@ repair_timing -setup -setup_margin 0.05
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
 if {[llength $sram_hold_cells]} {
     source flow/sram_hold.tcl
-    add_memory_hold_chains $sram_hold_cells 0.1 $sram_hold_setup_keep $setup_in_func_mode
-    detailed_placement
-    global_route
-    estimate_parasitics -global_routing
+    add_memory_hold_chains $sram_hold_cells $cts_hold_margin $sram_hold_setup_keep $setup_in_func_mode
 }
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $cts_hold_margin
 if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 detailed_placement
 check_placement

@@ -107,7 +107,7 @@ repair_design {*}[slew_margin_option 10] -cap_margin 10
 if {$setup_in_func_mode} { set_case_analysis 0 [get_ports {test_mode scan_en}] }
 repair_timing -setup -setup_margin $eco_setup_margin
 if {$setup_in_func_mode} { unset_case_analysis [get_ports {test_mode scan_en}] }
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $eco_hold_margin
 # setup and hold repair resize and add cells after the slew repair, so a revision with its own
 # margin repairs slews again behind them
 if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }

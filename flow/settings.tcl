@@ -11,7 +11,8 @@
 # repaired with the test controls held low, early SRAM read clocks, pins from a list, a setup
 # margin in the route ECO) and that both took in release 1.4 (a constraints file of their own, one
 # slew margin for every repair, tie cells beside their loads) and later (delay chains at the memory
-# inputs before hold repair) are off unless set.
+# inputs before hold repair) are off unless set. The hold margins of the tree, route and route ECO
+# repairs default to A0's.
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 } else {
@@ -28,8 +29,11 @@ foreach {name value} {
     revision_sdc {}
     slew_margin {}
     tie_cluster {}
+    cts_hold_margin 0.1
+    route_hold_margin 0.1
+    eco_hold_margin 0.03
     sram_hold_cells {}
-    sram_hold_setup_keep 0.5
+    sram_hold_setup_keep {1.0 0.5}
 } {
     if {![info exists $name]} { set $name $value }
 }
