@@ -73,3 +73,10 @@ set sram_hold_cells {
     sg13g2_dlygate4sd2_1 0.135 0.294
     sg13g2_buf_1 0.053 0.109
 }
+
+# hold margins: the tree and route repairs work on global-route estimates, and sign-off's hold slack
+# at an endpoint of release 1.4's layouts was up to 0.064 ns below them and at the 1st percentile
+# 0.025 ns below, so those repairs keep 0.05 ns and the route ECO mends the few beyond. The ECO keeps
+# A0's 0.03 ns: raising it to 0.05 ns added about 400 delay cells to C0.
+set cts_hold_margin 0.05
+set route_hold_margin 0.05
