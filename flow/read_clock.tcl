@@ -302,7 +302,7 @@ proc trim_read_clocks {low high chains extract} {
             lappend nets {*}[tree_above $source]
             set nominal [dict get $chains $masters]
             set error [expr {$lead - ([mean_arrival [read_register_clocks $memory]] - [lindex $nets 0 1] - $nominal)}]
-            dict set tried $name [list [$source getName] $masters] 1
+            dict set tried $name [list [$source getName] $masters] $lead
 
             # a net that feeds another memory's read clock is left to it
             set others {}
@@ -327,8 +327,20 @@ proc trim_read_clocks {low high chains extract} {
                 }
             }
             if {$best eq "" || abs([lindex $best 0] - $aim) >= abs($lead - $aim)} {
-                puts [format "trim: %s/A_CLK leads by %.3f ns, no choice is expected nearer %.3f ns" $name $lead $aim]
-                continue
+                # A move that measured worse than an earlier choice goes back to the nearest of them,
+                # since the trim would otherwise leave a lead that was in the window outside it.
+                set back ""
+                dict for {choice value} [dict get $tried $name] {
+                    if {abs($value - $aim) < abs($lead - $aim) && ($back eq "" || abs($value - $aim) < abs([lindex $back 0] - $aim))} {
+                        set back [list $value {*}$choice]
+                    }
+                }
+                if {$back eq ""} {
+                    puts [format "trim: %s/A_CLK leads by %.3f ns, no choice is expected nearer %.3f ns" $name $lead $aim]
+                    continue
+                }
+                lassign $back expected net_name option
+                set best [list $expected [$block findNet $net_name] $option]
             }
             lassign $best expected net option
             foreach inst [read_clock_cells $memory] {
