@@ -226,9 +226,9 @@ proc register_chains {cells pins setup_keep func_setup name} {
 # leaves the second room. The repair that follows mends what is left.
 #
 # The write data of the histogram memories mixes a short path from the store registers with the
-# long update path, so the delay for the store path goes on the store register. The stock repair
-# sizes the rest of such a pin at several times the slow-corner miss, which in D0 took the update
-# loop 0.3 ns past its setup limit in the tree stage.
+# long update path, so the delay for the store path goes on the store register. Left to the stock
+# repair, such a pin gets several times its slow-corner miss (1.4 ns of delay for a 0.4 ns miss at
+# D0's u_hist_s3_l0 B_DIN[31]), all of it in the update loop.
 proc add_memory_hold_chains {cells margin setup_keep func_setup} {
     lassign $setup_keep first_keep second_keep
     set no_room [pin_chains $cells $margin $first_keep $func_setup sram_hold_pin]

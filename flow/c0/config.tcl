@@ -64,9 +64,10 @@ set slew_margin 39
 set tie_cluster {20 8}
 
 # hold at the memory inputs: before the tree stage's hold repair, each memory input that misses hold
-# gets a chain of delay cells beside its pin, the chain of least area that covers the miss at both
-# corners, and the repair mends what is left. Each cell with its delay at the fast and the slow
-# corner, ns, the smaller of rise and fall from the Liberty tables at 0.05 ns input slew and 5 fF.
+# gets the chain of delay cells of least area that covers the miss at both corners, beside its pin
+# where setup leaves room and otherwise at the register that starts its short path, and the repair
+# mends what is left. Each cell with its delay at the fast and the slow corner, ns, the smaller of
+# rise and fall from the Liberty tables at 0.05 ns input slew and 5 fF.
 # sg13g2_dlygate4sd1_1 is left out, since it has the area of sg13g2_dlygate4sd2_1 and less delay.
 set sram_hold_cells {
     sg13g2_dlygate4sd3_1 0.263 0.579
