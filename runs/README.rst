@@ -98,6 +98,11 @@ rc-1     2026-12-24  1075c1a         parasitics     not run   not run   not run 
 xt-4     2026-12-24  1075c1a         timing only    not run   not run   not run   not run   n/a  not recorded
 se-1     2026-12-24  f26f08a         GDS            0.19      0.00      0.07      not read       1,636,885
 se-2     2026-12-24  40a75c0         GDS            0.44      0.00      0.07      not read  0    1,635,272
+h1       2026-12-24  50cdda3         GDS            -0.00     not read  0.04      not read       1,649,325
+h2       2026-12-24  3d7c8db         GDS            0.12      0.00      0.05      not read       1,652,036
+h3       2026-12-24  before c75f133  GDS            0.42      0.00      0.08      not read       1,649,289
+h4       2026-12-24  c75f133         GDS            0.42      0.00      0.08      not read  0    1,647,637
+h5       2026-12-24  f5c44d0         GDS            0.12      0.00      0.05      not read  0    1,650,775
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -180,6 +185,12 @@ Records
   release 1.4's parasitic model and margin. Their rows give C0's figures, and D0's are in the
   record with its open parasitics failure on a spare tie net. The router's violations of se-1
   were not read.
+* ``hold-1.rst``: runs h1 to h5, C0 and D0 with delay chains at the memory inputs ahead of the
+  tree stage's hold repair and the tree and route hold margins at 0.05 ns, on release 1.4's
+  parasitic model and margin. The 1.43 ns of hold delay at ``u_hist_s3_l0`` ``B_DIN[31]``, in
+  D0's update loop, is the cause of D0's setup loss in release 1.4. Rows h1, h2 and h5 give D0's
+  figures and h3 and h4 C0's. h4 is C0's result and h5 D0's, after the read clock trim fix. The
+  router's violations of h1 to h3 were not read.
 
 D0's sign-off runs in both modes, worst slack in ns at the slow corner (setup) and the fast corner
 (hold):
