@@ -74,7 +74,7 @@ corrected-sample output, short path                         22     19
 
 At a memory pin the macro's hold requirement meets a path of a clock-to-output and a short wire.
 At the fast corner the required time is 1.10 to 1.38 ns (the capture clock at 0.81 to 0.99 ns,
-then 0.24 to 0.40 ns of Liberty hold and uncertainty at ``A_ADDR`` and ``A_DIN``), while the data
+then 0.24 to 0.40 ns of Liberty hold and uncertainty at the address and data pins), while the data
 path takes 0.15 to 0.59 ns from the launching clock pin (median 0.29 ns for write data). The slow
 corner is worse: the macro's hold is 0.85 to 0.91 ns there against a clock-to-output of about
 0.3 ns, and the 5% derate is twice as large, so most memory chains are sized for the slow corner.
@@ -236,9 +236,9 @@ h2 chained the store registers. D0's setup rose to +0.063 ns, still short. Its w
 by ``sg13g2_buf_2`` (150 to 190 fF). D0's update-loop setup moves by 0.1 ns and more between
 runs for reasons outside the hold step.
 
-h3 raised the route ECO's margin to 0.05 ns. The ECO then made 406 more hold cells in C0 (1,670
-against 1,264 after routing) and hold area rose 981 um2 over release 1.4, for sign-off hold of
-+0.077 ns against h4's +0.068 ns. It was not taken.
+h3 raised the route ECO's margin to 0.05 ns. The ECO then added 406 hold cells in C0 (from 1,264
+after routing to 1,670, against 180 in h4), and hold area ended 981 um2 above release 1.4's, for
+sign-off hold of +0.077 ns against h4's +0.068 ns. It was not taken.
 
 h4 gave C0's result. In D0 the project's clock check failed: ``u_sram_f1_1``'s read clock led its
 read registers by 0.215 ns, outside 0.15 to 0.20 ns. The route ECO's trim had moved it to a choice
@@ -296,8 +296,8 @@ h5       D0   1,672       17,255         43,476  677,267   +0.212    +0.070    +
 =======  ===  ==========  =============  ======  ========  ========  ========  ========  ========
 
 h4 in D0 gave the same sign-off figures as h5. Against release 1.4, C0 (h4) has 664 um2 less
-hold area and about 1,150 um2 less cell area, D0 (h5) 659 um2 and about 2,260 um2, with hold
-at or above the release's in D0 and 0.009 ns below it in C0. D0's worst setup endpoint is now
+hold area and about 1,150 um2 less cell area, D0 (h5) 659 um2 and about 2,260 um2. Sign-off's
+functional hold equals the release's in D0 (+0.070 ns) and is 0.009 ns lower in C0. D0's worst setup endpoint is now
 ``u_hist_s3_l0`` ``recent_data[31]`` (+0.212 ns), and the worst write-data pin
 ``u_hist_s2_l0`` ``B_DIN[27]`` keeps +0.263 ns. C0's setup fell from +0.589 to +0.454 ns, now
 on a capture memory's read data (``u_sram_f0_2`` ``A_DOUT[21]`` to ``pin_data[0][2][21]``).
