@@ -22,7 +22,8 @@ the first class below that takes it:
                      leaves also feed the logic gates that read scan_en)
   port buffers       the stitch stage's input*, output*, scan_in_* and scan_out_* buffers, on a port
                      net or reaching output ports only
-  hold repair        hold* cells
+  hold repair        hold* cells, and the sram_hold_* chains that C0's and D0's tree stage places at the
+                     memory inputs before the stock repair
   setup repair       rebuffer*, remap*, clone* and split* cells, and the repair buffers (fanout*,
                      load_slew*, wire*, max_cap*, max_length*) that a stage's setup repair made
   transition repair  the other repair buffers, and the stitch stage's fanout trees of kept nets
@@ -202,6 +203,8 @@ def classify(name, cell, origin, setup_made, first_design, first_stage, tree_sta
         return None, None
     if prefix == "hold":
         return "hold repair", None
+    if origin == "cts" and re.fullmatch(r"sram_hold_(pin|start|end)_\d+_\d+", name):
+        return "hold repair", "delay chains placed at the memory inputs before the stock repair"
     if prefix in SETUP_NAMES:
         if number < first_design.get(origin, 0):
             return "setup repair", "made ahead of their stage's first design repair (at 6_place, by timing-driven placement)"

@@ -75,21 +75,8 @@ set tie_cluster {20 8}
 # covers the long nets of the upper levels that the estimate reads as straight lines.
 set scan_enable_tree {2.0 0.45}
 
-# hold at the memory inputs: before the tree stage's hold repair, each memory input that misses hold
-# gets the chain of delay cells of least area that covers the miss at both corners, beside its pin
-# where setup leaves room and otherwise at the register that starts its short path, and the repair
-# mends what is left. Each cell with its delay at the fast and the slow corner, ns, the smaller of
-# rise and fall from the Liberty tables at 0.05 ns input slew and 5 fF.
-# sg13g2_dlygate4sd1_1 is left out, since it has the area of sg13g2_dlygate4sd2_1 and less delay.
-set sram_hold_cells {
-    sg13g2_dlygate4sd3_1 0.263 0.579
-    sg13g2_dlygate4sd2_1 0.135 0.294
-    sg13g2_buf_1 0.053 0.109
-}
-
-# hold margins: the tree and route repairs work on global-route estimates, and sign-off's hold slack
-# at an endpoint of release 1.4's layouts was up to 0.064 ns below them and at the 1st percentile
-# 0.025 ns below, so those repairs keep 0.05 ns and the route ECO mends the few beyond. The ECO keeps
-# A0's 0.03 ns: raising it to 0.05 ns added about 400 delay cells to C0.
-set cts_hold_margin 0.05
-set route_hold_margin 0.05
+# hold at the memory inputs: with the corrected parasitics and the scan-enable tree, the delay
+# chains of flow/sram_hold.tcl (sram_hold_cells) and hold margins of 0.05 ns at the tree and route
+# stages left 195 (C0) and 511 (D0) more hold cells after routing, since the route ECO then pads the
+# pins that the earlier stages left narrow (runs c0-r3 and d0-r3 against c0-r2 and d0-r2), so C0 and
+# D0 keep A0's margins and the stock repair.
