@@ -285,7 +285,8 @@ plan holds insertion delay to 2.5 ns and skew to 0.4 ns at the slow
 corner, SRAM clock pins included and balanced with the registers
 (in D0 the read clocks arrive early, section Revision D0), against the
 limits of 3.0 ns and 0.6 ns. ``pclk`` has a small tree from
-the north edge, and ``scan_en`` gets a buffer tree.
+the north edge, and ``scan_en`` gets a buffer tree (in C0 and D0 one
+built from the placement and held, section Area and power recovery).
 
 Test
 ----
@@ -1113,7 +1114,10 @@ ratios belong to strong drivers on long wires, whose transition follows
 the wire's resistance, on which the two extractions differ most. The
 flow's repairs therefore keep 1 - 1/1.634, rounded up to 39%, of the
 1.0 ns in hand, a target of 0.61 ns (``slew_margin`` in C0's settings,
-which D0 inherits).
+which D0 inherits). Release 1.5 found the cause of the difference in the
+flow's via resistance and corrected it, and the margin is now 13%, a
+target of 0.87 ns (section Area and power recovery). The figures below
+are release 1.4's.
 
 The target holds at every repair of C0 and D0: at placement, after
 setup repair and again after legalizing, since the legalizer moved setup
@@ -1173,8 +1177,8 @@ stays within a few rows; at 40 um most carry eight pins across 80 um.
 Legalizing moves some pins and their tie cells apart, so the project's
 check (``make constants``) allows 50 um from a tie cell to each of its
 pins. The spare groups keep their own tie cells. The scan enable
-switches in shift mode and keeps its buffer tree, which the repairs hold
-to the same rule with the test controls free.
+switches in shift mode and keeps its buffer tree, which is held to the
+same rule (section Area and power recovery).
 
 In the final layouts no buffer or inverter drives a constant net:
 
@@ -1228,6 +1232,161 @@ wire length, um                    2,490,336        2,473,255        2,547,990  
 router violations                  0                0                0                0
 DRC violations                     0                0                0                0
 =================================  ===============  ===============  ===============  ===============
+
+Area and power recovery
+-----------------------
+
+Release 1.4's C0 and D0 held 42,893 and 43,345 cells after routing against about 31,800 and
+32,400 at synthesis. Run ce-1 put every cell of those layouts in one class (``make census``,
+``c0-census``, ``d0-census``): the stage that made it, the repair that the stage's log lists and
+the pins that its output reaches decide the class. Besides synthesis logic, the largest classes
+were setup repair (4,714 and 4,058 cells, most of them the timing-driven placer's own buffering),
+hold repair (1,329 and 1,522), the scan enable (1,244 and 1,045) and 804 and 765 buffers and
+inverters that reached no pin. Nearly all of the last were the buffers that placement had built
+on ``scan_en``, left without loads when stitching moved the scan-enable pins to the port's net.
+The clock tree is 3% of the logic area and 27% of its typical power at the workload.
+
+C0 and D0 were rebuilt with three changes, each judged by the census of the routed layout and a
+partial sign-off before the whole one. A0 and B1 keep their commands and rebuild to release 1.4's
+content stamps.
+
+Parasitic model
+~~~~~~~~~~~~~~~
+
+The flow sizes, buffers and repairs on its own parasitics: a Steiner estimate at placement, an
+estimate on the guides at global routing, and its own extraction in the route ECO and the finish
+stage. Sign-off judges the layout on its own extraction. In C0 and D0 the flow reads
+``flow/rc.tcl`` after the platform's values at every stage that estimates or extracts (setting
+``rc_values``, empty by default), so that both sides see the same resistance.
+
+``flow/rc.tcl`` first sets every via to the technology LEF's cut resistance, as sign-off's
+extraction does:
+
+==============  ===============
+Cut layer       ohm per cut
+==============  ===============
+Via1 to Via4    20.0
+TopVia1         4.0
+TopVia2         2.2
+==============  ===============
+
+The platform's values give each via a tenth of this, and ``set_layer_rc`` writes the value into
+the database's technology, where the flow's extraction takes it. Vias carry most of a routed net's
+resistance, so the route ECO and the finish stage saw about a quarter of sign-off's resistance,
+and the largest ratio of sign-off's transition to the flow's was 1.171 on release 1.4's C0 layout
+and 1.859 on D0's (runs rc-1 and xt-4).
+
+The file then sets the wire values of both estimates, per layer for the global-route estimate and
+one signal wire for the placement estimate. They are fitted by least squares to sign-off's
+slow-corner SPEF of release 1.4's C0 layout (``make c0-rc-fit``), the layers over every routed net
+and the signal wire over nets of 200 um or more with 20 ohm at each pin, so they include sign-off's
+slow-corner capacitance. The platform's signal wire read long placed nets at about twice sign-off's
+resistance. Clock wires keep the platform's values. A0 and B1 leave ``rc_values`` empty, so their
+layouts rebuild to their release stamps.
+
+The repair target follows from the ratio that is left. Over data nets that reach 0.6 ns in
+sign-off, the largest ratio of sign-off's transition to the flow's extracted one is R = 1.139 (C0,
+``net9353``; 1.137 in D0, run xt-4). The flow's repairs aim at 1.0 ns / R = 0.878 ns, which is a
+margin of 12.2%, taken as 13% (``slew_margin 13``, a target of 0.87 ns) in place of the 39% of
+run xt-2. Most of what remains is capacitance, since the flow's extraction holds 8.4% less than
+sign-off's slow-corner SPEF, whose 1.12 scaling it does not apply. The ratio was measured on
+layouts repaired to 0.61 ns, on 39 (C0) and 56 (D0) nets at 0.6 ns or more, so it must be measured
+again (``make c0-slew-ratio``, ``d0-slew-ratio``) on every layout built to the new target, and the
+margin raised if R grows.
+
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in shift mode, so neither of its
+modes times the scan-enable tree. The flow's repairs run with the test controls free and treat the
+tree as any other net. Left to them, release 1.4's tree held 2,094 buffers and inverters in C0 and
+1,857 in D0, with pins up to 20 and 24 cells from the port, and a part of it drove no load.
+
+C0 and D0 build the tree once, in the stitch stage after the chains are stitched (setting
+``scan_enable_tree``). Every buffer and inverter reached from the port is removed. Leaf buffers
+drive clusters of up to eight scan-enable pins, formed by halving the pins across the longer side
+of their spread. The next level drives eight leaves and the levels above drive four each. A pin of
+the other polarity (an input of an SRAM access gate) gets an inverter of its own, which joins at
+the second level. Each upper driver is placed between its parent and its loads, so that the way
+out from the port is shared between the levels, and every driver then moves to the nearest row so
+that legalizing leaves it where it was sized. The 4,898 pins of one polarity in C0 need 613
+leaves and 77, 20, 5, 2 and 1 drivers above them, 718 buffers, and the three pins of the other
+polarity add an inverter each. Every pin is exactly six cells from the port.
+
+Drivers are sized from the leaves up, each the smallest buffer or inverter that keeps its net at
+0.45 ns on the placement estimate with twice its wire resistance. With the fitted signal wire this
+is about twice sign-off's resistance per um of routed wire, which covers the long upper nets that
+the estimate reads as straight lines. The tree's cells and nets are then held, so no later repair
+changes them.
+
+The tester drives ``scan_en`` as it drives the other test inputs, 10 ns after the clock edge in
+the 40 ns shift period. Every scan-enable pin must therefore settle by
+
+   t_arrival + 10 ns <= 40 ns - 0.22 ns - t_setup
+
+where t_arrival is the delay from the port to the pin on the slow corner, 0.22 ns is the
+specification's setup uncertainty and t_setup is the pin's own setup time (about 0.45 ns at a
+scan flip-flop's SCE pin). The budget leaves about 29 ns, far more than a tree of six levels
+uses, so the tree's limits are set by its size and by the transition rule:
+
+==================================================  ===========================
+Scan-enable limit                                   Value
+==================================================  ===========================
+buffers and inverters under the port                850
+cells from the port to any pin                      6
+transition of any tree net                          1.0 ns
+arrival at any pin, with the 10 ns input budget     40 ns - 0.22 ns - t_setup
+tree cells held                                     every one
+==================================================  ===========================
+
+``make c0-check-scan-enable`` (``d0-``) holds a routed layout to these limits on the flow's
+extraction or on sign-off's SPEF, with ``scan_en`` left free in shift mode. The release's figures are in the table at the end of this section.
+
+Hold at the memory inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every address, enable and write-data pin of a memory is driven by a register whose output reaches
+the pin through a short wire, while the macro asks for more hold than any flip-flop: 0.85 to
+0.91 ns at the slow corner against a clock-to-output of about 0.3 ns. Nearly every launching
+register sits on another leaf than its memory, so the 5% derate applies to almost all of both
+clock paths. The stock repair already builds most of that delay from ``sg13g2_dlygate4sd3_1``,
+the cell with the most delay per area in the library, tops it up with ``sg13g2_buf_1`` and shares
+one chain between the pins of a net (run h1 and the record of runs h1 to h5).
+
+Two changes were tried: delay chains of least area placed at the memory pins before the stock
+repair, where setup leaves room and otherwise at the register that starts the short path
+(``flow/sram_hold.tcl``, setting ``sram_hold_cells``), and hold margins of 0.05 ns in place of
+0.1 ns at the tree and route stages. On release 1.4's settings they saved about 660 um2 of hold
+area in each revision (runs h4, h5). Built with the corrected parasitics and the scan-enable tree,
+they left 195 (C0) and 511 (D0) more hold cells after routing than the stock repair at A0's
+margins, since the route ECO then pads the pins that the earlier stages left narrow (runs c0-r3
+and d0-r3). C0 and D0 therefore keep A0's margins (0.1, 0.1 and 0.03 ns) and the stock repair,
+and the setting stays empty.
+
+D0's update loop
+~~~~~~~~~~~~~~~~
+
+The write data of each histogram memory (``B_DIN``) is reached by two paths. The short one runs
+from the store register (``store_data``) and misses hold before repair. The long one is the update
+loop, through the three-way select and the increment. Delay placed beside the pin delays both. In
+release 1.4 the stock repair put 1.43 ns of delay at ``u_hist_s3_l0`` ``B_DIN[31]``, after the
+loop's last gate (``hit_older_3`` through a ``sg13g2_a22oi_1``), and that path set D0's setup
+slack of +0.145 ns (run d0-s9). In the rebuilt layout the repairs ran on the corrected parasitics,
+and the loop no longer limits: DLOOP
+
+Placement's own buffering
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing-driven placer buffers and sizes at overflows of 0.3 and 0.18 and keeps the result,
+about 3,600 buffers in C0 (run ce-1). Taking it back (``-keep_resize_below_overflow 0``) left the
+design repair after placement to buffer the same nets on the final places (3,280 buffers, run
+c0-pk1), and the routed layouts came out 197 (C0) and 23 (D0) cells larger, with D0's setup
+0.45 ns worse after detailed routing (runs c0-r4, d0-r4). The placer keeps its buffering.
+
+Result
+~~~~~~
+
+RESULTS
 
 Sizing
 ------

@@ -1268,6 +1268,18 @@ cannot read its input fails. For D0 they run as one target, ``make d0-routed-che
      - the hand-off constraints and the constraints that the read-back timer holds carry
        the 1.0 ns transition rule
      - a hand-off SDC with the rule taken out
+   * - scan-enable tree (C0 and D0)
+     - at most 850 buffers and inverters under ``scan_en``, every pin at most six cells
+       from the port, every tree net at or under 1.0 ns and every tree cell held; the
+       latest arrival at a scan-enable pin in shift mode, on sign-off's SPEF, plus the
+       tester's 10 ns, within the 40 ns period less 0.22 ns and the pin's setup time
+     - too many cells, a pin seven cells deep, a net at 1.2 ns, a late pin, a cell that
+       is not held, a pin that the timer does not reach, and tables cut short,
+       unreadable or miscounted
+   * - cell census (every revision)
+     - every cell of the layout in exactly one class, the classes adding up to the
+       layout's count and area and the power table to sign-off's total
+     - a cell that fits no class, and cell and power tables cut short or unreadable
 
 The read clock window is a setting of D0's flow (``sram_read_lead``). The clock tree
 stage builds the leads to it, and make reads the same setting for the clock check, so

@@ -167,7 +167,8 @@ signoff-full: gds
 # A failing step does not stop the others, so that one run lists every miss. Make runs the steps
 # one after another, so the four whole sign-off runs never overlap. B1 follows A0, since its ECO
 # starts from A0's routed database; C0 and D0 are built on their own; the hand-off collects the
-# reports of all four runs, and the transition and constant-net reports read their databases last.
+# reports of all four runs, and the transition, constant-net, census and scan-enable reports read
+# their databases last.
 signoff:
 	$(MAKE) -k model-test gds backend-checks check-keep check-floorplan check-floorplan-case signoff-full \
 		b1-xor b1-xor-case b1-signoff b1-equivalence b1-equivalence-case \
@@ -175,4 +176,6 @@ signoff:
 		c0-gds c0-backend-checks c0-check-floorplan c0-signoff-full \
 		c0-final-equivalence c0-final-equivalence-case \
 		d0-gds d0-routed-checks d0-signoff-full d0-groute d0-class-table d0-congestion-trace d0-congestion-trace-case \
-		handoff handoff-cases transitions-all constants c0-constants d0-constants NETLIST=build/b1/final/$(TOP).v
+		handoff handoff-cases transitions-all constants c0-constants d0-constants \
+		census c0-census d0-census c0-check-scan-enable-signoff d0-check-scan-enable-signoff \
+		NETLIST=build/b1/final/$(TOP).v

@@ -285,7 +285,9 @@ proc trim_read_clocks {low high chains extract} {
                 dict set farthest $tap [list $memory $lead]
             }
         }
-        if {$round == 4 || ![dict size $farthest]} break
+        if {![dict size $farthest]} break
+        # the last round only goes back to a choice that measured nearer the aim
+        set last [expr {$round == 4}]
         global_route -start_incremental
         dict for {tap item} $farthest {
             lassign $item memory lead
@@ -314,6 +316,7 @@ proc trim_read_clocks {low high chains extract} {
                 dict set others [$feed getName] 1
             }
             set best ""
+            if {$last} { set nets {} }
             foreach candidate $nets {
                 lassign $candidate net arrival
                 if {[load_count $net] >= 8 && $net ne $source} continue

@@ -5,8 +5,9 @@
 #   make c0-check-scan-enable                      C0's final database on the flow's extraction
 #   make c0-check-scan-enable SCAN_ENABLE_SPEF=F   the same on sign-off's SPEF F of that layout
 #   make c0-check-scan-enable SCAN_ENABLE_DB=F     any database F
+#   make c0-check-scan-enable-signoff              C0's final database on its whole sign-off run's SPEF
 
-.PHONY: check-scan-enable check-scan-enable-case
+.PHONY: check-scan-enable check-scan-enable-signoff check-scan-enable-case
 
 SCAN_ENABLE_DB ?= $(BUILD)/final/$(TOP).odb
 SCAN_ENABLE_SPEF ?=
@@ -28,6 +29,12 @@ check-scan-enable:
 	python3 scripts/check_scan_enable.py $(SCAN_ENABLE_OUT)/tree.tsv --label "$(REVISION_NAME), $(SCAN_ENABLE_DB)" \
 		$(SCAN_ENABLE_LIMITS) $(SCAN_SHIFT_TIMING) > $(SCAN_ENABLE_OUT)/summary.txt; \
 		status=$$?; cat $(SCAN_ENABLE_OUT)/summary.txt; exit $$status
+
+check-scan-enable-signoff:
+	@test -f $(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+		|| { echo "$(SIGNOFF_OUT) holds no sign-off extraction of $(REVISION_NAME)"; exit 1; }
+	$(MAKE) --no-print-directory check-scan-enable SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_slow).spef \
+		SCAN_ENABLE_OUT=$(BUILD)/reports/scan_enable_signoff
 
 # Each bad table must be refused on its own rule with the limits of C0: too many cells (against a
 # limit of four), a pin seven cells from the port, a net at 1.2 ns, a pin arriving too late for the

@@ -1,0 +1,111 @@
+c0-r1 to d0-r5: rebuilding C0 and D0 for area and power
+=======================================================
+
+These runs rebuilt C0 and D0 from placement with the changes of release 1.5 added one at a time,
+and judged each on the census of the routed layout (``make c0-census CENSUS_STAGE=eco_route``,
+``d0-``; the final stage adds only fill) and the flow's slack at each stage. Runs c0-r2 and d0-r2
+also had a partial sign-off (slack, electrical, constraints and parasitics). Two scratch sessions
+on C0 tried the placer's buffering and power recovery before a build. All ran with the committed
+eight threads.
+
+=========  ============================================================================  ========
+Run        Change against the run before                                                  Commit
+=========  ============================================================================  ========
+c0-r1      release 1.4 with flow/rc.tcl and the 13% slew margin (records rc-1, xt-4)     57cdea2
+d0-r1      the same for D0                                                               57cdea2
+c0-r2      the scan-enable tree held from the stitch stage (record of se-1 and se-2)     5d04dea
+d0-r2      the same for D0                                                               5d04dea
+c0-r3      memory delay chains and hold margins of 0.05 ns (record of runs h1 to h5)     before a21773e
+d0-r3      the same for D0                                                               before a21773e
+d0-r3b     hold margins of 0.05 ns alone, no delay chains                                before a21773e
+c0-pk1     scratch: C0's placement with the placer's buffering taken back               before a21773e
+c0-rp1     scratch: power recovery on C0's clock tree stage, on global routes            before a21773e
+c0-r4      the placer's buffering taken back (``-keep_resize_below_overflow 0``)          before a21773e
+d0-r4      the same for D0                                                               before a21773e
+c0-r5      c0-r2's settings again, the hold code present and off                         a21773e
+d0-r5      the same for D0, with the read clock trim's fix of run h4                     a21773e
+=========  ============================================================================  ========
+
+Cells by class
+--------------
+
+After the route ECO. Release 1.4 (run ce-1) had 42,893 cells and 675,282 um2 in C0, 43,345 and
+679,525 um2 in D0.
+
+==================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Class               c0-r1    c0-r2    c0-r3    c0-r4    d0-r1    d0-r2    d0-r3b   d0-r3    d0-r4
+==================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+synthesis logic     30,139   30,252   30,257   31,077   30,448   30,426   30,423   30,420   31,588
+clock tree          1,039    1,047    1,047    1,087    1,076    1,087    1,087    1,087    1,065
+read clock chains   none     none     none     none     24       23       23       23       21
+scan enable         968      721      721      720      983      720      720      720      719
+tie cells           2,083    2,083    2,083    2,082    2,050    2,050    2,050    2,050    2,103
+spare groups        969      969      969      952      969      969      969      969      918
+hold repair         1,438    1,365    1,560    1,390    1,416    1,317    1,631    1,828    1,515
+setup repair        4,363    4,096    4,080    1,817    4,566    4,780    4,762    4,826    1,601
+transition repair   437      440      452      2,050    419      390      397      403      2,259
+port buffers        167      167      167      166      167      167      167      167      167
+other               797      15       12       11       785      16       10       11       12
+logic total         42,400   41,155   41,348   41,352   42,903   41,945   42,239   42,504   41,968
+cell area, um2      674,966  665,752  664,811  669,325  677,357  671,388  670,907  672,587  672,420
+==================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+Flow's functional-mode setup and hold after detailed routing, ns (before the route ECO):
+
+======  =============  =============  =============  =============
+Run     c0             d0             sign-off c0    sign-off d0
+======  =============  =============  =============  =============
+r1      +0.572/+0.013  +0.211/-0.045  not run        not run
+r2      +0.274/-0.000  +0.260/-0.104  +0.496/+0.090  +0.268/+0.074
+r4      +0.192/+0.086  -0.251/+0.035  not run        not run
+======  =============  =============  =============  =============
+
+What each run showed
+--------------------
+
+c0-r1 and d0-r1. The corrected model and the 13% margin alone took 493 (C0) and 442 (D0) cells
+off. In C0 setup repair fell by 351, transition repair by 253 and the scan enable's repairs by
+276, while hold repair grew by 109. In D0 transition repair fell by 326, hold repair by 106 and the
+scan enable's repairs by 62, while setup repair grew by 508. The 791 (C0) and 785 (D0) buffers and inverters
+that reached no pin stayed: they are the placer's buffering of ``scan_en``, which stitching
+leaves without loads.
+
+c0-r2 and d0-r2. The scan-enable tree removes those and holds its own 721 and 720 cells, six
+levels deep. C0 came to 41,155 cells and 665,752 um2, D0 to 41,945 and 671,388 um2. The partial
+sign-off passed all four groups, D0's parasitics included (run se-2 had failed them on one spare
+tie net), with setup +0.496/+0.268 ns and hold +0.090/+0.074 ns. No net was above 1.0 ns on
+sign-off's extraction (``make c0-transitions``, ``d0-``), and the scan-enable check passed with
+the slowest tree net at 0.494 and 0.493 ns on the flow's extraction and 26.9 and 26.7 ns of the
+shift budget left.
+
+c0-r3, d0-r3 and d0-r3b. On these layouts the memory delay chains and the 0.05 ns margins added
+hold cells instead of removing them: 195 more in C0 and 511 more in D0, and 314 more with the
+margins alone. The tree stage ended at -0.044 ns of hold in D0 after its repair to 0.05 ns, and
+the route ECO padded the scan inputs and memory pins that the earlier stages had left narrow.
+C0's cell area fell by 941 um2; D0's rose by 1,199 um2 (d0-r3) or fell by 481 um2 (d0-r3b).
+Neither is worth the cells, so the hold settings went back to A0's.
+
+c0-pk1. With ``-keep_resize_below_overflow 0`` the placer kept none of its buffering. The
+placement stage then had 37,306 cells against 37,687, because the design repair after placement
+inserted 3,280 buffers in 1,967 nets on its own, mostly for the fanout limit of 8.
+
+c0-rp1. ``repair_timing -recover_power 100`` on the clock tree stage's layout, on global routes,
+resized 2,579 cells (2,232 down) for 5,729 um2 less area and 2% less estimated power, and took
+the functional setup slack from +0.566 to +0.099 ns. Cells did not change, and D0 has no such
+slack, so it was not taken into the flow.
+
+c0-r4 and d0-r4. Built through routing, taking back the placer's buffering left 197 (C0) and 23
+(D0) more cells than r2, 1,032 to 3,573 um2 more area, and D0 at -0.251 ns after detailed
+routing. The placer keeps its buffering.
+
+c0-r5 and d0-r5 rebuilt r2's settings with the hold code present and off, for the whole
+sign-off and the release.
+
+Not checked
+-----------
+
+The r1, r3 and r4 layouts had no sign-off run, so their transitions, power and IR drop on
+sign-off's extraction are unknown. Only one build of each setting was made, so the spread of the
+counts between builds of one setting was not measured; D0's setup moved by 0.1 ns and more
+between builds in runs h2 and h5. Power recovery (c0-rp1) was tried on one stage's estimates
+only.
