@@ -52,8 +52,15 @@ Reports
   signed-off layouts (``SIGNOFF_ROOT=DIR`` reads the sign-off runs kept in DIR); ``make
   transitions`` for one revision.
 - ``make slew-ratio``: the flow's transitions of a final layout against sign-off's, net by net,
-  and the repair target that follows (``c0-``, ``d0-``; run xt-2); ``make slew-ratio-case`` its
+  and the repair target that follows (``c0-``, ``d0-``; runs xt-2 and xt-4); ``make slew-ratio-case`` its
   bad case.
+- ``make c0-check-scan-enable``, ``make d0-check-scan-enable``: the scan-enable tree of the final
+  layout (cells, levels, transitions, held cells, latest arrival against the shift budget) on the
+  flow's extraction, or on sign-off's with ``SCAN_ENABLE_SPEF=FILE``; ``c0-check-scan-enable-signoff``
+  reads the whole sign-off run's SPEF (runs se-2, c0-s9, d0-s10). ``make check-scan-enable-case``
+  sees it fail and refuse its bad tables.
+- ``make c0-rc-fit``: the wire values of the flow's estimates fitted to sign-off's extraction of C0's
+  final layout, which ``flow/rc.tcl`` holds (run rc-1).
 - ``make c0-tie-trial``: the tie-cell scheme on C0's floorplan at several reaches (run ct-2).
 - ``make survey-c0``: C0's routed database timed with ``clk_adc`` at 150 MHz (run c0-150), after
   ``make c0-signoff-full``.
