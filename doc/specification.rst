@@ -1246,8 +1246,10 @@ inverters that reached no pin. Nearly all of the last were the buffers that plac
 on ``scan_en``, left without loads when stitching moved the scan-enable pins to the port's net.
 The clock tree is 3% of the logic area and 27% of its typical power at the workload.
 
-C0 and D0 were rebuilt with three changes, each judged by the census of the routed layout and a
-partial sign-off before the whole one. A0 and B1 keep their commands and rebuild to release 1.4's
+C0 and D0 were rebuilt with two changes, the flow's parasitic model and a scan-enable tree of its
+own, after trying two more that were not taken: delay chains and lower hold margins at the memory
+inputs, and taking back the placer's own buffering (run record recovery-1). Each was judged by the
+census of the routed layout, and the kept layouts by a partial sign-off before the whole one. A0 and B1 keep their commands and rebuild to release 1.4's
 content stamps.
 
 Parasitic model
@@ -1371,8 +1373,10 @@ from the store register (``store_data``) and misses hold before repair. The long
 loop, through the three-way select and the increment. Delay placed beside the pin delays both. In
 release 1.4 the stock repair put 1.43 ns of delay at ``u_hist_s3_l0`` ``B_DIN[31]``, after the
 loop's last gate (``hit_older_3`` through a ``sg13g2_a22oi_1``), and that path set D0's setup
-slack of +0.145 ns (run d0-s9). In the rebuilt layout the repairs ran on the corrected parasitics,
-and the loop no longer limits: DLOOP
+slack of +0.145 ns (run d0-s9). In the rebuilt layout (run d0-s10) the worst path into ``u_hist_s3_l0`` ``B_DIN[31]`` has +0.436 ns, and D0's worst setup
+path is a histogram memory's read, ``u_hist_s3_l1`` ``A_DOUT[22]`` to its read register, at
++0.268 ns. The memory delay chains of ``flow/sram_hold.tcl`` place the delay where setup leaves
+room and would keep the loop clear if a later layout brought the problem back (runs h4, h5).
 
 Placement's own buffering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1386,7 +1390,53 @@ c0-pk1), and the routed layouts came out 197 (C0) and 23 (D0) cells larger, with
 Result
 ~~~~~~
 
-RESULTS
+The whole sign-off runs c0-s9 and d0-s10 passed on the rebuilt layouts, which release 1.5 ships.
+Cells, area and typical power at the workload by class, from the census of those layouts and
+release 1.4's (run ce-1):
+
+==================  ================  ================  ================  ================
+Class               C0, release 1.4   C0, release 1.5   D0, release 1.4   D0, release 1.5
+==================  ================  ================  ================  ================
+synthesis logic     29,850            30,252            30,907            30,426
+clock tree          1,039             1,047             1,091             1,087
+read clock chains   none              none              25                24
+scan enable         1,244             721               1,045             720
+tie cells           2,095             2,083             2,068             2,050
+spare groups        969               969               952               969
+hold repair         1,329             1,365             1,522             1,317
+setup repair        4,714             4,096             4,058             4,780
+transition repair   690               440               745               390
+port buffers        159               167               167               167
+other               804               15                765               16
+cells               42,893            41,155            43,345            41,946
+cell area, um2      675,282           665,752           679,526           671,450
+power, mW           91.97             92.66             107.54            107.79
+clock tree, mW      14.58             15.20             16.93             17.14
+setup repair, mW    2.65              2.65              2.89              3.49
+==================  ================  ================  ================  ================
+
+Against the targets of release 1.5:
+
+=============================================  ================  ================
+Target                                         C0                D0
+=============================================  ================  ================
+cells after routing, at least 1,500 fewer      41,155, met       41,946, missed by 101
+cell area lower                                -9,530 um2, met   -8,076 um2, met
+typical power at the workload no higher        +0.69 mW, missed  +0.25 mW, missed
+scan enable, at most 850 cells, six levels     721, 6, met       720, 6, met
+=============================================  ================  ================
+
+D0's count and both powers stay above their targets after four different attempts (runs c0-r1 to
+d0-r4, and power recovery on C0, run c0-r7, which at the tree stage's 0.057 ns of functional
+slack resized 4 cells). What limits them is the corrected model itself. With vias at the LEF's
+resistance the flow sees the wires as sign-off does, so C0's tree builder chose stronger clock
+buffers (1,200 um2 more tree area and 0.62 mW more clock power) and D0's setup repair at 6.25 ns
+added 722 cells and 0.60 mW over release 1.4's, whose repairs had been sized on a quarter of the
+wires' resistance. The classes that release 1.5 removed (the scan enable's repairs and the
+buffers that reached no pin) switch only in shift mode or not at all, so they save area and cells
+but no power at the workload. Every other bar of release 1.4 holds: setup +0.496 and +0.268 ns,
+hold +0.090 and +0.074 ns, the transition rule, the constant pins, the clock windows and the
+spares (run record release-1.5).
 
 Sizing
 ------

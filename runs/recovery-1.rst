@@ -8,23 +8,26 @@ also had a partial sign-off (slack, electrical, constraints and parasitics). Two
 on C0 tried the placer's buffering and power recovery before a build. All ran with the committed
 eight threads.
 
-=========  ============================================================================  ========
-Run        Change against the run before                                                  Commit
-=========  ============================================================================  ========
-c0-r1      release 1.4 with flow/rc.tcl and the 13% slew margin (records rc-1, xt-4)     57cdea2
-d0-r1      the same for D0                                                               57cdea2
-c0-r2      the scan-enable tree held from the stitch stage (record of se-1 and se-2)     5d04dea
-d0-r2      the same for D0                                                               5d04dea
-c0-r3      memory delay chains and hold margins of 0.05 ns (record of runs h1 to h5)     before a21773e
-d0-r3      the same for D0                                                               before a21773e
-d0-r3b     hold margins of 0.05 ns alone, no delay chains                                before a21773e
-c0-pk1     scratch: C0's placement with the placer's buffering taken back               before a21773e
-c0-rp1     scratch: power recovery on C0's clock tree stage, on global routes            before a21773e
-c0-r4      the placer's buffering taken back (``-keep_resize_below_overflow 0``)          before a21773e
-d0-r4      the same for D0                                                               before a21773e
-c0-r5      c0-r2's settings again, the hold code present and off                         a21773e
-d0-r5      the same for D0, with the read clock trim's fix of run h4                     a21773e
-=========  ============================================================================  ========
+=========  ================================================================================  ==============
+Run        Change against the run before                                                     Commit
+=========  ================================================================================  ==============
+c0-r1      release 1.4 with flow/rc.tcl and the 13% slew margin (records rc-1, xt-4)         57cdea2
+d0-r1      the same for D0                                                                   57cdea2
+c0-r2      the scan-enable tree held from the stitch stage (record of se-1 and se-2)         5d04dea
+d0-r2      the same for D0                                                                   5d04dea
+c0-r3      memory delay chains and hold margins of 0.05 ns (record of runs h1 to h5)         before a21773e
+d0-r3      the same for D0                                                                   before a21773e
+d0-r3b     hold margins of 0.05 ns alone, no delay chains                                    before a21773e
+c0-pk1     scratch: C0's placement with the placer's buffering taken back                    before a21773e
+c0-rp1     scratch: power recovery on C0's clock tree stage, on global routes                before a21773e
+c0-r4      the placer's buffering taken back (``-keep_resize_below_overflow 0``)             before a21773e
+d0-r4      the same for D0                                                                   before a21773e
+c0-r5      c0-r2's settings again, the hold code present and off                             a21773e
+d0-r5      the same for D0, with the read clock trim's fix of run h4                         a21773e
+d0-r6      d0-r5 with the read clock trim's last round going back to its best choice         a28c685
+c0-r7      C0 with power recovery after the tree stage's setup repair, 0.15 ns kept          not committed
+c0-r8      c0-r5's settings again, after c0-r7                                               00019fc
+=========  ================================================================================  ==============
 
 Cells by class
 --------------
@@ -98,8 +101,18 @@ c0-r4 and d0-r4. Built through routing, taking back the placer's buffering left 
 (D0) more cells than r2, 1,032 to 3,573 um2 more area, and D0 at -0.251 ns after detailed
 routing. The placer keeps its buffering.
 
-c0-r5 and d0-r5 rebuilt r2's settings with the hold code present and off, for the whole
-sign-off and the release.
+c0-r5 and d0-r5 rebuilt r2's settings with the hold code present and off. C0 came out as c0-r2,
+cell for cell. D0's clock check then failed: the route ECO's trim had moved ``u_sram_f1_1``'s read
+clock three times, from 0.198 ns (inside its window) to 0.201, 0.106 and 0.142 ns, and the last
+move stood. The trim's last round now only goes back to the choice that measured nearest the
+window's middle (d0-r6, 0.190 ns, 41,946 cells). The whole sign-off runs c0-s9 and d0-s10 passed
+on c0-r5 and d0-r6, with 92.66 mW (C0) and 107.79 mW (D0) at the workload, 0.69 and 0.25 mW above
+release 1.4.
+
+c0-r7. To bring C0's power back under release 1.4's, ``repair_timing -recover_power 100`` with
+0.15 ns of setup kept ran after the tree stage's setup repair. There the functional slack on the
+global routes was only 0.057 ns, so it resized 4 cells, and the layout was rebuilt as c0-r8,
+equal to c0-r5 (its census matched sign-off's power table of c0-s9 cell by cell).
 
 Not checked
 -----------
@@ -109,3 +122,11 @@ sign-off's extraction are unknown. Only one build of each setting was made, so t
 counts between builds of one setting was not measured; D0's setup moved by 0.1 ns and more
 between builds in runs h2 and h5. Power recovery (c0-rp1) was tried on one stage's estimates
 only.
+
+A0 and B1
+---------
+
+Run id-2 rebuilt A0 and B1 twice in this build folder, after the parasitic and scan-enable changes
+were merged (commit 5d04dea with the census fix) and again at commit a21773e. Both times the
+content stamps of A0's and B1's final DEF and GDS (``scripts/layout_stamp.py``) equalled release
+1.4's: ``bf01da88...`` and ``62a76204...`` for A0, ``f00e40ce...`` and ``3c7fffa9...`` for B1.
