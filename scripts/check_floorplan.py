@@ -650,7 +650,7 @@ def check_scan(result, settings, design, outputs):
                 return inversions % 2 == 0
             inst, _pin = source
             master = design["components"][inst]["master"]
-            if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
                 return False
             if master.startswith("sg13g2_inv"):
                 inversions += 1
@@ -670,7 +670,7 @@ def check_scan(result, settings, design, outputs):
                 return source, inversions
             inst, pin = source
             master = design["components"][inst]["master"]
-            if not master.startswith(("sg13g2_buf", "sg13g2_inv")):
+            if not master.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
                 return source, inversions
             inversions += master.startswith("sg13g2_inv")
             net = pin_net.get((inst, "A"))
