@@ -35,7 +35,7 @@ endef
 
 $(eval $(call backend_stage,spares,spares,$(BUILD)/6_place.odb,constraints/func.sdc $(REVISION_SDC)))
 $(eval $(call backend_stage,stitch,stitch,$(BUILD)/spares/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) $(BUILD)/synth/keep_nets.txt flow/scan_enable.tcl))
-$(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) flow/balance.tcl flow/read_clock.tcl flow/sram_hold.tcl))
+$(eval $(call backend_stage,cts,cts,$(BUILD)/stitch/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) flow/balance.tcl flow/read_clock.tcl flow/sram_hold.tcl flow/ties.tcl))
 $(eval $(call backend_stage,route,route,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) flow/global_route.tcl))
 $(eval $(call backend_stage,groute,groute,$(BUILD)/cts/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) flow/global_route.tcl))
 $(eval $(call backend_stage,eco_route,eco_route,$(BUILD)/route/$(TOP).odb,constraints/func.sdc $(REVISION_SDC) flow/balance.tcl flow/read_clock.tcl))

@@ -394,6 +394,11 @@ if {[llength $sram_hold_cells]} {
 repair_timing -hold -hold_margin $cts_hold_margin
 if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
 detailed_placement
+if {$tie_cluster ne ""} {
+    source flow/ties.tcl
+    repair_tie_reach 40
+    detailed_placement
+}
 check_placement
 global_connect
 

@@ -165,3 +165,55 @@ proc cluster_ties {radius fanout} {
     }
     puts "ties: $kept tie cells for [expr {$kept + $merged}] loads, within $radius um of a seed load, at most $fanout loads each"
 }
+
+# Legalizing after the tree, the scan-enable tree and hold repair can push a held tie cell or its
+# loads apart. Loads farther than $limit um (Manhattan, tie cell centre to pin) leave for a new tie
+# cell of the same value at their centroid, which the stage's next legalization places; the new
+# cells and nets are held as the others.
+proc repair_tie_reach {limit} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set reach [expr {round($limit * $unit)}]
+    set added 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set tx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        foreach load [input_loads [[output_iterm $inst] getNet]] {
+            lassign [$load getAvgXY] found x y
+            if {!$found} {
+                set lbox [[$load getInst] getBBox]
+                set x [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+                set y [expr {([$lbox yMin] + [$lbox yMax]) / 2}]
+            }
+            if {abs($x - $tx) + abs($y - $ty) > $reach} { lappend far [list $load $x $y] }
+        }
+        if {![llength $far]} continue
+        set sx 0
+        set sy 0
+        foreach item $far { incr sx [lindex $item 1]; incr sy [lindex $item 2] }
+        set name [$inst getName]_reach
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [output_iterm $tie] connect $net
+        foreach item $far {
+            set load [lindex $item 0]
+            [$load getNet] setDoNotTouch 0
+            $load disconnect
+            $load connect $net
+            [[output_iterm $inst] getNet] setDoNotTouch 1
+            incr moved
+        }
+        $tie setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $tie setPlacementStatus PLACED
+        $tie setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr added
+    }
+    puts "ties: $moved loads beyond $limit um moved to $added new tie cells"
+}
