@@ -334,6 +334,15 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at up to
 the longest chain takes 684 cycles (27.4 us at 25 MHz). The order of each
 chain is in the hand-off netlist.
 
+``scan_en`` must settle within the 10 ns that the shift constraints give
+the tester after each clock edge. Inside the block it reaches about
+4,900 pins through a buffer tree: in C0 and D0 a tree of 721 and 720
+cells in six levels, built from the placement and held from repair,
+whose latest pin is reached 2.7 ns (C0) and 3.0 ns (D0) after the port
+at the slow corner on sign-off's extraction (specification, Area and
+power recovery; runs c0-s9 and d0-s10). A0 and B1 keep their repaired
+tree of 846 cells.
+
 Power
 -----
 

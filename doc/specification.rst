@@ -1361,8 +1361,8 @@ repair, where setup leaves room and otherwise at the register that starts the sh
 0.1 ns at the tree and route stages. On release 1.4's settings they saved about 660 um2 of hold
 area in each revision (runs h4, h5). Built with the corrected parasitics and the scan-enable tree,
 they left 195 (C0) and 511 (D0) more hold cells after routing than the stock repair at A0's
-margins, since the route ECO then pads the pins that the earlier stages left narrow (runs c0-r3
-and d0-r3). C0 and D0 therefore keep A0's margins (0.1, 0.1 and 0.03 ns) and the stock repair,
+margins, since the route ECO then pads the pins that the earlier stages left narrow (runs c0-a3
+and d0-a3). C0 and D0 therefore keep A0's margins (0.1, 0.1 and 0.03 ns) and the stock repair,
 and the setting stays empty.
 
 D0's update loop
@@ -1385,12 +1385,12 @@ The timing-driven placer buffers and sizes at overflows of 0.3 and 0.18 and keep
 about 3,600 buffers in C0 (run ce-1). Taking it back (``-keep_resize_below_overflow 0``) left the
 design repair after placement to buffer the same nets on the final places (3,280 buffers, run
 c0-pk1), and the routed layouts came out 197 (C0) and 23 (D0) cells larger, with D0's setup
-0.45 ns worse after detailed routing (runs c0-r4, d0-r4). The placer keeps its buffering.
+0.45 ns worse after detailed routing (runs c0-a4, d0-a4). The placer keeps its buffering.
 
 Result
 ~~~~~~
 
-The whole sign-off runs c0-s9 and d0-s10 passed on the rebuilt layouts, which release 1.5 ships.
+The whole sign-off runs c0-s9 and d0-s10 passed on the rebuilt layouts.
 Cells, area and typical power at the workload by class, from the census of those layouts and
 release 1.4's (run ce-1):
 
@@ -1426,17 +1426,19 @@ typical power at the workload no higher        +0.69 mW, missed  +0.25 mW, misse
 scan enable, at most 850 cells, six levels     721, 6, met       720, 6, met
 =============================================  ================  ================
 
-D0's count and both powers stay above their targets after four different attempts (runs c0-r1 to
-d0-r4, and power recovery on C0, run c0-r7, which at the tree stage's 0.057 ns of functional
+D0's count and both powers stay above their targets after four different attempts (runs c0-a1 to
+d0-a4, and power recovery on C0, run c0-a7, which at the tree stage's 0.057 ns of functional
 slack resized 4 cells). What limits them is the corrected model itself. With vias at the LEF's
 resistance the flow sees the wires as sign-off does, so C0's tree builder chose stronger clock
 buffers (1,200 um2 more tree area and 0.62 mW more clock power) and D0's setup repair at 6.25 ns
 added 722 cells and 0.60 mW over release 1.4's, whose repairs had been sized on a quarter of the
 wires' resistance. The classes that release 1.5 removed (the scan enable's repairs and the
 buffers that reached no pin) switch only in shift mode or not at all, so they save area and cells
-but no power at the workload. Every other bar of release 1.4 holds: setup +0.496 and +0.268 ns,
-hold +0.090 and +0.074 ns, the transition rule, the constant pins, the clock windows and the
-spares (run record release-1.5).
+but no power at the workload. Setup (+0.496 and +0.268 ns), hold (+0.090 and +0.074 ns), the transition rule (0.691 and
+0.899 ns at worst) and the clock windows hold. The project's constant-pin check does not: on
+these layouts legalizing after the clock tree left some tie cells 52 to 186 um from their loads,
+against 50 um, so the tree stage now gives loads beyond 40 um a tie cell of their own
+(``repair_tie_reach`` in ``flow/ties.tcl``).
 
 Sizing
 ------

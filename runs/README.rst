@@ -103,25 +103,27 @@ h2       2026-12-24  3d7c8db         GDS            0.12      0.00      0.05    
 h3       2026-12-24  before c75f133  GDS            0.42      0.00      0.08      not read       1,649,289
 h4       2026-12-24  c75f133         GDS            0.42      0.00      0.08      not read  0    1,647,637
 h5       2026-12-24  f5c44d0         GDS            0.12      0.00      0.05      not read  0    1,650,775
-c0-r1    2026-12-24  57cdea2         GDS            not kept  not kept  not kept  not read       1,648,474
-d0-r1    2026-12-24  57cdea2         GDS            not kept  not kept  not kept  not read       1,650,865
-c0-r2    2026-12-24  5d04dea         GDS            0.50      0.00      0.09      not read       1,639,260
-d0-r2    2026-12-24  5d04dea         GDS            0.27      0.00      0.07      not read       1,644,896
-c0-r3    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,638,319
-d0-r3    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,646,095
-d0-r3b   2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,644,415
+c0-a1    2026-12-24  57cdea2         GDS            not kept  not kept  not kept  not read       1,648,474
+d0-a1    2026-12-24  57cdea2         GDS            not kept  not kept  not kept  not read       1,650,865
+c0-a2    2026-12-24  5d04dea         GDS            0.50      0.00      0.09      not read       1,639,260
+d0-a2    2026-12-24  5d04dea         GDS            0.27      0.00      0.07      not read       1,644,896
+c0-a3    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,638,319
+d0-a3    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,646,095
+d0-a3b   2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,644,415
 c0-pk1   2026-12-24  before a21773e  placement      0.32      not read  not read  not run   n/a  not recorded
 c0-rp1   2026-12-24  before a21773e  timing only    0.10      0.00      0.06      not run   n/a  not recorded
-c0-r4    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,642,833
-d0-r4    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,645,928
-c0-r5    2026-12-24  a21773e         GDS            0.27      0.00      0.09      1         0    1,639,260
-d0-r5    2026-12-24  a21773e         GDS            0.26      0.00      0.08      not read       1,644,896
+c0-a4    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,642,833
+d0-a4    2026-12-24  before a21773e  GDS            not kept  not kept  not kept  not read       1,645,928
+c0-a5    2026-12-24  a21773e         GDS            0.27      0.00      0.09      1         0    1,639,260
+d0-a5    2026-12-24  a21773e         GDS            0.26      0.00      0.08      not read       1,644,896
 id-2     2026-12-24  a21773e         GDS            not read  not read  not read  not read  0    not recorded
-d0-r6    2026-12-24  a28c685         GDS            0.26      0.00      0.08      328       0    1,644,958
+d0-a6    2026-12-24  a28c685         GDS            0.26      0.00      0.08      328       0    1,644,958
 c0-s9    2026-12-24  a28c685         sign-off       0.50      0.00      0.09      0         0    1,639,260
 d0-s10   2026-12-24  a28c685         sign-off       0.27      0.00      0.07      0         0    1,644,958
-c0-r7    2026-12-24  not committed   GDS            0.27      0.00      0.09      not read       not recorded
-c0-r8    2026-12-24  00019fc         GDS            0.27      0.00      0.09      1         0    1,639,260
+c0-a7    2026-12-24  not committed   GDS            0.27      0.00      0.09      not read       not recorded
+c0-a8    2026-12-24  00019fc         GDS            0.27      0.00      0.09      1         0    1,639,260
+c0-a9    2026-12-24  4b143a8         GDS            0.23      0.00      0.09      not read       1,640,175
+d0-a9    2026-12-24  4b143a8         GDS            0.26      0.00      -0.03     not read       1,645,199
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -204,11 +206,11 @@ Records
   release 1.4's parasitic model and margin. Their rows give C0's figures, and D0's are in the
   record with its open parasitics failure on a spare tie net. The router's violations of se-1
   were not read.
-* ``recovery-1.rst``: runs c0-r1 to c0-r8 and d0-r1 to d0-r6, C0 and D0 rebuilt with the
+* ``recovery-1.rst``: runs c0-a1 to c0-a8 and d0-a1 to d0-a6, C0 and D0 rebuilt with the
   corrected parasitics, then the scan-enable tree, then the hold chains and margins and the
   placer's buffering taken back (both not kept), and power recovery on C0 (no effect); run id-2
   rebuilt A0 and B1 to release 1.4's content stamps. The whole sign-off runs c0-s9 and d0-s10
-  passed on c0-r5 and d0-r6. Area in the rows of these runs is the census's cell area after the
+  passed on c0-a5 and d0-a6. Area in the rows of these runs is the census's cell area after the
   route ECO plus the memories; the flow's timing rows of r1, r3 and r4 were not kept.
 * ``hold-1.rst``: runs h1 to h5, C0 and D0 with delay chains at the memory inputs ahead of the
   tree stage's hold repair and the tree and route hold margins at 0.05 ns, on release 1.4's

@@ -1,9 +1,9 @@
-c0-r1 to d0-r5: rebuilding C0 and D0 for area and power
+c0-a1 to d0-a5: rebuilding C0 and D0 for area and power
 =======================================================
 
 These runs rebuilt C0 and D0 from placement with the changes of release 1.5 added one at a time,
 and judged each on the census of the routed layout (``make c0-census CENSUS_STAGE=eco_route``,
-``d0-``; the final stage adds only fill) and the flow's slack at each stage. Runs c0-r2 and d0-r2
+``d0-``; the final stage adds only fill) and the flow's slack at each stage. Runs c0-a2 and d0-a2
 also had a partial sign-off (slack, electrical, constraints and parasitics). Two scratch sessions
 on C0 tried the placer's buffering and power recovery before a build. All ran with the committed
 eight threads.
@@ -11,22 +11,22 @@ eight threads.
 =========  ================================================================================  ==============
 Run        Change against the run before                                                     Commit
 =========  ================================================================================  ==============
-c0-r1      release 1.4 with flow/rc.tcl and the 13% slew margin (records rc-1, xt-4)         57cdea2
-d0-r1      the same for D0                                                                   57cdea2
-c0-r2      the scan-enable tree held from the stitch stage (record of se-1 and se-2)         5d04dea
-d0-r2      the same for D0                                                                   5d04dea
-c0-r3      memory delay chains and hold margins of 0.05 ns (record of runs h1 to h5)         before a21773e
-d0-r3      the same for D0                                                                   before a21773e
-d0-r3b     hold margins of 0.05 ns alone, no delay chains                                    before a21773e
+c0-a1      release 1.4 with flow/rc.tcl and the 13% slew margin (records rc-1, xt-4)         57cdea2
+d0-a1      the same for D0                                                                   57cdea2
+c0-a2      the scan-enable tree held from the stitch stage (record of se-1 and se-2)         5d04dea
+d0-a2      the same for D0                                                                   5d04dea
+c0-a3      memory delay chains and hold margins of 0.05 ns (record of runs h1 to h5)         before a21773e
+d0-a3      the same for D0                                                                   before a21773e
+d0-a3b     hold margins of 0.05 ns alone, no delay chains                                    before a21773e
 c0-pk1     scratch: C0's placement with the placer's buffering taken back                    before a21773e
 c0-rp1     scratch: power recovery on C0's clock tree stage, on global routes                before a21773e
-c0-r4      the placer's buffering taken back (``-keep_resize_below_overflow 0``)             before a21773e
-d0-r4      the same for D0                                                                   before a21773e
-c0-r5      c0-r2's settings again, the hold code present and off                             a21773e
-d0-r5      the same for D0, with the read clock trim's fix of run h4                         a21773e
-d0-r6      d0-r5 with the read clock trim's last round going back to its best choice         a28c685
-c0-r7      C0 with power recovery after the tree stage's setup repair, 0.15 ns kept          not committed
-c0-r8      c0-r5's settings again, after c0-r7                                               00019fc
+c0-a4      the placer's buffering taken back (``-keep_resize_below_overflow 0``)             before a21773e
+d0-a4      the same for D0                                                                   before a21773e
+c0-a5      c0-a2's settings again, the hold code present and off                             a21773e
+d0-a5      the same for D0, with the read clock trim's fix of run h4                         a21773e
+d0-a6      d0-a5 with the read clock trim's last round going back to its best choice         a28c685
+c0-a7      C0 with power recovery after the tree stage's setup repair, 0.15 ns kept          not committed
+c0-a8      c0-a5's settings again, after c0-a7                                               00019fc
 =========  ================================================================================  ==============
 
 Cells by class
@@ -36,7 +36,7 @@ After the route ECO. Release 1.4 (run ce-1) had 42,893 cells and 675,282 um2 in 
 679,525 um2 in D0.
 
 ==================  =======  =======  =======  =======  =======  =======  =======  =======  =======
-Class               c0-r1    c0-r2    c0-r3    c0-r4    d0-r1    d0-r2    d0-r3b   d0-r3    d0-r4
+Class               c0-a1    c0-a2    c0-a3    c0-a4    d0-a1    d0-a2    d0-a3b   d0-a3    d0-a4
 ==================  =======  =======  =======  =======  =======  =======  =======  =======  =======
 synthesis logic     30,139   30,252   30,257   31,077   30,448   30,426   30,423   30,420   31,588
 clock tree          1,039    1,047    1,047    1,087    1,076    1,087    1,087    1,087    1,065
@@ -66,14 +66,14 @@ r4      +0.192/+0.086  -0.251/+0.035  not run        not run
 What each run showed
 --------------------
 
-c0-r1 and d0-r1. The corrected model and the 13% margin alone took 493 (C0) and 442 (D0) cells
+c0-a1 and d0-a1. The corrected model and the 13% margin alone took 493 (C0) and 442 (D0) cells
 off. In C0 setup repair fell by 351, transition repair by 253 and the scan enable's repairs by
 276, while hold repair grew by 109. In D0 transition repair fell by 326, hold repair by 106 and the
 scan enable's repairs by 62, while setup repair grew by 508. The 791 (C0) and 785 (D0) buffers and inverters
 that reached no pin stayed: they are the placer's buffering of ``scan_en``, which stitching
 leaves without loads.
 
-c0-r2 and d0-r2. The scan-enable tree removes those and holds its own 721 and 720 cells, six
+c0-a2 and d0-a2. The scan-enable tree removes those and holds its own 721 and 720 cells, six
 levels deep. C0 came to 41,155 cells and 665,752 um2, D0 to 41,945 and 671,388 um2. The partial
 sign-off passed all four groups, D0's parasitics included (run se-2 had failed them on one spare
 tie net), with setup +0.496/+0.268 ns and hold +0.090/+0.074 ns. No net was above 1.0 ns on
@@ -81,11 +81,11 @@ sign-off's extraction (``make c0-transitions``, ``d0-``), and the scan-enable ch
 the slowest tree net at 0.494 and 0.493 ns on the flow's extraction and 26.9 and 26.7 ns of the
 shift budget left.
 
-c0-r3, d0-r3 and d0-r3b. On these layouts the memory delay chains and the 0.05 ns margins added
+c0-a3, d0-a3 and d0-a3b. On these layouts the memory delay chains and the 0.05 ns margins added
 hold cells instead of removing them: 195 more in C0 and 511 more in D0, and 314 more with the
 margins alone. The tree stage ended at -0.044 ns of hold in D0 after its repair to 0.05 ns, and
 the route ECO padded the scan inputs and memory pins that the earlier stages had left narrow.
-C0's cell area fell by 941 um2; D0's rose by 1,199 um2 (d0-r3) or fell by 481 um2 (d0-r3b).
+C0's cell area fell by 941 um2; D0's rose by 1,199 um2 (d0-a3) or fell by 481 um2 (d0-a3b).
 Neither is worth the cells, so the hold settings went back to A0's.
 
 c0-pk1. With ``-keep_resize_below_overflow 0`` the placer kept none of its buffering. The
@@ -97,22 +97,51 @@ resized 2,579 cells (2,232 down) for 5,729 um2 less area and 2% less estimated p
 the functional setup slack from +0.566 to +0.099 ns. Cells did not change, and D0 has no such
 slack, so it was not taken into the flow.
 
-c0-r4 and d0-r4. Built through routing, taking back the placer's buffering left 197 (C0) and 23
+c0-a4 and d0-a4. Built through routing, taking back the placer's buffering left 197 (C0) and 23
 (D0) more cells than r2, 1,032 to 3,573 um2 more area, and D0 at -0.251 ns after detailed
 routing. The placer keeps its buffering.
 
-c0-r5 and d0-r5 rebuilt r2's settings with the hold code present and off. C0 came out as c0-r2,
+c0-a5 and d0-a5 rebuilt r2's settings with the hold code present and off. C0 came out as c0-a2,
 cell for cell. D0's clock check then failed: the route ECO's trim had moved ``u_sram_f1_1``'s read
 clock three times, from 0.198 ns (inside its window) to 0.201, 0.106 and 0.142 ns, and the last
 move stood. The trim's last round now only goes back to the choice that measured nearest the
-window's middle (d0-r6, 0.190 ns, 41,946 cells). The whole sign-off runs c0-s9 and d0-s10 passed
-on c0-r5 and d0-r6, with 92.66 mW (C0) and 107.79 mW (D0) at the workload, 0.69 and 0.25 mW above
+window's middle (d0-a6, 0.190 ns, 41,946 cells). The whole sign-off runs c0-s9 and d0-s10 passed
+on c0-a5 and d0-a6, with 92.66 mW (C0) and 107.79 mW (D0) at the workload, 0.69 and 0.25 mW above
 release 1.4.
 
-c0-r7. To bring C0's power back under release 1.4's, ``repair_timing -recover_power 100`` with
+c0-a7. To bring C0's power back under release 1.4's, ``repair_timing -recover_power 100`` with
 0.15 ns of setup kept ran after the tree stage's setup repair. There the functional slack on the
-global routes was only 0.057 ns, so it resized 4 cells, and the layout was rebuilt as c0-r8,
-equal to c0-r5 (its census matched sign-off's power table of c0-s9 cell by cell).
+global routes was only 0.057 ns, so it resized 4 cells, and the layout was rebuilt as c0-a8,
+equal to c0-a5 (its census matched sign-off's power table of c0-s9 cell by cell).
+
+c0-a9 and d0-a9: tie cells out of reach
+---------------------------------------
+
+Before the release, the constant-pin check (``make c0-constants``, ``d0-constants``) was run on
+c0-s9's and d0-s10's databases and failed both: legalizing after the clock tree had left tie
+cells 52.7 to 186.4 um from some of their loads (C0, for example ``u_engine.read_data_q[18]``
+``RESET_B``, 186.4 um) and 163.5 um in D0, against the check's 50 um. The release run that had
+started at commit aa69ff2 was stopped. The tree stage now moves the loads beyond 40 um of their
+tie cell to a new tie cell at their centroid before its last legalization (``repair_tie_reach``;
+10 loads to 6 new tie cells in C0, 15 to 10 in D0). On the rebuilt layouts, read through the
+open timer from the final DEF:
+
+==========================================  =================  =================
+Figure                                      c0-a9              d0-a9
+==========================================  =================  =================
+constant-pin check                          passes             passes
+farthest tied SRAM pin / reset              not read           39.7 / 36.9 um
+cells after the route ECO                   41,559             42,034
+cell area, um2                              666,667            671,691
+flow's final setup / hold, ns               +0.23 / +0.09      +0.26 / -0.03
+clock check                                 passes             fails
+==========================================  =================  =================
+
+D0's clock check fails on ``u_sram_f1_0``'s read clock, 0.201 ns early against 0.20 ns, and the
+flow's hold of -0.03 ns is read after the route ECO's read clock trim, which moves clock cells
+after the ECO's hold repair. The cell counts moved by 404 (C0) and 88 (D0) against c0-a5 and
+d0-a6 with the second legalization, which shows how far a build's count can move for a small
+change. Neither layout has had a sign-off run.
 
 Not checked
 -----------

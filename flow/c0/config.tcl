@@ -78,5 +78,5 @@ set scan_enable_tree {2.0 0.45}
 # hold at the memory inputs: with the corrected parasitics and the scan-enable tree, the delay
 # chains of flow/sram_hold.tcl (sram_hold_cells) and hold margins of 0.05 ns at the tree and route
 # stages left 195 (C0) and 511 (D0) more hold cells after routing, since the route ECO then pads the
-# pins that the earlier stages left narrow (runs c0-r3 and d0-r3 against c0-r2 and d0-r2), so C0 and
+# pins that the earlier stages left narrow (runs c0-a3 and d0-a3 against c0-a2 and d0-a2), so C0 and
 # D0 keep A0's margins and the stock repair.

@@ -58,13 +58,51 @@ its spread, are 1.97 and 0.20 ns for A0, 1.74 and 0.18 ns for C0, and
 ## Status
 
 All four revisions signed off at release 1.4 (commit d8cadf9) with
-SIGNOFF PASS, and nothing of the targets is open. Release 1.4 rebuilt C0
-and D0 to the all-layer revisions' 1.0 ns transition rule with tie cells
-beside their loads (specification, Transition rule and constant pins);
-A0 and B1 are unchanged. The run records release-1.4 and rules-1 say what
-the release closed, and the runs table lists every run. Known limits, each
-with the section that states it (the integration notes unless another
-document is named):
+SIGNOFF PASS, and the table above is that release's.
+
+Release 1.5, the area and power recovery of C0 and D0 (specification,
+Area and power recovery), is not made yet. On main, C0 and D0 are rebuilt
+with the flow's parasitic model corrected against sign-off's extraction
+(repair margin 13% instead of 39%) and a scan-enable tree of their own.
+Their whole sign-off runs c0-s9 and d0-s10 (commit a28c685) passed:
+
+| Figure | C0, release 1.4 | C0, c0-s9 | D0, release 1.4 | D0, d0-s10 |
+|---|---|---|---|---|
+| cells after routing (target: 1,500 fewer) | 42,893 | 41,155 | 43,345 | 41,946 (101 over) |
+| cell area | 675,282 um2 | 665,752 um2 | 679,526 um2 | 671,450 um2 |
+| typical power at the workload (target: no higher) | 91.97 mW | 92.66 mW | 107.54 mW | 107.79 mW |
+| setup, func, slow / hold, func, fast | +0.589 / +0.077 ns | +0.496 / +0.090 ns | +0.145 / +0.070 ns | +0.268 / +0.074 ns |
+| scan-enable tree (at most 850 cells, six levels) | 1,244 cells | 721 cells, 6 levels | 1,045 cells | 720 cells, 6 levels |
+| worst transition, sign-off's extraction | 0.700 ns | 0.691 ns | 0.749 ns | 0.899 ns |
+
+Open before release 1.5:
+
+- The project's constant-pin check (`make c0-constants`, `d0-constants`)
+  fails on these layouts: legalizing after the clock tree moved some tie
+  cells and their loads 52 to 186 um apart, against 50 um. The tree stage
+  now gives loads beyond 40 um a tie cell of their own
+  (`repair_tie_reach` in `flow/ties.tcl`). With it (runs c0-a9 and
+  d0-a9) both layouts pass the constant-pin check, farthest tie 39.7 um
+  in D0, but C0 then has 41,559 cells and D0 42,034, D0's clock check
+  finds one read clock 0.201 ns early (window 0.15 to 0.20 ns) and the
+  flow reads D0's hold at -0.03 ns after the route ECO's read clock trim.
+  Neither layout has a sign-off run.
+- D0's cell count and both revisions' typical power miss their targets
+  after four attempts; the corrected model sizes C0's clock tree and D0's
+  setup repair for the wires' real resistance (specification, Area and
+  power recovery, Result; run record recovery-1).
+- D0's global route ends with an overflow of 328 tracks on 185 edges
+  against release 1.4's 18; detailed routing leaves no marker.
+- The release run itself (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout) has not been made for release 1.5.
+
+Release 1.4 rebuilt C0 and D0 to the all-layer revisions' 1.0 ns
+transition rule with tie cells beside their loads (specification,
+Transition rule and constant pins); A0 and B1 are unchanged. The run
+records release-1.4, rules-1 and recovery-1 say what was closed, and the
+runs table lists every run. Known limits of release 1.4, each with the
+section that states it (the integration notes unless another document is
+named):
 
 - No step of the flow or sign-off analyses crosstalk; the chip's analysis
   must include the block (Signal transitions and crosstalk).
