@@ -132,6 +132,27 @@ if {[info exists sram_read_lead]} {
     source flow/balance.tcl
     source flow/read_clock.tcl
     trim_read_clocks {*}$sram_read_lead $read_clock_chains {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
+
+    # A trimmed read clock arrives later than the hold repair above saw it, so the memory inputs
+    # behind it can miss hold by a few tens of ps (run d0-a9: A_DIN[10] of u_sram_f1_0 and f1_1,
+    # -0.03 ns at fast). Hold is repaired once more on the extracted wires and what that adds is
+    # routed; the read clocks' cells are held, so their leads stay.
+    if {[worst_slack -min] < $eco_hold_margin} {
+        set places [cell_places]
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $eco_hold_margin
+        if {$slew_margin ne ""} { repair_design {*}[slew_margin_option] -cap_margin 10 }
+        detailed_placement
+        reroute $places {}
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        foreach memory [[ord::get_db_block] getInsts] {
+            if {[[$memory getMaster] isBlock]} {
+                puts [format "%s/A_CLK leads its read registers by %.3f ns after the hold repair" \
+                    [$memory getName] [read_clock_lead $memory]]
+            }
+        }
+    }
+    report_modes "read clock trim and hold"
 }
 
 # Rerouted nets can leave new markers or break antenna rules again, so both repairs repeat, with

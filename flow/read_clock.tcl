@@ -259,7 +259,7 @@ proc lead_read_clocks {low high routing_loss} {
 # stage, and a choice is taken only where it is expected nearer the middle. Pins under one clock
 # tap load the same nets as their neighbours' read registers, so only the farthest of them moves
 # in a round. Each round reroutes the changed nets and extracts again.
-proc trim_read_clocks {low high chains extract} {
+proc trim_read_clocks {low high chains extract {rounds 8}} {
     set aim [expr {($low + $high) / 2}]
     set low [expr {$low + 0.005}]
     set high [expr {$high - 0.005}]
@@ -269,7 +269,7 @@ proc trim_read_clocks {low high chains extract} {
         if {[[$inst getMaster] isBlock]} { lappend memories $inst }
     }
     set tried {}
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         uplevel #0 $extract
         set places [cell_places]
         set changed 0
@@ -287,7 +287,7 @@ proc trim_read_clocks {low high chains extract} {
         }
         if {![dict size $farthest]} break
         # the last round only goes back to a choice that measured nearer the aim
-        set last [expr {$round == 4}]
+        set last [expr {$round == $rounds}]
         global_route -start_incremental
         dict for {tap item} $farthest {
             lassign $item memory lead
