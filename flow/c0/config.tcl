@@ -80,3 +80,11 @@ set scan_enable_tree {2.0 0.45}
 # stages left 195 (C0) and 511 (D0) more hold cells after routing, since the route ECO then pads the
 # pins that the earlier stages left narrow (runs c0-a3 and d0-a3 against c0-a2 and d0-a2), so C0 and
 # D0 keep A0's margins and the stock repair.
+
+# setup repair with test_mode and scan_en held low, as in D0: with the test controls free the
+# tree and route stages time the test-mode reset bypass and the shift paths at clk_adc's period,
+# which exist only at the 40 ns shift clock; in run c0-a11 their false misses (-0.128 ns at
+# u_apb.u_presetn_sync.stage1_q RESET_B) made the global-route stage's setup repair rebuild 13
+# cones of logic and add 423 cells while the functional slack was +0.013 ns. Hold repair still
+# sees the shift paths.
+set setup_in_func_mode 1
