@@ -124,6 +124,12 @@ c0-a7    2026-12-24  not committed   GDS            0.27      0.00      0.09    
 c0-a8    2026-12-24  00019fc         GDS            0.27      0.00      0.09      1         0    1,639,260
 c0-a9    2026-12-24  4b143a8         GDS            0.23      0.00      0.09      not read       1,640,175
 d0-a9    2026-12-24  4b143a8         GDS            0.26      0.00      -0.03     not read       1,645,199
+d0-a10   2026-12-24  before 25e21cb  GDS            0.26      0.00      0.08      not read  0    not recorded
+d0-a11   2026-12-24  25e21cb         GDS            0.26      0.00      0.08      232       0    1,645,208
+c0-a11   2026-12-24  25e21cb         GDS            0.23      0.00      0.09      not read  0    1,640,175
+c0-f1    2026-12-24  62cd1be         GDS            0.41      0.00      0.09      1         0    1,637,290
+c0-s10   2026-12-24  62cd1be         sign-off       0.45      0.00      0.09      0         0    1,637,290
+d0-s11   2026-12-24  62cd1be         sign-off       0.27      0.00      0.08      0         0    1,645,208
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -206,11 +212,14 @@ Records
   release 1.4's parasitic model and margin. Their rows give C0's figures, and D0's are in the
   record with its open parasitics failure on a spare tie net. The router's violations of se-1
   were not read.
-* ``recovery-1.rst``: runs c0-a1 to c0-a8 and d0-a1 to d0-a6, C0 and D0 rebuilt with the
-  corrected parasitics, then the scan-enable tree, then the hold chains and margins and the
-  placer's buffering taken back (both not kept), and power recovery on C0 (no effect); run id-2
-  rebuilt A0 and B1 to release 1.4's content stamps. The whole sign-off runs c0-s9 and d0-s10
-  passed on c0-a5 and d0-a6. Area in the rows of these runs is the census's cell area after the
+* ``recovery-1.rst``: runs c0-a1 to c0-a11, c0-f1 and d0-a1 to d0-a11, C0 and D0 rebuilt with
+  the corrected parasitics, then the scan-enable tree, then the hold chains and margins and the
+  placer's buffering taken back (both not kept), power recovery on C0 (no effect), tie cells
+  kept within reach, hold repaired after D0's read clock trim, and C0's setup repaired with the
+  test controls held low; run id-2 rebuilt A0 and B1 to release 1.4's content stamps. The whole
+  sign-off runs c0-s9 and d0-s10 passed on c0-a5 and d0-a6 but their layouts failed the
+  constant-pin check; c0-s10 and d0-s11 passed on c0-f1 and d0-a11. Overflow in these rows is
+  the first global route's, before the stage's repairs. Area in the rows of these runs is the census's cell area after the
   route ECO plus the memories; the flow's timing rows of r1, r3 and r4 were not kept.
 * ``hold-1.rst``: runs h1 to h5, C0 and D0 with delay chains at the memory inputs ahead of the
   tree stage's hold repair and the tree and route hold margins at 0.05 ns, on release 1.4's

@@ -1,5 +1,5 @@
-c0-a1 to d0-a5: rebuilding C0 and D0 for area and power
-=======================================================
+c0-a1 to d0-a11: rebuilding C0 and D0 for area and power
+========================================================
 
 These runs rebuilt C0 and D0 from placement with the changes of release 1.5 added one at a time,
 and judged each on the census of the routed layout (``make c0-census CENSUS_STAGE=eco_route``,
@@ -27,6 +27,12 @@ d0-a5      the same for D0, with the read clock trim's fix of run h4            
 d0-a6      d0-a5 with the read clock trim's last round going back to its best choice         a28c685
 c0-a7      C0 with power recovery after the tree stage's setup repair, 0.15 ns kept          not committed
 c0-a8      c0-a5's settings again, after c0-a7                                               00019fc
+c0-a9      tie cells kept within 40 um of their loads after the tree stage                   4b143a8
+d0-a9      the same for D0                                                                   4b143a8
+d0-a10     hold repaired again after the read clock trim, trim of up to six rounds           before 25e21cb
+d0-a11     d0-a10 with up to eight trim rounds                                               25e21cb
+c0-a11     c0-a9 rebuilt at d0-a11's commit (the route ECO's change is D0's alone)           25e21cb
+c0-f1      C0's setup repaired with the test controls held low, as D0's                      62cd1be
 =========  ================================================================================  ==============
 
 Cells by class
@@ -142,6 +148,84 @@ flow's hold of -0.03 ns is read after the route ECO's read clock trim, which mov
 after the ECO's hold repair. The cell counts moved by 404 (C0) and 88 (D0) against c0-a5 and
 d0-a6 with the second legalization, which shows how far a build's count can move for a small
 change. Neither layout has had a sign-off run.
+
+d0-a10, d0-a11, c0-a11 and c0-f1: D0's trim and C0's setup repair
+-----------------------------------------------------------------
+
+d0-a10 and d0-a11. The route ECO repaired hold before the read clock trim, so the trim's later
+clocks were never repaired for. The ECO now repairs hold again on the extracted wires after the
+trim when the fast corner's worst hold is under the ECO's margin, and routes what that adds; the
+read clocks' cells are held, so their leads stay. In d0-a10 (six trim rounds) this added 7 hold
+buffers and took hold to +0.085 ns, but ``u_sram_f1_0`` ended at a lead of 0.200 ns, at the
+window's edge: the trim had moved ``u_sram_f1_1`` four times on the same clock tap and came back
+to its first choice, which moved its neighbour from inside the window to 0.201 ns, and the last
+round only goes back. With up to eight rounds (d0-a11) the trim then moved ``u_sram_f1_0`` three
+times (inverter pair 0.207 ns, ``sg13g2_buf_2`` 0.144 ns, ``sg13g2_buf_1`` 0.152 ns) and kept the
+last. The leads end at 0.152 to 0.193 ns and the clock check passes (insertion 2.006 ns, skew
+0.333 ns over 4,809 sinks). The tap offers no measured choice between 0.146 and 0.197 ns, so
+``u_sram_f1_0`` keeps 2 ps to the window's lower edge on the flow's extraction.
+
+c0-a11 is c0-a9 rebuilt at commit 25e21cb: the ECO's new step is D0's alone, and C0 came out with
+c0-a9's figures.
+
+c0-f1. C0's stages repaired setup with the test controls free, which times the test-mode reset
+bypass and the shift paths at clk_adc's 7.27 ns, though they exist only at the 40 ns shift clock.
+In c0-a11 the global-route stage's repair, after a false miss of -0.128 ns at
+``u_apb.u_presetn_sync.stage1_q`` ``RESET_B`` with the functional slack at +0.013 ns, rebuilt 13
+cones of logic and added 423 cells (41,016 after the tree stage, 41,439 after global routing).
+D0 holds test_mode and scan_en low for its setup repairs for the same reason (its settings), and
+C0 now does too; hold repair still sees the shift paths. The route stage's setup repair then
+added no cells, and the functional slack after the tree stage rose from +0.057 to +0.291 ns.
+
+==========================================  =================  =================  =================
+Figure                                      c0-a11             c0-f1              d0-a11
+==========================================  =================  =================  =================
+cells after the route ECO                   41,559             41,166             42,040
+cell area, um2                              666,667            663,782            671,700
+setup repair / hold repair cells            4,493 / 1,379      4,074 / 1,334      4,830 / 1,356
+flow's final setup / hold, ns               +0.23 / +0.09      +0.41 / +0.09      +0.26 / +0.08
+clock insertion / skew, clk_adc, ns         not read           2.004 / 0.197      2.006 / 0.333
+read clock leads, ns                        n/a                n/a                0.152 to 0.193
+clock check                                 not run            passes             passes
+==========================================  =================  =================  =================
+
+c0-f1 is the first C0 under its cell target (41,393) since the tie cells were kept within reach.
+D0 stays 195 cells over its target of 41,845. Its setup repairs are real at 6.25 ns: the tree
+stage's repair starts at -1.869 ns over 137 endpoints on the first global routes (the histogram
+update loop's ``recent_data`` registers and the correlator's products) and leaves 752 setup cells,
+and the global-route stage's worst path is the update loop through two hold delay cells at
+``u_hist_s3_l1`` ``B_DIN[28]`` (-0.325 ns on the global routes, +0.263 ns on the routed wires).
+
+c0-s10 and d0-s11: whole sign-off of the kept layouts
+----------------------------------------------------
+
+``make c0-signoff-full SIGNOFF_FLAGS=--record`` on c0-f1's layout and the same for D0 on d0-a11's,
+one after the other at commit 62cd1be: SIGNOFF PASS adccal_c0 and SIGNOFF PASS adccal_d0, 29
+checks passed each, and runs/signoff.csv renewed from them. Then, on their databases and SPEF,
+the census with sign-off's power table, the constant-pin check, the transition report and the
+scan-enable check on sign-off's extraction, all passing:
+
+==============================================  =================  =================
+Figure                                          c0-s10             d0-s11
+==============================================  =================  =================
+cells / cell area, um2                          41,166 / 663,782   42,040 / 671,700
+utilization, %                                  74.7               75.1
+func setup, slow / hold, fast, ns               +0.448 / +0.094    +0.271 / +0.084
+shift setup, slow / hold, fast, ns              +0.998 / +0.094    +2.084 / +0.098
+sign-off's clock latency / skew, ns             1.805 / 0.191      1.795 / 0.192
+static IR drop                                  0.172% (2.06 mV)   0.190% (2.28 mV)
+typical power at the workload, mW               93.03              107.79
+clock tree power (census), mW                   15.23              17.14
+setup repair power (census), mW                 2.74               3.52
+worst transition, sign-off's SPEF, ns           0.884              0.900
+farthest tie from an SRAM pin or reset, um      39.6               39.7
+scan-enable tree: cells, levels, slowest net    721, 6, 0.542 ns   720, 6, 0.575 ns
+DRC / router markers                            0 / 0              0 / 0
+==============================================  =================  =================
+
+C0 has 393 fewer cells and 1,970 um2 less cell area than c0-s9, and 0.37 mW more power at the
+workload, most of it in the synthesis logic (35.55 against 35.33 mW) and the setup repairs
+(2.74 against 2.65 mW). D0's power is d0-s10's to 0.01 mW.
 
 Not checked
 -----------
