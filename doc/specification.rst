@@ -1247,7 +1247,9 @@ on ``scan_en``, left without loads when stitching moved the scan-enable pins to 
 The clock tree is 3% of the logic area and 27% of its typical power at the workload.
 
 C0 and D0 were rebuilt with two changes, the flow's parasitic model and a scan-enable tree of its
-own, after trying two more that were not taken: delay chains and lower hold margins at the memory
+own, with C0's setup repair in functional mode and two fixes that the rebuilt layouts needed
+(tie cells within reach, hold after D0's read clock trim), after trying two more that were not
+taken: delay chains and lower hold margins at the memory
 inputs, and taking back the placer's own buffering (run record recovery-1). Each was judged by the
 census of the routed layout, and the kept layouts by a partial sign-off before the whole one. A0 and B1 keep their commands and rebuild to release 1.4's
 content stamps.
@@ -1387,32 +1389,55 @@ design repair after placement to buffer the same nets on the final places (3,280
 c0-pk1), and the routed layouts came out 197 (C0) and 23 (D0) cells larger, with D0's setup
 0.45 ns worse after detailed routing (runs c0-a4, d0-a4). The placer keeps its buffering.
 
+Setup repair with the test controls held low
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages time the test controls free so that hold repair sees the shift paths. Timed at
+clk_adc's period, that view also holds the test-mode reset bypass and the shift paths, which run
+only at the 40 ns shift clock, and their false misses drive setup repair. D0 has held test_mode
+and scan_en low for its setup repairs since its first layout. C0 now does the same: in run c0-a11
+the global-route stage's setup repair, after a false miss of -0.128 ns at a reset synchronizer
+with the functional slack at +0.013 ns, rebuilt 13 cones of logic and added 423 cells; with the
+controls held low (run c0-f1) that stage added none, and C0 came to 41,166 cells. Hold repair
+still times the controls free, and sign-off times the shift mode at 40 ns on its own.
+
+Tie cells and D0's read clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Legalizing after the clock tree moved some tie cells away from their loads (up to 186 um in
+c0-s9's layout, against the constant-pin check's 50 um), so the tree stage now gives loads beyond
+40 um of their tie cell a new held tie cell at their centroid before its last legalization
+(``repair_tie_reach``). D0's route ECO trims the read clocks after its hold repair, and a trimmed
+clock arrives later than that repair saw it; the ECO now repairs hold once more after the trim
+(7 hold buffers in run d0-a11) and the trim takes up to eight rounds, one move per clock tap in
+each, the last only back to the choice that measured nearest the window's middle.
+
 Result
 ~~~~~~
 
-The whole sign-off runs c0-s9 and d0-s10 passed on the rebuilt layouts.
-Cells, area and typical power at the workload by class, from the census of those layouts and
-release 1.4's (run ce-1):
+The whole sign-off runs c0-s10 and d0-s11 passed on the rebuilt layouts (runs c0-f1 and d0-a11),
+and release 1.5 rebuilt and signed off the same layouts. Cells, area and typical power at the
+workload by class, from the census of those layouts and release 1.4's (run ce-1):
 
 ==================  ================  ================  ================  ================
 Class               C0, release 1.4   C0, release 1.5   D0, release 1.4   D0, release 1.5
 ==================  ================  ================  ================  ================
-synthesis logic     29,850            30,252            30,907            30,426
+synthesis logic     29,850            30,297            30,907            30,422
 clock tree          1,039             1,047             1,091             1,087
-read clock chains   none              none              25                24
+read clock chains   none              none              25                23
 scan enable         1,244             721               1,045             720
-tie cells           2,095             2,083             2,068             2,050
+tie cells           2,095             2,089             2,068             2,060
 spare groups        969               969               952               969
-hold repair         1,329             1,365             1,522             1,317
-setup repair        4,714             4,096             4,058             4,780
-transition repair   690               440               745               390
+hold repair         1,329             1,334             1,522             1,356
+setup repair        4,714             4,074             4,058             4,830
+transition repair   690               451               745               391
 port buffers        159               167               167               167
-other               804               15                765               16
-cells               42,893            41,155            43,345            41,946
-cell area, um2      675,282           665,752           679,526           671,450
-power, mW           91.97             92.66             107.54            107.79
-clock tree, mW      14.58             15.20             16.93             17.14
-setup repair, mW    2.65              2.65              2.89              3.49
+other               804               17                765               15
+cells               42,893            41,166            43,345            42,040
+cell area, um2      675,282           663,782           679,526           671,700
+power, mW           91.97             93.03             107.54            107.79
+clock tree, mW      14.58             15.23             16.93             17.14
+setup repair, mW    2.65              2.74              2.89              3.52
 ==================  ================  ================  ================  ================
 
 Against the targets of release 1.5:
@@ -1420,25 +1445,28 @@ Against the targets of release 1.5:
 =============================================  ================  ================
 Target                                         C0                D0
 =============================================  ================  ================
-cells after routing, at least 1,500 fewer      41,155, met       41,946, missed by 101
-cell area lower                                -9,530 um2, met   -8,076 um2, met
-typical power at the workload no higher        +0.69 mW, missed  +0.25 mW, missed
+cells after routing, at least 1,500 fewer      41,166, met       42,040, missed by 195
+cell area lower                                -11,500 um2, met  -7,826 um2, met
+typical power at the workload no higher        +1.06 mW, missed  +0.25 mW, missed
 scan enable, at most 850 cells, six levels     721, 6, met       720, 6, met
 =============================================  ================  ================
 
-D0's count and both powers stay above their targets after four different attempts (runs c0-a1 to
-d0-a4, and power recovery on C0, run c0-a7, which at the tree stage's 0.057 ns of functional
-slack resized 4 cells). What limits them is the corrected model itself. With vias at the LEF's
-resistance the flow sees the wires as sign-off does, so C0's tree builder chose stronger clock
-buffers (1,200 um2 more tree area and 0.62 mW more clock power) and D0's setup repair at 6.25 ns
-added 722 cells and 0.60 mW over release 1.4's, whose repairs had been sized on a quarter of the
-wires' resistance. The classes that release 1.5 removed (the scan enable's repairs and the
-buffers that reached no pin) switch only in shift mode or not at all, so they save area and cells
-but no power at the workload. Setup (+0.496 and +0.268 ns), hold (+0.090 and +0.074 ns), the transition rule (0.691 and
-0.899 ns at worst) and the clock windows hold. The project's constant-pin check does not: on
-these layouts legalizing after the clock tree left some tie cells 52 to 186 um from their loads,
-against 50 um, so the tree stage now gives loads beyond 40 um a tie cell of their own
-(``repair_tie_reach`` in ``flow/ties.tcl``).
+D0's count and both powers stay above their targets after five different attempts: the
+corrected model with its margin, the scan-enable tree, hold chains and margins at the memory
+inputs, the placer's buffering taken back, and power recovery on C0 (runs c0-a1 to d0-a4 and
+c0-a7, which at the tree stage's 0.057 ns of functional slack resized 4 cells). What limits
+them is the corrected model itself. With vias at the LEF's resistance the flow sees the wires as
+sign-off does, so C0's tree builder chose stronger clock buffers (0.65 mW more clock power than
+release 1.4) and D0's setup repair at 6.25 ns added 772 cells and 0.63 mW over release 1.4's,
+whose repairs had been sized on a quarter of the wires' resistance. D0's tree stage starts its
+setup repair at -1.869 ns over 137 endpoints (the histogram update loop's ``recent_data``
+registers and the correlator's products) and leaves 752 setup cells. The classes that release
+1.5 removed (the scan enable's repairs and the buffers that reached no pin) switch only in shift
+mode or not at all, so they save area and cells but no power at the workload. A small change
+moved C0's count by about 400 cells (runs c0-a5 and c0-a9), and two C0 layouts 11 cells apart
+differ by 0.37 mW (c0-s9 and c0-s10), the scale of the power misses. Setup (+0.448 and +0.271 ns), hold
+(+0.094 and +0.084 ns), the transition rule (0.884 and 0.900 ns at worst), the constant pins
+(ties within 39.7 um) and the clock windows hold.
 
 Sizing
 ------

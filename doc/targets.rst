@@ -57,8 +57,8 @@ Reports
 - ``make c0-check-scan-enable``, ``make d0-check-scan-enable``: the scan-enable tree of the final
   layout (cells, levels, transitions, held cells, latest arrival against the shift budget) on the
   flow's extraction, or on sign-off's with ``SCAN_ENABLE_SPEF=FILE``; ``c0-check-scan-enable-signoff``
-  reads the whole sign-off run's SPEF (runs se-2, c0-s9, d0-s10). ``make check-scan-enable-case``
-  sees it fail and refuse its bad tables.
+  reads the whole sign-off run's SPEF (runs se-2, c0-s9, d0-s10, c0-s10, d0-s11).
+  ``make check-scan-enable-case`` sees it fail and refuse its bad tables.
 - ``make c0-rc-fit``: the wire values of the flow's estimates fitted to sign-off's extraction of C0's
   final layout, which ``flow/rc.tcl`` holds (run rc-1).
 - ``make c0-tie-trial``: the tie-cell scheme on C0's floorplan at several reaches (run ct-2).
