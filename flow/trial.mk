@@ -207,7 +207,8 @@ $(BUILD)/reports/congestion.txt: $(TRIAL_SOURCE)/groute/$(TOP).odb scripts/conge
 
 congestion-trace: $(BUILD)/reports/congestion.txt
 
-# a report cut off inside an entry must stop the trace with exit code 2
+# a report cut off inside an entry, and a net of the last report that the layout does not hold,
+# must stop the trace with exit code 2
 congestion-trace-case: $(TRIAL_SOURCE)/groute/$(TOP).odb
 	mkdir -p $(BUILD)
 	python3 scripts/congestion_trace.py --report tests/cases/congestion_bad/cut.rpt \
@@ -217,3 +218,11 @@ congestion-trace-case: $(TRIAL_SOURCE)/groute/$(TOP).odb
 	if [ $$status -ne 2 ] || ! grep -q '^ERROR .*cut.rpt: 2 entries, 1 read' $(BUILD)/congestion_trace_case.log; then \
 		echo "the congestion trace read a report cut off inside an entry (exit $$status)"; exit 1; fi
 	@echo "the congestion trace stops on the cut report, as it must"
+	python3 scripts/congestion_trace.py --report tests/cases/congestion_bad/ghost.rpt \
+		--def $(TRIAL_SOURCE)/groute/$(TOP).def --config $(FLOW_SETTINGS) --die $(DIE_SETTINGS) \
+		$(CONGESTION_LEFS) > $(BUILD)/congestion_trace_ghost_case.log 2>&1; \
+	status=$$?; cat $(BUILD)/congestion_trace_ghost_case.log; \
+	if [ $$status -ne 2 ] || ! grep -q '^ERROR net ghost_net_not_in_layout of the last report is not in' \
+		$(BUILD)/congestion_trace_ghost_case.log; then \
+		echo "the congestion trace took a net that the layout does not hold (exit $$status)"; exit 1; fi
+	@echo "the congestion trace stops on a net of the last report that the layout does not hold, as it must"

@@ -125,16 +125,28 @@ def main():
         box = None
     if box:
         nets = set()
-        for path in args.report:
+        final_nets = set()
+        for index, path in enumerate(args.report):
             for edge in read_edges(path):
                 if floorplan.overlap(edge["box"], box) or edge["box"] == box:
                     nets.update(edge["nets"])
+                    if index == len(args.report) - 1:
+                        final_nets.update(edge["nets"])
         print(f"\nbox ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um in {region_of(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))}")
+
+        # The last report is of the layout in the DEF. An earlier one can name nets that the
+        # stage's repairs removed since, and those are counted apart.
+        removed = sorted(net for net in nets - final_nets if net not in design["nets"])
+        for net in sorted(final_nets):
+            if net not in design["nets"]:
+                floorplan.stop(f"net {net} of the last report is not in {args.def_file}")
+        nets -= set(removed)
+        if removed:
+            print(f"  {len(removed)} nets of the earlier reports removed by the repairs since: "
+                  f"{', '.join(removed[:8])}{' and more' if len(removed) > 8 else ''}")
         units = collections.Counter()
         for net in nets:
-            pins = design["nets"].get(net)
-            if pins is None:
-                floorplan.stop(f"net {net} of the report is not in {args.def_file}")
+            pins = design["nets"][net]
             owners = {unit(inst) or ("ports" if inst == "PIN" else None) for inst, _ in pins} - {None}
             units[" and ".join(sorted(owners)) if owners else "flattened logic only"] += 1
         print(f"  {len(nets)} nets through it, by the units of their pins:")
