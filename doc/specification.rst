@@ -1466,7 +1466,7 @@ mode or not at all, so they save area and cells but no power at the workload. A 
 moved C0's count by about 400 cells (runs c0-a5 and c0-a9), and two C0 layouts 11 cells apart
 differ by 0.37 mW (c0-s9 and c0-s10), the scale of the power misses. Setup (+0.448 and +0.271 ns), hold
 (+0.094 and +0.084 ns), the transition rule (0.884 and 0.900 ns at worst), the constant pins
-(ties within 39.7 um) and the clock windows hold.
+(ties within 40.7 um) and the clock windows hold.
 
 Sizing
 ------

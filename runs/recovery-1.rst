@@ -218,7 +218,7 @@ typical power at the workload, mW               93.03              107.79
 clock tree power (census), mW                   15.23              17.14
 setup repair power (census), mW                 2.74               3.52
 worst transition, sign-off's SPEF, ns           0.884              0.900
-farthest tie from an SRAM pin or reset, um      39.6               39.7
+farthest tie from an SRAM pin or reset, um      40.7               39.7
 scan-enable tree: cells, levels, slowest net    721, 6, 0.542 ns   720, 6, 0.575 ns
 DRC / router markers                            0 / 0              0 / 0
 ==============================================  =================  =================
