@@ -336,12 +336,13 @@ chain is in the hand-off netlist.
 
 ``scan_en`` must settle within the 10 ns that the shift constraints give
 the tester after each clock edge. Inside the block it reaches about
-4,900 pins through a buffer tree: in C0 and D0 a tree of 721 and 720
-cells in six levels, built from the placement and held from repair,
-whose latest pin is reached 2.7 ns (C0) and 3.0 ns (D0) after the port
-at the slow corner on sign-off's extraction (specification, Area and
-power recovery; runs c0-s9 and d0-s10). A0 and B1 keep their repaired
-tree of 846 cells.
+4,900 pins through a buffer tree. In C0 and D0 the tree has 721 and 720
+cells in six levels, built from the placement and held from repair. Its
+latest pin is reached 2.88 ns (C0) and 2.84 ns (D0) after the port at the
+slow corner on sign-off's extraction (specification, Area and power
+recovery; ``make check-scan-enable-signoff`` on the layouts and SPEF of
+runs c0-s11 and d0-s12). A0 and B1 keep their repaired tree of 846
+cells.
 
 Power
 -----
@@ -473,10 +474,11 @@ Liberty limits, 2.5074 ns on standard-cell pins at the slow corner and
 D0's flow meets the rule is in the specification (Transition rule and
 constant pins).
 
-The figures below are from run xt-3, at the end of the release 1.4 run:
+The figures below are from run xt-5, at the end of release 1.5's run:
 one session of the open timer on each layout, with sign-off's own
 database and slow-corner SPEF, functional mode, clocks propagated
-(``make transitions-all``; run record release-1.4). Nets that hold a
+(``make transitions-all``; run record release-1.5). A0's and B1's figures
+equal those of release 1.4, whose layouts they keep. Nets that hold a
 constant in functional mode (tie cells, and the test controls held low)
 are counted apart.
 
@@ -484,7 +486,7 @@ are counted apart.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Slow corner, functional mode (run xt-3)
+   * - Slow corner, functional mode (run xt-5)
      - A0
      - B1
      - C0
@@ -497,18 +499,19 @@ are counted apart.
    * - worst data transition
      - 2.199 ns, ``_26156_`` (``sg13g2_nand4_1``, 881 um, 114 fF)
      - 2.199 ns, ``_26156_``, as A0
-     - 0.700 ns, ``net9353`` (``sg13g2_buf_2``, 1,015 um, 209 fF)
-     - 0.749 ns, ``net13742`` (``sg13g2_buf_4``, 2,122 um, 343 fF)
+     - 0.884 ns, ``scan_in_6_buffered`` (``sg13g2_buf_1``, 972 um,
+       135 fF)
+     - 0.900 ns, ``net9734`` (``sg13g2_buf_2``, 1,665 um, 252 fF)
    * - worst clock transition
      - 0.230 ns
      - 0.233 ns
-     - 0.194 ns
-     - 0.202 ns
+     - 0.179 ns
+     - 0.167 ns
    * - worst constant net (the scan enable)
      - 1.241 ns
      - 1.241 ns
-     - 0.627 ns
-     - 0.712 ns
+     - 0.535 ns
+     - 0.570 ns
    * - nets above 1.0 ns
      - 227 data, 2 constant
      - 232 data, 2 constant
@@ -518,8 +521,11 @@ are counted apart.
 A0's and B1's slowest data nets are the capture read multiplexers' weak
 gates (``sg13g2_a22oi_1`` and ``sg13g2_nand4_1`` driving 0.9 to 1.3 mm),
 with 0.3 ns of setup slack. In C0 and D0 no buffer or inverter drives a
-constant net: every constant pin has a tie cell within 50 um, shared by
-at most eight pins.
+tie cell's net. Every tied pin of the logic and the SRAMs has its tie cell
+within 41 um (40.7 um in C0, 39.7 um in D0), the spare cells' inputs have
+theirs within 54 um in their own group, and no tie cell drives more than
+eight pins (constant-pin report of release 1.5's run, run record
+release-1.5).
 
 No step of the flow or of sign-off analyses crosstalk: neither the delay
 that coupling adds or takes away, nor glitches on quiet nets. Sign-off's
@@ -527,25 +533,28 @@ SPEF holds the coupling capacitance, and the timers count it as
 capacitance to ground. The chip's signal-integrity analysis must
 therefore include the block, with the chip's own wires over it on
 TopMetal2, at both corners: coupling that speeds a path up takes from hold
-margin, which is thinnest in D0 (+0.070 ns at the fast corner). The most
-exposed nets for delay, from run xt-1 on the release 1.3 layouts (C0's and
-D0's net names are those of release 1.3; xt-3 lists release 1.4's), are:
+margin, which is thinnest in D0 (+0.084 ns at the fast corner, run
+d0-s12). The most exposed nets for delay, from run xt-5 on the layouts
+of release 1.5, are:
 
-- the long buffered nets with the most coupling capacitance: 170 to
-  256 fF of coupling, 38 to 67% of their capacitance, on wires of 1.1 to
-  2.9 mm (A0 ``net10297``, 256 fF on 1.67 mm; C0 ``net6343``; D0
-  ``net3419``), with 1.3 ns of setup slack or more;
+- the long buffered nets with the most coupling capacitance: 158 to
+  279 fF of coupling, 42 to 69% of their capacitance, on wires of 1.0 to
+  2.9 mm (A0 ``net10297``, 256 fF on 1.67 mm; C0 ``net12455``, 219 fF on
+  1.69 mm; D0 ``net12568``, 279 fF on 1.63 mm), with 1.0 ns of setup
+  slack or more;
 - the nets within 1.0 ns of the clock with the most coupling: 2,521 such
-  nets in A0, 2,547 in B1, 2,013 in C0 and 16,242 in D0 at 6.25 ns. D0's
-  ten worst carry 159 to 197 fF of coupling, up to 75% of their
-  capacitance, with 0.71 to 0.95 ns of setup slack (``net6113``,
-  ``_04008_``, ``net9969``);
+  nets in A0, 2,547 in B1, 4,140 in C0 and 10,501 in D0 at 6.25 ns. D0's
+  ten worst carry 60 to 103 fF of coupling, up to 65% of their
+  capacitance, with 0.64 to 0.99 ns of setup slack (``_03322_``,
+  ``net14401``, ``_03266_``);
 - the slow weak-gate nets of the capture read multiplexers above, and the
-  register read path that sign-off timed short in run d0-s2: in release
-  1.4 a buffer (``rebuffer12464``) drives its wire (``net12464``, 0.34 ns
-  transition, +1.24 ns of setup slack).
+  register read path that sign-off timed short in run d0-s2 (the
+  ``sg13g2_nand3_1`` output ``_05100_`` toward ``u_regs.data_q[26]``): in
+  release 1.5 a buffer (``rebuffer12747``, ``sg13g2_buf_4``) drives its
+  wire (``net12747``, 659 um, 0.26 ns transition, +1.37 ns of setup
+  slack).
 
-The run record lists ten nets of each kind for each revision.
+The summary of each revision in run xt-5 lists ten nets of each kind.
 
 Spare cells
 -----------
@@ -627,9 +636,9 @@ Metal5, supply pins on TopMetal1 straps, and TopMetal2 left to the chip.
 It needs a place and views of its own.
 
 .. image:: layout_c0.png
-   :alt: C0's routed layout, run c0-2
+   :alt: C0's routed layout, release 1.5 (run c0-s11)
 
-C0's routed layout (run c0-2, the layout of releases 1.1 to 1.3).
+C0's routed layout, release 1.5 (run c0-s11).
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +761,9 @@ table and by bit within each bus, 2.10 or 2.52 um apart on the Metal2
 tracks, so unlike A0's the APB buses of C0 are in index order along the
 edge.
 
-The ``clk_adc`` tree has the same root and structure as A0's:
+The ``clk_adc`` tree has the same root and structure as A0's. The
+project's clock check figures are from release 1.5's run (run record
+release-1.5), on the layout that sign-off run c0-s11 signed off:
 
 .. list-table::
    :header-rows: 1
@@ -760,29 +771,41 @@ The ``clk_adc`` tree has the same root and structure as A0's:
    * - Figure, slow corner
      - C0
      - Run
-   * - insertion delay and skew over the 4,807 ``clk_adc`` sinks, the
+   * - insertion delay and skew over the 4,809 ``clk_adc`` sinks, the
        project's clock check
-     - 1.936 ns, 0.250 ns
-     - c0-2
+     - 2.004 ns, 0.197 ns
+     - release-1.5
    * - mean arrival at the port registers and skew, sign-off's clock
        check
-     - 1.78 ns, 0.19 ns
-     - c0-s1
+     - 1.81 ns, 0.19 ns
+     - c0-s11
    * - ``pclk`` insertion delay and skew over its 90 sinks
-     - 0.307 ns, 0.007 ns
-     - c0-2
+     - 0.318 ns, 0.011 ns
+     - release-1.5
 
 The port budgets are A0's, and count from C0's own mean arrival, which
-is about 0.19 ns earlier than A0's. The chip's tree must be balanced
-with C0's hand-off views, not with A0's. Setup in functional mode at the
-slow corner has +0.648 ns of slack and hold at the fast corner +0.090 ns
-(run c0-s1).
+is about 0.17 ns earlier than A0's (1.97 ns in run sign-13). The chip's
+tree must be balanced with C0's hand-off views, not with A0's. C0 signs
+off with these worst slacks (run c0-s11):
 
-The scan chains hold 684 flip-flops each on ``clk_adc``, 683 in chain 3,
-and 90 on ``pclk``.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow corner
+     - Hold, fast corner
+   * - functional, ``clk_adc`` at 7.2727 ns
+     - +0.448 ns
+     - +0.094 ns
+   * - shift, 40 ns
+     - +0.998 ns
+     - +0.094 ns
+
+The scan chains hold 684 flip-flops each on ``clk_adc``, 685 in chain 3,
+and 90 on ``pclk`` (scan shift simulation of release 1.5's run).
 
 The supply pins are TopMetal1 straps of A0's width and pitch across
-C0's core:
+C0's core, as in the routed DEF of release 1.5:
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +819,8 @@ C0's core:
      - 23
      - 66.76 to 1,729.96, at a 75.6 um pitch
      - 2.2 um
-     - 14.9 to 1,266.5
+     - 14.9 to 1,266.5, and to 1,266.9 for the three straps at x = 898.36,
+       973.96 and 1,049.56
    * - ``VSS``
      - 23
      - 28.96 to 1,692.16, at a 75.6 um pitch
@@ -813,45 +837,50 @@ these points, or check the block's drop again at the top.
    :header-rows: 1
 
    * - Figure
-     - C0 (run c0-s1)
+     - C0 (run c0-s11)
      - Limit
    * - power at the workload, typical corner (estimate)
-     - 91.5 mW
+     - 93.0 mW
      - none
-   * - static drop, ``VDD`` and ``VSS`` (estimate)
-     - 2.41 mV each, 0.20%
+   * - static drop, ``VDD`` (estimate)
+     - 1.71 mV, 0.14%
+     - 3% per rail
+   * - static drop, ``VSS`` (estimate)
+     - 2.06 mV, 0.17%
      - 3% per rail
 
 The density deck was not run on C0's GDS. C0 carries no fill either, so
 the chip fills over it as over A0.
 
-C0's layout holds 56 spare groups of the same contents as A0's, listed
-with their positions and clocks in the Spare-cell map of C0
-(``doc/spare_map_c0.rst``, written by ``make c0-spare-map``). None sits
-beside a histogram bank, and every AND2 and OR2 has drive 1, because
-C0's saturating counts are ordinary logic. The two groups beside the APB
-bridge hang on ``pclk``.
+C0's layout holds 57 spare groups of the same contents as A0's, 2.37% of
+the cell area, with no cell farther than 136.9 um from a group (spare
+check of release 1.5's run). They are listed with their positions and
+clocks in the Spare-cell map of C0 (``doc/spare_map_c0.rst``, written by
+``make c0-spare-map``). None sits beside a histogram bank, and every AND2
+and OR2 has drive 1, because C0's saturating counts are ordinary logic.
+The two groups beside the APB bridge hang on ``pclk``.
 
 Revision D0
 -----------
 
 D0 is the 160 MHz speed grade of C0. It has the function of B1 and the
-outline, pins and power grid of C0, with ``clk_adc`` at 6.25 ns, so the
+outline, pins and supply straps of C0, with ``clk_adc`` at 6.25 ns, so the
 receiver takes D0 in C0's place without a change to its floorplan. It
 needs timing views of its own.
 
 .. image:: layout_d0.png
-   :alt: D0's routed layout, run d0-r8
+   :alt: D0's routed layout, release 1.5 (run d0-s12)
 
-D0's routed layout (run d0-r8, released in 1.3).
+D0's routed layout, release 1.5 (run d0-s12).
 
-The figures in this section come from run d0-h2 unless another run is
-named. Run d0-h2 is ``make d0-handoff`` on D0's final routed layout
-(run d0-r8) with its sign-off run d0-s4, and the project's clock and
-spare checks on the same database (``make d0-routed-checks``). D0 signs
-off at 6.25 ns with setup +0.244 ns and hold +0.062 ns in functional
-mode, +1.787 ns and +0.069 ns in shift mode, and 0.26% static IR drop
-(3.1 mV on ``VSS``).
+The figures in this section come from release 1.5's run (run record
+release-1.5) unless another run is named: D0's hand-off views in
+``build/handoff/d0``, written from the layout that its sign-off run
+d0-s12 signed off, and the project's clock, spare and abstract checks on
+the same database. D0 signs off at 6.25 ns with setup +0.271 ns and hold
++0.084 ns in functional mode, +2.084 ns and +0.098 ns in shift mode, and
+0.19% static IR drop (2.28 mV on ``VSS``, 2.04 mV on ``VDD``) in run
+d0-s12.
 
 What is the same as C0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -868,27 +897,31 @@ What is the same as C0
      - all 167 pins with C0's names, directions, uses, layers, shapes and
        positions, as listed under Revision C0
    * - LEF abstract
-     - equal to C0's line for line, apart from the antenna figures of the
-       signal pins, which come from D0's own routing
-   * - power grid and supply pins
-     - C0's grid, whose rails, straps and vias are identical in the two
-       routed DEFs, with 23 ``VDD`` and 23 ``VSS`` TopMetal1 straps as
-       supply pins, fed at C0's 92 points a net
+     - equal to C0's, apart from the antenna figures of the signal pins,
+       which come from D0's own routing
+   * - supply pins
+     - C0's 23 ``VDD`` and 23 ``VSS`` TopMetal1 straps, at the same
+       positions in the two routed DEFs, fed at C0's 92 points a net
+   * - capture SRAMs and the top histogram SRAM
+     - at C0's positions
    * - ports, registers, resets and modes
      - those of B1 and C0, with the same budgets outside the block
    * - scan
      - eight chains on the same ports, seven on ``clk_adc`` and one on
        ``pclk``, with shift at 40 ns
    * - spare cells
-     - 57 groups of the contents of C0's, 2.31% of the cell area, no cell
-       farther than 139.2 um from a group
+     - 57 groups of the contents of C0's, 2.34% of the cell area, no cell
+       farther than 140.1 um from a group
    * - metal fill
      - none, so the chip fills over D0 as over C0
 
 ``scripts/check_lef_match.py`` holds D0's abstract to C0's in size,
 origin and symmetry and in every pin's name, direction, use, layers and
-shapes. In run d0-h2 it passed on all 167 pins (211 rectangles). The
-antenna figures differ in 464 lines, so the chip's antenna check must
+shapes. In release 1.5's run it passed on all 167 pins (211 rectangles).
+The two hand-off LEFs differ only in antenna statements: ``diff`` of
+C0's and D0's ``adccal.lef`` reports 648 lines of C0's and 644 of D0's,
+every one an ``ANTENNA`` statement, on 151 of the 167 pins (C0's LEF
+holds 938 such lines, D0's 934). The chip's antenna check must therefore
 read D0's own LEF.
 
 What differs from C0
@@ -920,6 +953,14 @@ What differs from C0
    * - SRAM clock pins
      - balanced with their registers
      - each read clock (``A_CLK``) early, see below
+   * - lower left corner of the histogram SRAMs below ``u_hist_s1_l0``
+       (x = 1,064.53 um), y in um
+     - 902.53, 748.44, 524.53, 370.44, 146.53
+     - 898.75, 744.66, 516.97, 362.88, 135.19
+   * - Metal5 straps over the histogram SRAMs, their vias and the
+       Metal1 rails beside them
+     - C0's
+     - moved with the SRAMs
    * - timing views and hand-off SDC
      - C0's
      - D0's own, at 6.25 ns
@@ -928,6 +969,16 @@ The budgets outside the block (2.6 ns in, 3.3 ns out) and the ``pclk``
 budgets are those of C0, and so are the shift-mode constraints and the
 minimum reset lengths. The inside figures are the period less the
 outside delay and the 0.22 ns setup uncertainty.
+
+The five histogram SRAMs ``u_hist_s1_l1`` to ``u_hist_s3_l1`` sit 3.78 to
+11.34 um lower in D0 than in C0. The grid over them follows, so the two
+routed DEFs of release 1.5 differ in the Metal5 straps over the histogram
+column (x = 1,070.7 to 1,761.2 um), their vias down to the SRAMs and up to
+the TopMetal1 straps, and 24 Metal1 rail segments beside the SRAMs with
+their via stacks: 2,474 of the 17,799 ``VDD`` shapes and 2,612 of the
+18,105 ``VSS`` shapes. The TopMetal1 straps, the rest of the rails and the
+grid over the capture SRAMs are identical, and so are the pins, which are
+fixed in D0 and placed in C0.
 
 Inside the block the read clock of each SRAM arrives early. Each
 ``A_CLK`` leads the mean arrival of its 32 read registers by 0.15 to
@@ -941,44 +992,44 @@ ideal clock, the SRAM read paths lose their lead of 0.15 to 0.20 ns.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, slow corner, routed layout
-     - D0 (run d0-r8)
-     - C0 (run c0-2)
+   * - Figure, slow corner, routed layout (release 1.5)
+     - D0 (run d0-s12)
+     - C0 (run c0-s11)
    * - ``clk_adc`` insertion delay and skew over its 4,809 sinks, the
        project's clock check
-     - 2.158 ns, 0.374 ns
-     - 1.936 ns, 0.250 ns
+     - 2.006 ns, 0.333 ns
+     - 2.004 ns, 0.197 ns
    * - ``pclk`` insertion delay and skew over its 90 sinks
-     - 0.307 ns, 0.004 ns
-     - 0.307 ns, 0.007 ns
+     - 0.319 ns, 0.010 ns
+     - 0.318 ns, 0.011 ns
    * - lead of each ``A_CLK`` on its read registers
-     - 0.151 to 0.193 ns
+     - 0.152 to 0.193 ns
      - none, balanced
    * - lag of each ``B_CLK`` behind its update registers
-     - 0.009 to 0.036 ns
+     - 0.019 to 0.037 ns
      - balanced
 
 The skew includes the leads of the read clocks.
 
 Both port budgets count from the clock arrival at a reference register
-near the mean, which is later in D0 than in C0. The chip's tree must be
-balanced with D0's own views:
+near the mean, which in release 1.5 is 0.013 to 0.021 ns earlier in D0
+than in C0. The chip's tree must be balanced with D0's own views:
 
 .. list-table::
    :header-rows: 1
 
-   * - Reference arrival of ``clk_adc``, hand-off SDC
-     - D0 (run d0-h2)
+   * - Reference arrival of ``clk_adc``, hand-off SDC (release 1.5)
+     - D0
      - C0
    * - slow corner, early and late
-     - 1.937493, 2.141440 ns
-     - 1.740477, 1.923685 ns
+     - 1.749379, 1.933524 ns
+     - 1.762454, 1.947975 ns
    * - fast corner, early and late
-     - 0.842417, 0.931092 ns
-     - 0.757855, 0.837629 ns
+     - 0.727960, 0.804587 ns
+     - 0.748966, 0.827804 ns
 
-The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.809 to
-2.614 ns at the slow corner and 0.775 to 1.190 ns at the fast corner,
+The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.590 to
+2.247 ns at the slow corner and 0.675 to 0.974 ns at the fast corner,
 over the tables' input transitions.
 Timed with the hand-off SDC, netlist and SPEF, the views of D0 have
 these worst slacks, with the router's extraction (Hand-off views):
@@ -990,11 +1041,11 @@ these worst slacks, with the router's extraction (Hand-off views):
      - Setup, slow corner
      - Hold, fast corner
    * - functional, ``clk_adc`` at 6.25 ns
-     - +0.167 ns
-     - +0.069 ns
+     - +0.273 ns
+     - +0.085 ns
    * - shift, 40 ns
-     - +1.703 ns
-     - +0.069 ns
+     - +2.019 ns
+     - +0.106 ns
 
 Figures on SRAM models
 ----------------------
@@ -1121,7 +1172,9 @@ and the early one for ``-min``, added to input delays and taken from output
 delays. For example, A0's raw codes at the slow corner get an input delay
 of 2.6 + 2.118525 = 4.718525 ns for ``-max`` and 1.916761 ns for ``-min``.
 The first lines of each file name the reference registers and their
-arrivals. Both modes resolve to the same registers and arrivals:
+arrivals. Both modes resolve to the same registers and arrivals. The
+table gives those of release 1.5's run (run record release-1.5), in
+which A0's and B1's equal release 1.4's:
 
 .. list-table::
    :header-rows: 1
@@ -1148,12 +1201,20 @@ arrivals. Both modes resolve to the same registers and arrivals:
      - 0.140106, 0.154853
    * - C0
      - slow
-     - 1.740477, 1.923685
-     - 0.282676, 0.312431
+     - 1.762454, 1.947975
+     - 0.283939, 0.313827
    * - C0
      - fast
-     - 0.757855, 0.837629
-     - 0.123336, 0.136318
+     - 0.748966, 0.827804
+     - 0.123000, 0.135948
+   * - D0
+     - slow
+     - 1.749379, 1.933524
+     - 0.284652, 0.314615
+   * - D0
+     - fast
+     - 0.727960, 0.804587
+     - 0.122808, 0.135735
 
 A file holds for its own corner only. The ``clk_adc`` arrival at the slow
 corner is about 1.1 ns later than at the fast corner, so ``func_slow.sdc``
@@ -1183,7 +1244,7 @@ written. The project's own ``constraints/func.sdc`` must fail in the same
 kind of session on the line that sources the procedure file (``make
 handoff-sdc-case``).
 
-In all three revisions the timing tables of the views, read with the
+In A0, B1 and C0 the timing tables of the views, read with the
 hand-off SDC, equal those of release 1.1, read with the project's SDC,
 within 0.004 ps on every port and worst-slack figure. The Liberty views and
 their check are unchanged.
