@@ -130,6 +130,12 @@ c0-a11   2026-12-24  25e21cb         GDS            0.23      0.00      0.09    
 c0-f1    2026-12-24  62cd1be         GDS            0.41      0.00      0.09      1         0    1,637,290
 c0-s10   2026-12-24  62cd1be         sign-off       0.45      0.00      0.09      0         0    1,637,290
 d0-s11   2026-12-24  62cd1be         sign-off       0.27      0.00      0.08      0         0    1,645,208
+rel15-1  2026-12-24  62cd1be         sign-off       0.27      0.00      0.08      0         0    not recorded
+sign-13  2026-12-24  e8e3f39         sign-off       0.32      0.00      0.11      0         0    1,645,961
+b1-s9    2026-12-24  e8e3f39         sign-off       0.32      0.00      0.11      0         0    1,645,961
+c0-s11   2026-12-25  e8e3f39         sign-off       0.45      0.00      0.09      0         0    1,637,290
+d0-s12   2026-12-25  e8e3f39         sign-off       0.27      0.00      0.08      0         0    1,645,208
+xt-5     2026-12-25  e8e3f39         timing only    0.27      0.00      not run   not run   n/a  not recorded
 =======  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -198,6 +204,11 @@ Records
 * ``release-1.4.rst``: release 1.4, all four revisions from a clean checkout with the release
   bars (runs sign-12, b1-s8, c0-s8 and d0-s9), and run xt-3, the transitions and constant pins
   of the four released layouts at the end of the same run.
+* ``release-1.5.rst``: release 1.5, all four revisions from a clean checkout with the release
+  bars (runs sign-13, b1-s9, c0-s11 and d0-s12), run xt-5, the transitions, constant pins and
+  scan enable of the four released layouts at the end of the same run, and the first attempt
+  rel15-1, whose four sign-off runs passed but whose D0 congestion trace stopped on a net that a
+  repair had removed. Row rel15-1 gives D0's figures.
 * ``census-1.rst``: run ce-1, every cell of the release 1.4 layouts of A0, C0 and D0 by class
   with its area and typical power, the growth of each class through C0's and D0's stages, the
   hold cells by endpoint, and the order of work that follows.
