@@ -18,8 +18,8 @@ TRANSITION_THREADS ?= 4
 TRANSITION_LIBERTY := $(firstword $(HANDOFF_LIBS_slow))
 # D0's register read path that sign-off timed 0.084 ns short in run d0-s2, named in the released
 # layout: the sg13g2_nand3_1's output toward u_regs.data_q[26], and the long wire behind the buffer
-# that repair put after it (release 1.3 net13078, release 1.4 net12464)
-TRANSITION_NETS_D0 := _05100_ net12464
+# that repair put after it (release 1.3 net13078, release 1.4 net12464, release 1.5 net12747)
+TRANSITION_NETS_D0 := _05100_ net12747
 TRANSITION_NETS ?= $(TRANSITION_NETS_$(REVISION_NAME))
 
 transitions:
