@@ -12,6 +12,9 @@ revisions fit the same place in the chip. Revision C0 has B1's function in
 a smaller outline of its own (Revision C0 below), and revision D0 has
 C0's outline and pins with ``clk_adc`` at 6.25 ns (Revision D0 below).
 
+Releases 1.6 and 1.7 have the same four layouts, byte for byte (run
+record release-1.7), so a figure measured on either holds for both.
+
 Placement at the top
 --------------------
 
@@ -175,10 +178,11 @@ that the chip delivers.
 The tree figures of A0 come from the project's clock check (``make
 check-clock``), which takes the latest arrival and the spread over every
 register and SRAM clock pin of ``clk_adc``. It gave the figures above in
-release 1.6's run (run record release-1.6). Sign-off's own clock figures
-are measured differently, as the mean arrival over the clock's registers
-and the spread of their arrivals, and read 1.90 ns with 0.20 ns of skew on
-the same layout (run sign-15).
+release 1.6's run and again in release 1.7's, on the same layout (run
+records release-1.6 and release-1.7). Sign-off's own clock figures are
+measured differently, as the mean arrival over the clock's registers and
+the spread of their arrivals, and read 1.90 ns with 0.20 ns of skew on
+the same layout (runs sign-15 and sign-16).
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip's tree must therefore balance
@@ -344,9 +348,10 @@ chain between the port and a pin (constant-pin report on the databases of
 runs rec2-a0 and rec2-b1, on the layouts of release 1.6). In C0 and D0
 the tree is built from the placement in six levels and held from repair
 (specification, Area and power recovery), with 725 cells in C0 and 723 in
-D0 (cell census of the release 1.6 layouts). The arrival at the latest
-pin on sign-off's extraction (``make check-scan-enable-signoff``) was not
-measured on the release 1.6 layouts.
+D0 (cell census of the release 1.6 layouts). On sign-off's extraction
+(``make c0-check-scan-enable-signoff``, ``d0-``, run xt-6) the latest pin
+sees ``scan_en`` 2.702 ns after the port in C0 and 2.931 ns in D0, and the
+slowest net of the tree has a transition of 0.536 and 0.790 ns.
 
 Power
 -----
@@ -812,8 +817,8 @@ project's clock check gives these figures in release 1.6's run:
      - 1.959 ns, 0.170 ns
      - the project's clock check
    * - mean arrival over the ``clk_adc`` registers and skew
-     - not measured
-     - sign-off's clock check, run c0-s12
+     - 1.788 ns, 0.167 ns
+     - sign-off's clock check, run c0-s13
    * - ``pclk`` insertion delay and skew over its 91 sinks
      - 0.317 ns, 0.007 ns
      - the project's clock check
@@ -878,11 +883,11 @@ these points, or check the block's drop again at the top.
        the layout of release 1.6
      - 92.7 mW
      - none
-   * - static drop, ``VDD`` (estimate), run c0-s12
-     - not measured
+   * - static drop, ``VDD`` (estimate), run c0-s13
+     - 0.13% (1.5 mV)
      - 3% per rail
-   * - static drop, ``VSS`` (estimate), run c0-s12
-     - not measured
+   * - static drop, ``VSS`` (estimate), run c0-s13
+     - 0.15% (1.9 mV)
      - 3% per rail
 
 The density deck was not run on C0's GDS. C0 carries no fill either, so
@@ -914,8 +919,9 @@ clock, spare and transition checks, all on the layout of release 1.6,
 unless another run is named. D0 meets 6.25 ns with setup +0.135 ns and
 hold +0.072 ns in functional mode, and +2.290 ns and +0.109 ns in shift
 mode. Its power at the workload is 108.6 mW at the typical corner
-(estimate). Its static IR drop (run d0-s13) was not measured on the
-release 1.6 layout.
+(estimate). Its static IR drop is 0.18% (2.2 mV) on ``VDD`` and 0.26% (3.1 mV) on
+``VSS`` (run d0-s14, the same layout, in
+release 1.7's run).
 
 What is the same as C0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -952,8 +958,9 @@ What is the same as C0
 
 The abstract check of ``make handoff-d0`` holds D0's hand-off abstract to
 C0's in size, origin and symmetry and in every pin's name, direction,
-use, layers and shapes. It was not run on the release 1.6 layouts, and
-the difference of the two hand-off LEFs was not counted. The LEFs differ
+use, layers and shapes. It passed in release 1.7's run (run record
+release-1.7), where the two hand-off LEFs differ in 1,303 lines, every one
+of them an antenna statement. The LEFs differ
 in the antenna statements of the signal pins, which come from each
 revision's own routing, so the chip's antenna check must read D0's own
 LEF.
@@ -1052,21 +1059,21 @@ balanced with D0's own views:
 .. list-table::
    :header-rows: 1
 
-   * - Reference arrival of ``clk_adc``, hand-off SDC (release 1.6)
+   * - Reference arrival of ``clk_adc``, hand-off SDC (release 1.7)
      - D0
      - C0
    * - slow corner, early and late
-     - not measured
-     - not measured
+     - 1.842022, 2.035918 ns
+     - 1.743376, 1.926889 ns
    * - fast corner, early and late
-     - not measured
-     - not measured
+     - 0.780771, 0.862957 ns
+     - 0.732442, 0.809541 ns
 
-The insertion delay of ``clk_adc`` in the Liberty views of D0 was not
-measured on the release 1.6 layout. Timed with the hand-off SDC, netlist
-and SPEF, the views of D0 have these worst slacks, with the router's
-extraction (Hand-off views), which were not measured on the release 1.6
-layout either:
+The Liberty views of D0 give ``clk_adc`` an insertion delay of 1.739 to
+2.059 ns at the slow corner and 0.748 to 0.878 ns at the fast corner, over
+the tables' input transitions. Timed with the hand-off SDC, netlist and
+SPEF, the views of D0 have these worst slacks, with the router's
+extraction (Hand-off views; release 1.7's run):
 
 .. list-table::
    :header-rows: 1
@@ -1075,11 +1082,11 @@ layout either:
      - Setup, slow corner
      - Hold, fast corner
    * - functional, ``clk_adc`` at 6.25 ns
-     - not measured
-     - not measured
+     - +0.145 ns
+     - +0.075 ns
    * - shift, 40 ns
-     - not measured
-     - not measured
+     - +2.228 ns
+     - +0.115 ns
 
 Figures on SRAM models
 ----------------------
@@ -1165,9 +1172,31 @@ LEF's pins and outline are compared with the DEF and the GDS, the Liberty
 with static timing of the netlist and SPEF at every port within 10 ps
 (a fifth of the 50 ps hold uncertainty), and the netlist with the SPEF and
 each hand-off SDC is timed at its corner with no unannotated driver. The
-router's extraction gives more capacitance than sign-off's, so setup in
-the views reads worse than sign-off at the slow corner. The difference was
-not measured on the release 1.6 layouts.
+views carry the router's extraction, not sign-off's, so their worst
+slacks differ from sign-off's in either direction. In release 1.7's run
+(run record release-1.7) functional setup at the slow corner reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Views
+     - Sign-off
+   * - A0
+     - +0.369 ns
+     - +0.461 ns (sign-16)
+   * - B1
+     - +0.369 ns
+     - +0.461 ns (b1-s11)
+   * - C0
+     - +0.345 ns
+     - +0.328 ns (c0-s13)
+   * - D0
+     - +0.145 ns
+     - +0.135 ns (d0-s14)
+
+Hold at the fast corner reads +0.093, +0.093, +0.072 and +0.075 ns in the
+views, against +0.085, +0.085, +0.063 and +0.072 ns in sign-off.
 
 Every session that reads the project's functional SDC for D0 sets the
 ``clk_adc`` period to 6.25 ns first: the router session that writes the
@@ -1208,8 +1237,8 @@ delays. For example, A0's raw codes at the slow corner get an input delay
 of 2.6 ns plus the late arrival for ``-max``, and the early arrival alone
 for ``-min``, whose outside delay is 0. The first lines of each file name
 the reference registers and their arrivals. Both modes resolve to the same
-registers and arrivals. The arrivals were not measured on the release 1.6
-layouts:
+registers and arrivals. The arrivals in release 1.7's run (run record
+release-1.7), slow corner first, then fast:
 
 .. list-table::
    :header-rows: 1
@@ -1219,21 +1248,21 @@ layouts:
      - ``clk_adc`` early, late (ns)
      - ``pclk`` early, late (ns)
    * - A0
-     - slow and fast
-     - not measured
-     - not measured
+     - slow; fast
+     - 1.849, 2.044; 0.812, 0.898
+     - 0.295, 0.326; 0.127, 0.140
    * - B1
-     - slow and fast
-     - not measured
-     - not measured
+     - slow; fast
+     - 1.849, 2.044; 0.812, 0.898
+     - 0.295, 0.326; 0.127, 0.140
    * - C0
-     - slow and fast
-     - not measured
-     - not measured
+     - slow; fast
+     - 1.743, 1.927; 0.732, 0.810
+     - 0.285, 0.315; 0.123, 0.136
    * - D0
-     - slow and fast
-     - not measured
-     - not measured
+     - slow; fast
+     - 1.842, 2.036; 0.781, 0.863
+     - 0.288, 0.318; 0.127, 0.140
 
 A file holds for its own corner only. The ``clk_adc`` arrival at the slow
 corner is about 1.0 ns later than at the fast corner (mean arrivals of
@@ -1244,7 +1273,7 @@ violations at the inputs.
 The arrivals come from the router's extraction in the hand-off SPEF, which
 the chip times with. Sign-off extracts its own parasitics with less
 capacitance, so its arrivals at the slow corner are earlier. The
-difference was not measured on the release 1.6 layouts. ``write_sdc``
+difference at the reference registers was not measured. ``write_sdc``
 drops the comments, so the reasons for the exceptions are those given
 under Port budgets and Resets above.
 
@@ -1263,5 +1292,5 @@ kind of session on the line that sources the procedure file (``make
 handoff-sdc-case``).
 
 The timing tables of the views read with the hand-off SDC were not
-compared with those read with the project's SDC on the release 1.6
+compared with those read with the project's SDC on the released
 layouts.

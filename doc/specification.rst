@@ -1198,8 +1198,8 @@ its buffer tree; in C0 and D0 that tree is held to the transition rule
 (section Area and power recovery).
 
 No buffer or inverter drives a constant net in any revision. The figures
-are from the constant-pin reports of release 1.6's run (run record
-apb-resets-1):
+are from the constant-pin reports of release 1.7's run, run xt-6 (run
+record release-1.7), on release 1.6's layouts:
 
 ===========================================  =======  =======  =======  =======
 Constant pins                                A0       B1       C0       D0

@@ -174,8 +174,14 @@ rec2-a0   2026-12-25  d1592f5         sign-off       0.46      0.00      0.09   
 rec2-b1   2026-12-25  d1592f5         sign-off       0.46      0.00      0.08      not read  0    1,645,417
 sign-15   2026-12-25  7beb19b         sign-off       0.46      0.00      0.09      not read  0    1,645,417
 b1-s10    2026-12-25  7beb19b         sign-off       0.46      0.00      0.08      not read  0    1,645,417
-c0-s12    2026-12-25  7beb19b         not ended      0.33      0.00      0.06      not read  n/a  1,640,402
-d0-s13    2026-12-25  7beb19b         not ended      0.14      0.00      0.07      not read  n/a  1,651,110
+c0-s12    2026-12-25  7beb19b         stopped        0.33      0.00      0.06      not read  n/a  1,640,402
+d0-s13    2026-12-25  7beb19b         stopped        0.14      0.00      0.07      not read  n/a  1,651,110
+rel17-1   2026-12-25  d6cc5ba         sign-off       0.46      0.00      0.09      not read  0    not recorded
+sign-16   2026-12-25  d6cc5ba         sign-off       0.46      0.00      0.09      not read  0    1,645,417
+b1-s11    2026-12-25  d6cc5ba         sign-off       0.46      0.00      0.08      not read  0    1,645,417
+c0-s13    2026-12-25  d6cc5ba         sign-off       0.33      0.00      0.06      not read  0    1,640,402
+d0-s14    2026-12-25  d6cc5ba         sign-off       0.14      0.00      0.07      not read  0    1,651,110
+xt-6      2026-12-25  d6cc5ba         timing only    0.14      0.00      not run   not run   n/a  not recorded
 ========  ==========  ==============  =============  ========  ========  ========  ========  ===  ============
 
 Records
@@ -249,8 +255,15 @@ Records
   the APB bridge's two reset faults with the bench tests that fail on the earlier RTL, A0's tie
   cells, A0's carries, B1's route, Metal2 notches at a memory's edge, the pins of A0 and C0 kept,
   the slews after the route ECO's reroute, and the spare reach along the clock trunk.
-* ``release-1.6.rst``: release 1.6, all four revisions laid out again from a clean checkout with
-  the release bars (runs sign-15, b1-s10, c0-s12 and d0-s13) and run xt-6.
+* ``release-1.6.rst``: release 1.6, all four revisions laid out again, and the release run
+  from a clean checkout that signed off A0 and B1 (runs sign-15 and b1-s10) and was stopped as
+  C0's sign-off began; C0's and D0's whole runs c0-s12 and d0-s13 from the work tree were
+  stopped with the session before they ended.
+* ``release-1.7.rst``: release 1.7, release 1.6's layouts signed off at every level in one run
+  from a clean checkout (run rel17-1, with the whole sign-off runs sign-16, b1-s11, c0-s13 and
+  d0-s14), run xt-6, the transitions, constant pins, census and scan enable of the four layouts
+  at the end of the same run, and the hand-off views. Row rel17-1 gives A0's figures and row xt-6
+  D0's worst setup slack.
 * ``release-1.5.rst``: release 1.5, all four revisions from a clean checkout with the release
   bars (runs sign-13, b1-s9, c0-s11 and d0-s12), run xt-5, the transitions, constant pins and
   scan enable of the four released layouts at the end of the same run, and the first attempt

@@ -98,4 +98,5 @@ farthest tie cell from its pin            36.4 um   36.4 um   39.5 um   39.7 um
 ========================================  ========  ========  ========  ========
 
 Still to run at this commit: one release run through all four revisions, which also builds the
-hand-off views.
+hand-off views. c0-s12 and d0-s13 were stopped with the session before they ended. The run of
+record release-1.7, at commit d6cc5ba, signed off the same eight layout stamps at every level.
