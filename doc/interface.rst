@@ -509,9 +509,16 @@ APB access
 ----------
 
 The block is an APB slave without wait-state limit. A transfer starts
-on ``psel`` alone. One whose setup phase is first sampled by a ``pclk``
-edge while ``presetn`` or its synchronizer holds the ``pclk`` domain in
-reset is served after the release. ``pready`` is 0 while ``presetn`` is
+on ``psel`` alone. A transfer that ``presetn`` interrupts before the
+fourth ``pclk`` edge after the previous release of ``presetn`` has
+sampled it is served after the release, as is one whose setup phase
+begins while ``presetn`` is asserted. The count holds with
+``test_mode`` at 0, where the release passes through the synchronizer;
+where ``presetn`` rises close to a ``pclk`` edge, the synchronizer may
+take one edge more, and the fifth edge is then the first that counts. A
+transfer that the master drives from power-up and holds through the
+first release of ``presetn`` may instead end with ``pslverr``, without
+effect. ``pready`` is 0 while ``presetn`` is
 asserted and until the ``clk_adc`` side has acknowledged the transfer.
 Transfers are served one at a time, in order. Register writes take
 effect in the ``clk_adc`` domain before ``pready`` rises.
@@ -533,11 +540,14 @@ A transfer ends with ``pslverr`` = 1 and has no effect when:
   ``clk_adc`` side acknowledged before ``rst_adc_n`` fell still ends as
   served, with its data and without ``pslverr``, when the ``pclk`` side
   sees the acknowledge first. Otherwise it ends with ``pslverr``;
-- it was interrupted by ``presetn`` after a ``pclk`` edge outside reset
-  had sampled its setup phase: when the master still holds ``psel``
-  after the release, the transfer ends with ``pslverr`` and is not
-  executed again. A write interrupted so may or may not have taken
-  effect once, never twice and never at another address.
+- it was interrupted by ``presetn`` after a ``pclk`` edge, from the
+  fourth after the previous release of ``presetn`` on, had sampled it in
+  its setup or access phase: when the master still holds ``psel`` after
+  the release, the transfer ends with ``pslverr`` and is not executed
+  again. A write interrupted so may or may not have taken effect once,
+  never twice and never at another address. A transfer that the master
+  drives from power-up and holds through the first release of
+  ``presetn`` may also end with ``pslverr``; it then has no effect.
 
 Resets
 ------
